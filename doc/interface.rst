@@ -73,6 +73,18 @@ cycles after each accepted pair, with the pair's two decoded bits, and low
 otherwise, with ``nrz_data`` at zero. ``phase_code`` changes 7 cycles after an
 accepted pair whose loop update moves ``P[23:17]``, and holds otherwise.
 
+A read is a run of pairs accepted in consecutive cycles, and ``adc_valid``
+has no gaps within a read. The detector starts each read from equal path
+metrics. With the equalizer's main tap at index ``m`` and ``h = ceil(m/2)``,
+the bits of a pair leave ``140 + h`` cycles after it, in the slot of the pair
+``h`` pairs later. A read must then continue for ``h`` pairs after its last
+wanted pair, and the next read's first ``2h`` bits are the trailing pairs'
+bits.
+
+After each restart the bits pass unchanged until the 16 bits of
+``SYNC.mark`` have passed; the bits after them are descrambled from
+``SEED``.
+
 3. AXI4-Lite Slave
 ==================
 
@@ -116,13 +128,14 @@ no field covers read as zero.
 =========  ===================  ======  ===================================================  ==============
 Offset     Register             Access  Fields                                               Reset
 =========  ===================  ======  ===================================================  ==============
-``0x000``  ``ID``               RO      ``[31:16]`` 0x5243, ``[15:8]`` EQ_TAPS, ``[7:0]`` 1  ``0x52430E01``
+``0x000``  ``ID``               RO      ``[31:16]`` 0x5243, ``[15:8]`` EQ_TAPS, ``[7:0]`` 2  ``0x52430E02``
 ``0x004``  ``CTRL``             RW      ``[0]`` restart (write 1, reads 0),                  ``0x00000000``
                                         ``[1]`` loop_enable,
                                         ``[2]`` clear_status (write 1, reads 0)
 ``0x008``  ``SLICER``           RW      ``[6:0]`` threshold                                  ``0x00000010``
 ``0x00C``  ``GAINS``            RW      ``[3:0]`` kp, ``[11:8]`` ki                          ``0x0000020A``
 ``0x010``  ``SEED``             RW      ``[14:0]`` descrambler seed                          ``0x00007FFF``
+``0x014``  ``SYNC``             RW      ``[15:0]`` mark, first bit in bit 15                 ``0x00000000``
 ``0x020``  ``STATUS``           RO      ``[0]`` eq_saturated, ``[1]`` freq_saturated         ``0x00000000``
 ``0x024``  ``FREQ``             RO      ``[31:0]`` frequency register, sign-extended         ``0x00000000``
 ``0x028``  ``PAIRS``            RO      ``[31:0]`` accepted pairs, wrapping                  ``0x00000000``
@@ -170,6 +183,17 @@ AXI reset during a transfer               Outputs drop in the cycle after ``axi_
 First access after an AXI reset           Ready rises in the second ``axi_clk`` cycle with
                                           ``axi_rst_n`` high; an access presented earlier waits.
 First pair after a core reset             Accepted from the second cycle with ``rst_n`` high.
-Restart written while pairs stream        The first valid pair at the descrambler in or after
-                                          the cycle after the write loads the seed.
+Restart written while pairs stream        The first pair accepted at the port in or after the
+or while bits of a read are in flight     cycle after the write carries the restart. Bits of
+                                          pairs before it are treated as before the restart.
+Restart written again before the tagged   The later tag starts a new search for the mark.
+bits reach the descrambler
+Mark and data in one pair                 A match on the earlier bit makes the later bit the
+                                          first data bit, descrambled from ``SEED``.
+Read starting after a gap of one cycle    The detector starts the new read from equal path
+                                          metrics, and the previous read's bits are decoded from
+                                          its own best state.
+AXI reset of a single ``axi_clk`` cycle   The registers take their defaults at the edge that
+                                          samples the reset, and the copies load them in the
+                                          following ``axi_clk`` cycle.
 ========================================  ======================================================

@@ -47,6 +47,12 @@ the stream is ``x[n]``, and the pair presented in one clock is
 presented with ``adc_valid`` high enter the stream, so ``k`` counts valid
 pairs. Recorded bits ``b[n]`` take the values 0 and 1, one per sample.
 
+A read is a run of pairs accepted in consecutive cycles. A pair accepted in
+the cycle after one without an accepted pair starts a read, and so does the
+first pair accepted after a core reset. ``adc_valid`` therefore has no gaps
+within a read, and a gap always ends one. Section 3.3 gives the pairs that
+must follow the last wanted pair of a read.
+
 Clock cycle ``t`` is the core clock period that ends with rising edge
 ``t + 1``. A value "in cycle ``t``" is the value that a register holds after
 edge ``t``. Latencies count from the cycle in which a pair is on ``adc_data``
@@ -94,9 +100,18 @@ output of a valid pair sets the sticky flag ``STATUS.eq_saturated``.
 ------------
 
 Latencies in this document count with the main tap at index 0. A main tap at
-index ``m`` delays the data by ``m`` samples, that is ``m/2`` clocks more.
-The NRZ bound of 144 clocks holds for main taps up to index 8, and the phase
-bound of 12 clocks for main taps up to index 10.
+index ``m`` delays the data by ``m`` samples, so the output that carries
+pair ``k`` is formed when pair ``k + h`` arrives, with ``h = ceil(m/2)``.
+Within a read, which has no gaps, this adds ``h`` clocks to the NRZ latency
+of every bit. The NRZ bound of 144 clocks holds for main taps up to index 8,
+and the phase bound of 12 clocks for main taps up to index 10.
+
+The tap chain holds through the gap after a read, so the outputs that carry
+the read's last ``h`` pairs are formed only with the next read's first ``h``
+pairs, and leave as that read's first ``2h`` bits. A read must therefore
+continue for at least ``h`` pairs after its last wanted pair. The bits of
+those trailing pairs are not wanted, and the next read's first ``2h`` bits
+are not its own.
 
 4. Timing Recovery
 ==================
@@ -218,8 +233,12 @@ metrics spread by at most 2 x 126 = 252 and candidates by at most 378, below
 the 512 at which the modulo comparison would fail. Ties select the lowest
 ``p``.
 
+A read's first step starts from equal path metrics: every ``M`` is taken as
+0, so its candidates are the branch metrics alone. The samples of one read
+thus never weigh the paths of the read before it.
+
 The candidate registers load in the cycle after the branch metrics of a
-valid step are registered (``c+5``) and hold through gaps. The decision word
+valid step are registered (``c+5``). The decision word
 and the metrics ``M`` are registered one cycle later (``c+6``), only when the
 candidates loaded in the previous cycle, so the decisions of each step are
 taken exactly once. The decision word holds ``d[t]`` in bits ``2t+1:2t``.
@@ -240,10 +259,21 @@ two cycles after the decision word (``c+8``).
 A free-running 7-bit clock counter, zero in the first cycle after a core
 reset ends, divides time into phases of 32 clocks. In every cycle outside
 reset the decision word of that cycle, valid or not, is written to bank
-``(phase mod 4)`` at address ``(counter mod 32)``. The SRAM word holds the
-decisions in ``[31:0]``, the step's valid flag in ``[32]`` and zero in
-``[45:33]``. A pair on the port in cycle ``c`` has its word written in cycle
-``c+6``.
+``(phase mod 4)`` at address ``(counter mod 32)``. A pair on the port in
+cycle ``c`` has its word written in cycle ``c+6``. The SRAM word is laid out
+as follows.
+
+=========  ===================================================================
+Bits       Content
+=========  ===================================================================
+``31:0``   decisions, ``d[t]`` in bits ``2t+1:2t``
+``32``     valid: the word holds a step
+``33``     read start: the step is a read's first
+``37:34``  saved state: at a read start, the best state of the newest valid
+           step before it since the core reset (0 if there is none), else 0
+``38``     restart tag of the step's pair (section 7.1)
+``45:39``  zero
+=========  ===================================================================
 
 In phase ``n`` the four banks have these roles:
 
@@ -263,8 +293,12 @@ Every bank makes at most one access per clock.
 
 One traceback step from state ``t`` through a valid word ``w`` gives the
 predecessor ``4 d_w[t] + (t >> 2)``, and the bits of that step are
-``t[1]`` (earlier) and ``t[0]`` (later). A word whose valid flag is clear is
-skipped: the state is unchanged and the step yields no bits. A flag per bank,
+``t[1]`` (earlier) and ``t[0]`` (later). Through a valid word with the
+read-start flag set, the bits are taken the same way, but the predecessor is
+the saved state of the word. The traceback thus leaves a read at its first
+step for the best state of the read before it, and a read's last bits are
+decoded from that read's own best path, whatever the next read holds. A word
+whose valid flag is clear is skipped: the state is unchanged and the step yields no bits. A flag per bank,
 cleared by a core reset and set when the bank's write phase ends, marks every
 word of a bank that has not been written since reset as invalid, because the
 SRAM keeps its contents through a reset.
@@ -275,7 +309,8 @@ if there is none since reset. It traces bank ``(n-1) mod 4`` from word 31 to
 word 0. The state that it reaches is the start state for decoding that
 bank's predecessor, ``(n-2) mod 4``, in phase ``n+1``. Decoding traces its
 bank the same way and writes one LIFO entry per word, newest first: the two
-bits and a valid flag, or a cleared flag for a skipped word.
+bits, a valid flag and the restart tag, or cleared flags for a skipped
+word.
 
 Each decoded bit is thus traced back over at least 32 and at most 64 steps
 of clocks.
@@ -283,7 +318,7 @@ of clocks.
 6.3 LIFO and latency
 --------------------
 
-The LIFO has 32 entries of three bits. It is written in alternate directions
+The LIFO has 32 entries of four bits. It is written in alternate directions
 in alternate phases, and each entry is read in the cycle in which it is
 overwritten, so the entries of one phase leave in the order of their clocks
 during the next. A skipped word leaves an entry with valid clear, so each bit
@@ -309,9 +344,44 @@ Total (bound)                                  7 (12)       140 (144)
 7. Descrambler
 ==============
 
-The descrambler adds the PRBS15 sequence (``x^15 + x^14 + 1``) to the
-decoded bits. With the 15-bit state ``s``, each bit, earlier bit first, is
-processed as
+A sector is read as a preamble, on which the timing loop locks, a sync mark
+and the scrambled data. The descrambler passes the preamble and the sync mark
+unchanged and adds the PRBS15 sequence to the data from the bit after the
+mark on. ``nrz_data[0]`` is the earlier bit of a pair, and ``nrz_data`` is
+zero in every cycle in which ``nrz_valid`` is low.
+
+7.1 Restart
+-----------
+
+A restart is pending after a core reset and again after a write of
+``CTRL.restart`` (section 8). The first pair accepted at the ADC port while
+a restart is pending carries the restart tag and clears it. The tag stays
+with the pair's detection step through the path memory (section 6) and
+reaches the descrambler with the bits of that step. Bits of an earlier read
+that are still in the path memory when the restart is written are thus
+treated as before it.
+
+With a main tap at index ``m`` the tagged step carries the bits of the pair
+``ceil(m/2)`` pairs earlier (section 3.3), so the search starts up to
+``m`` bits ahead of the read's own first bit.
+
+7.2 Sync-mark search
+--------------------
+
+From the tagged bits on, the descrambler searches the bit stream for the
+16-bit mark ``SYNC.mark``, whose bit 15 is the mark's first bit. After each
+bit it compares the last 16 bits received since the tag with the mark, so a
+match can end on either bit of a pair and needs at least 16 bits after the
+tag. Every bit up to and including the one that completes the match leaves
+unchanged. The next bit is the sector's first data bit, and the search ends
+until the next tag. A new tag that arrives while data is descrambled starts
+a new search.
+
+7.3 Sequence
+------------
+
+With the 15-bit state ``s``, each data bit, earlier bit first, is processed
+as
 
 .. code-block:: text
 
@@ -319,12 +389,9 @@ processed as
    out   = in xor f
    s     = {s[13:0], f}
 
-The state advances two steps per valid pair and holds through gaps. A
-restart is pending after a core reset, and again after a write of
-``CTRL.restart`` (section 8). The first valid pair that meets a pending restart
-is descrambled from ``s = SEED`` and clears it. ``nrz_data[0]`` is the
-earlier bit. ``nrz_data`` is zero in every cycle in which ``nrz_valid`` is
-low.
+The sector's first data bit is processed from ``s = SEED``, whichever bit of
+its pair it is. The state advances one step per data bit, and holds through
+gaps and while the descrambler searches.
 
 8. Configuration
 ================
@@ -344,16 +411,15 @@ equalizer       ``COEF0`` .. ``COEF13``          ``c+1``
 branch metrics  ``REF0`` .. ``REF31``            ``c+3``
 slicer          ``SLICER``                       ``c+3``
 loop filter     ``GAINS``, ``CTRL.loop_enable``  ``c+5``
-descrambler     ``SEED``                         at the descrambler (``c+139``)
+descrambler     ``SEED``, ``SYNC``               at the descrambler (``c+139``)
 ==============  ===============================  ==============================
 
 For a write performed at edge ``E`` the register holds the new value in
 cycle ``E`` and the copies hold it from cycle ``E+1``. A write of
 ``CTRL.restart`` or ``CTRL.clear_status`` gives a single-cycle pulse in the
 core domain in cycle ``E``. The restart is then pending from cycle ``E+1``,
-so the first valid pair whose bits reach the descrambler in cycle ``E+1`` or
-later (a pair on the port in cycle ``E-138`` or later) is descrambled from
-the seed. The sticky flags are clear in cycle ``E+1`` unless an event in
+so the first pair accepted on the port in cycle ``E+1`` or later carries the
+restart tag (section 7.1). The sticky flags are clear in cycle ``E+1`` unless an event in
 cycle ``E`` sets them again.
 
 The status registers follow the pipeline. For a pair on the port in cycle
@@ -388,10 +454,10 @@ its own domain. A reset of one domain alone leaves the other running.
 
 ``rst_n`` resets the valid flags, the timing loop, the candidates and the
 decision word, the clock counter and bank flags, the LIFO flags, the pending
-restart (which it sets), the status counters and the sticky flags. The
-descrambler's sequence register is not reset, since a reset sets the restart
-pending and the next valid pair loads the seed. The core is in reset in every cycle in which
-the registered ``rst_n`` is low, that is in the cycle after ``rst_n`` is low.
+restart (which it sets), the descrambler's search (which it starts), the
+status counters and the sticky flags. The descrambler's sequence register is
+not reset, because every data bit follows a mark that loads the seed. The
+core is in reset in every cycle in which the registered ``rst_n`` is low, that is in the cycle after ``rst_n`` is low.
 A pair is accepted in a cycle in which ``adc_valid`` is high and the core is
 not in reset, so the first pair accepted after a reset can be presented in
 the second cycle with ``rst_n`` high. In every cycle in which the core is in
@@ -400,11 +466,13 @@ status read returns the reset values. The configuration keeps its values.
 
 ``axi_rst_n`` resets the AXI slave and the configuration registers. While the
 registered ``axi_rst_n`` is low every ready and valid output of the slave is
-low. The registers take their defaults at the first ``axi_clk`` edge at which
-the registered reset is low. The copies hold the defaults from the next core
-cycle and keep loading them until the reset ends, so the datapath runs on
-the defaults. A
-transfer in progress when the AXI reset starts is abandoned.
+low. The registers take their defaults at every ``axi_clk`` edge at which the
+registered reset is low. The load strobes of the copies are registered, so
+the copies load on both core edges of each ``axi_clk`` cycle that follows
+such an edge, and hold the defaults from the next core cycle. This holds
+also for an AXI reset of a single ``axi_clk`` cycle, whose copies load in
+the cycle after the reset has ended. A transfer in progress when the AXI
+reset starts is abandoned.
 
 Every clock gate in front of registers with a reset value is also enabled
 while its domain is in reset.
