@@ -62,7 +62,14 @@
       "+test=main_tap8",
       "+test=saturation",
       "+test=noise",
-      "+test=level_offset"
+      "+test=level_offset",
+      "+test=main_tap6",
+      "+test=sync_offset",
+      "+test=restart_drain",
+      "+test=read_join",
+      "+test=axi_reset_short",
+      "+test=search_write",
+      "+test=restart_twice"
     ]
   },
   "spec": "doc/spec.rst",

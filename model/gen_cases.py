@@ -17,6 +17,11 @@ RESET_CYCLES = 9
 CHECK_FROM = 4
 LATENCY = 140
 
+# Sector format: a 2T preamble of 1100 runs, then the sync mark
+PREAMBLE = (1, 1, 0, 0)
+PREAMBLE_BITS = 64
+SYNC_MARK = 0x2F4B
+
 # E2PR4 target (1 - D)(1 + D)^3 at 5 LSB per unit; its levels span -30 to 30
 TARGET = (1, 2, 0, -2, -1)
 SCALE = 5
@@ -26,6 +31,7 @@ CTRL = 0x004
 SLICER = 0x008
 GAINS = 0x00C
 SEED = 0x010
+SYNC = 0x014
 STATUS = 0x020
 FREQ = 0x024
 PAIRS = 0x028
@@ -80,24 +86,54 @@ class Channel:
         return max(-32, min(31, int(round(level))))
 
 
-class Sector:
-    """Random data scrambled from a seed; skip pairs the keystream ahead."""
+def mark_bits(mark):
+    return [mark >> (15 - index) & 1 for index in range(16)]
 
-    def __init__(self, rng, channel, seed, skip=0):
+
+def mark_end(bits, mark):
+    """Index of the bit that first completes the mark, or None."""
+    window = 0
+    for index, bit in enumerate(bits):
+        window = ((window << 1) | bit) & 0xFFFF
+        if index >= 15 and window == mark:
+            return index
+    return None
+
+
+class Sector:
+    """Preamble, sync mark and random data scrambled from seed. The pair
+    method returns the samples and the bits expected at the NRZ port: the
+    recorded preamble and mark, and the data before scrambling."""
+
+    def __init__(self, rng, channel, seed, preamble=PREAMBLE_BITS,
+                 mark=SYNC_MARK):
         self.rng = rng
         self.channel = channel
-        self.key = prbs_bits(seed, 2 * (skip + DEPTH))
-        self.position = 2 * skip
+        self.header = [PREAMBLE[index % 4] for index in range(preamble)]
+        self.header += mark_bits(mark)
+        if mark_end(self.header, mark) != len(self.header) - 1:
+            raise ValueError("sync mark %04x found inside the preamble" % mark)
+        self.key = prbs_bits(seed, 2 * DEPTH)
+        self.data_bits = 0
+        self.recorded = 0
 
-    def pair(self, data=None):
+    def bit(self, data=None):
+        if self.header:
+            bit = self.header.pop(0)
+            return bit, bit
         if data is None:
-            data = (self.rng.getrandbits(1), self.rng.getrandbits(1))
-        key = self.key[self.position:self.position + 2]
-        self.position += 2
-        bits = (data[0] ^ key[0], data[1] ^ key[1])
-        x0 = self.channel.sample(bits[0])
-        x1 = self.channel.sample(bits[1])
-        return x0, x1, data[0] | data[1] << 1
+            data = self.rng.getrandbits(1)
+        recorded = data ^ self.key[self.data_bits]
+        self.data_bits += 1
+        return recorded, data
+
+    def pair(self, data=(None, None)):
+        recorded0, out0 = self.bit(data[0])
+        recorded1, out1 = self.bit(data[1])
+        self.recorded = recorded0 | recorded1 << 1
+        x0 = self.channel.sample(recorded0)
+        x1 = self.channel.sample(recorded1)
+        return x0, x1, out0 | out1 << 1
 
 
 # ----------------------------------------------------------------------------
@@ -390,6 +426,7 @@ def run_workload(rng):
     plan = Plan(DEPTH)
     plan.write(GAINS, 0x040E)
     plan.write(CTRL, 0x2)
+    plan.write(SYNC, SYNC_MARK)
     setup_levels(plan)
     start = last_write_edge(plan) + 4
     channel = Channel(rng, 1.0)
@@ -397,7 +434,8 @@ def run_workload(rng):
 
     # Isolated pair 1,1 after zeros moves the phase by kp
     probe = start
-    plan.pair(probe, *sector.pair((1, 1)))
+    probe_channel = Channel(rng, 1.0)
+    plan.pair(probe, probe_channel.sample(1), probe_channel.sample(1))
     plan.probe[probe] = 1
 
     first = probe + 30
@@ -412,6 +450,7 @@ def run_workload(rng):
 
 def run_gaps(rng):
     plan = Plan(DEPTH)
+    plan.write(SYNC, SYNC_MARK)
     setup_levels(plan)
     start = last_write_edge(plan) + 4
     sector = Sector(rng, Channel(rng, 1.0), 0x7FFF)
@@ -438,6 +477,7 @@ def run_gaps(rng):
 
 def run_midbank_end(rng):
     plan = Plan(DEPTH)
+    plan.write(SYNC, SYNC_MARK)
     setup_levels(plan)
     start = last_write_edge(plan) + 4
     sector = Sector(rng, Channel(rng, 0.0), 0x7FFF)
@@ -462,6 +502,7 @@ def run_core_reset(rng):
     plan = Plan(DEPTH)
     plan.write(GAINS, 0x0F04)
     plan.write(CTRL, 0x2)
+    plan.write(SYNC, SYNC_MARK)
     setup_levels(plan)
     start = last_write_edge(plan) + 4
     sector = Sector(rng, Channel(rng, 1.0), 0x7FFF)
@@ -501,6 +542,7 @@ def run_axi_reset(rng):
     plan.write(SLICER, 0x22)
     plan.write(GAINS, 0x0507)
     plan.write(SEED, 0x1357)
+    plan.write(SYNC, SYNC_MARK)
     plan.write(coef_address(1), 0x06)
     plan.write(coef_address(2), 0xFD)
     plan.write(CTRL, 0x2)
@@ -517,7 +559,7 @@ def run_axi_reset(rng):
     plan.stream(start, sector, 1000, mark=False)
 
     # Accesses presented in the first cycle after axi_rst_n rises
-    for addr in (SLICER, ID, CTRL, GAINS, SEED, coef_address(0),
+    for addr in (SLICER, ID, CTRL, GAINS, SEED, SYNC, coef_address(0),
                  coef_address(1), coef_address(2), ref_address(0),
                  ref_address(31)):
         plan.read(addr, at=high)
@@ -529,7 +571,7 @@ def run_axi_reset(rng):
 def run_axi_regs(rng):
     plan = Plan(DEPTH)
     at = RESET_CYCLES + 1
-    everything = [ID, CTRL, SLICER, GAINS, SEED, STATUS, FREQ, PAIRS]
+    everything = [ID, CTRL, SLICER, GAINS, SEED, SYNC, STATUS, FREQ, PAIRS]
     everything += [coef_address(i) for i in range(14)]
     everything += [ref_address(i) for i in range(32)]
 
@@ -539,7 +581,7 @@ def run_axi_regs(rng):
 
     # Every writable register
     at = 300
-    for addr in (CTRL, SLICER, GAINS, SEED):
+    for addr in (CTRL, SLICER, GAINS, SEED, SYNC):
         plan.write(addr, 0xFFFFFFFF, at=at)
     for index in range(14):
         plan.write(coef_address(index), rng.getrandbits(32), at=at)
@@ -553,11 +595,13 @@ def run_axi_regs(rng):
     plan.write(GAINS, 0x00000000, strb=0x1, at=at)
     plan.write(SEED, 0x00001200, strb=0x2, at=at)
     plan.write(SEED, 0xFFFFFF34, strb=0x1, at=at)
+    plan.write(SYNC, 0x0000A500, strb=0x2, at=at)
     plan.write(SLICER, 0x00000000, strb=0x0, at=at)
     plan.write(CTRL, 0x00000000, strb=0xE, at=at)
     plan.write(coef_address(3), 0x00005500, strb=0xE, at=at)
     plan.write(ref_address(7), 0x0000AA00, strb=0x2, at=at)
-    for addr in (GAINS, SEED, SLICER, CTRL, coef_address(3), ref_address(7)):
+    for addr in (GAINS, SEED, SYNC, SLICER, CTRL, coef_address(3),
+                 ref_address(7)):
         plan.read(addr, at=at + 30)
 
     # Address before data, data before address, bits [1:0] ignored
@@ -585,7 +629,7 @@ def run_axi_regs(rng):
 
     # Unmapped, read-only and beyond EQ_TAPS
     at = 1000
-    rejected = [0x014, 0x018, 0x01C, 0x02C, 0x030, 0x03C, 0x078, 0x07C,
+    rejected = [0x018, 0x01C, 0x02C, 0x030, 0x03C, 0x078, 0x07C,
                 0x100, 0x400, 0xFFC]
     rejected += [coef_address(index) for index in range(EQ_TAPS, 14)]
     for addr in rejected + [ID, STATUS, FREQ, PAIRS]:
@@ -598,6 +642,7 @@ def run_axi_regs(rng):
 def run_config_stream(rng):
     plan = Plan(DEPTH)
     plan.write(CTRL, 0x2)
+    plan.write(SYNC, SYNC_MARK)
     setup_levels(plan)
     start = last_write_edge(plan) + 4
     sector = Sector(rng, Channel(rng, 1.5), 0x7FFF)
@@ -628,6 +673,7 @@ def run_config_stream(rng):
     plan.write(SLICER, 0x10, at=at + 30)
     plan.write(GAINS, 0x0306, at=at + 60)
     plan.write(SEED, 0x0F0F, at=at + 80)
+    plan.write(SYNC, 0x1A7D, at=at + 90)
     plan.read(PAIRS, at=cycle + 40)
     return plan, None
 
@@ -635,35 +681,35 @@ def run_config_stream(rng):
 def run_restart(rng):
     plan = Plan(DEPTH)
     plan.write(SEED, 0x4A5B)
+    plan.write(SYNC, SYNC_MARK)
     setup_levels(plan)
     start = last_write_edge(plan) + 4
     first = 0x4A5B
     second = 0x1C3D
     third = 0x6E01
 
-    # Sector one, a gap, and sector two after a restart with a new seed
+    # Sector one, then a restart with a new seed in the gap before sector
+    # two, while the bits of sector one are still in the path memory
     channel = Channel(rng, 0.5)
     sector = Sector(rng, channel, first)
     end_one = plan.stream(start, sector, 420)
-    begin_two = end_one + 24
-    plan.write(SEED, second, at=end_one + 100)
-    restart_at = end_one + LATENCY + 1
-    plan.write(CTRL, 0x1, at=restart_at, label="restart_one")
+    begin_two = end_one + 60
+    plan.write(SEED, second, at=end_one + 2)
+    plan.write(CTRL, 0x1, at=end_one + 10, label="restart_one")
 
     # Restart while pairs stream, with a third seed written beforehand
     plan.write(SEED, third, at=begin_two + 300)
-    second_at = begin_two + 560
-    plan.write(CTRL, 0x1, at=second_at, label="restart_two")
+    plan.write(CTRL, 0x1, at=begin_two + 560, label="restart_two")
 
     probe = simulate_axi_only(plan)
     edge_one = probe["restart_one"]
     edge_two = probe["restart_two"]
-    if not end_one - 1 + 139 < edge_one + 1 <= begin_two + 139:
+    if not end_one <= edge_one < begin_two - 1:
         raise ValueError("first restart outside the gap between sectors")
 
-    # The pair at the descrambler (c + 139) in or after cycle edge + 1 is
-    # the first of sector three
-    boundary = edge_two + 1 - 139
+    # The first pair on the port in cycle edge + 1 or later carries the tag
+    # and starts sector three within the read
+    boundary = edge_two + 1
     sector = Sector(rng, channel, second)
     cycle = plan.stream(begin_two, sector, boundary - begin_two)
     sector = Sector(rng, channel, third)
@@ -673,7 +719,8 @@ def run_restart(rng):
 
 
 def simulate_axi_only(plan):
-    result = simulate(plan, max(op.at for op in plan.ops) + 100)
+    result = simulate(plan, max(op.at for op in plan.ops) + 100
+                      + 8 * len(plan.ops))
     edges = {}
     for op in plan.ops:
         if op.label is None:
@@ -685,23 +732,246 @@ def simulate_axi_only(plan):
     return edges
 
 
-def run_main_tap8(rng):
+def main_tap_reads(rng, tap):
     plan = Plan(DEPTH)
-    plan.write(coef_address(8), 0x40)
+    plan.write(coef_address(tap), 0x40)
     plan.write(coef_address(0), 0x00)
+    plan.write(SYNC, SYNC_MARK)
     setup_levels(plan)
     start = last_write_edge(plan) + 4
+    trail = (tap + 1) // 2
+    channel = Channel(rng, 0.0)
 
-    # The data reach the detector four pairs late, so the recording side
-    # starts its keystream four pairs ahead to meet the descrambler.
-    sector = Sector(rng, Channel(rng, 0.0), 0x7FFF, skip=4)
-    count = 700
+    # The bits of a pair leave trail pairs late, so every read carries trail
+    # pairs after its last wanted pair. A restart in the gap starts the
+    # second sector, and its tagged step holds a trailing pair of the first.
     cycle = start
-    for index in range(count):
+    for count, seed in ((600, 0x7FFF), (300, 0x3A21)):
+        if cycle != start:
+            plan.write(SEED, seed, at=cycle + 2)
+            plan.write(CTRL, 0x1, at=cycle + 12, label="restart")
+            cycle += 40
+            if simulate_axi_only(plan)["restart"] + 1 > cycle:
+                raise ValueError("restart after the second read began")
+        sector = Sector(rng, channel, seed)
+        for index in range(count + trail):
+            x0, x1, data = sector.pair()
+            plan.pair(cycle, x0, x1, data if index < count else None)
+            cycle += 1
+    return plan, LATENCY + trail
+
+
+def run_main_tap8(rng):
+    return main_tap_reads(rng, 8)
+
+
+def run_main_tap6(rng):
+    return main_tap_reads(rng, 6)
+
+
+def run_sync_offset(rng):
+    plan = Plan(DEPTH)
+    plan.write(SYNC, SYNC_MARK)
+    setup_levels(plan)
+    start = last_write_edge(plan) + 4
+    channel = Channel(rng, 0.5)
+
+    # 200 preamble bits end the mark on the later bit of a pair, 201 on the
+    # earlier bit, so that the later bit is the first data bit
+    sector = Sector(rng, channel, 0x7FFF, preamble=200)
+    end = plan.stream(start, sector, 300)
+    plan.write(SEED, 0x5A3C, at=end + 2)
+    plan.write(CTRL, 0x1, at=end + 12, label="restart")
+    begin = end + 60
+    if simulate_axi_only(plan)["restart"] + 1 > begin:
+        raise ValueError("restart after the second read began")
+    sector = Sector(rng, channel, 0x5A3C, preamble=201)
+    cycle = plan.stream(begin, sector, 300)
+    plan.read(PAIRS, at=cycle + 20)
+    return plan, LATENCY
+
+
+def run_restart_drain(rng):
+    plan = Plan(DEPTH)
+    plan.write(SEED, 0x3C3C)
+    plan.write(SYNC, SYNC_MARK)
+    setup_levels(plan)
+    start = last_write_edge(plan) + 4
+    channel = Channel(rng, 0.5)
+
+    # Restart pulse about 60 clocks after read A's last pair, while about 80
+    # of its pairs are still in the path memory
+    sector = Sector(rng, channel, 0x3C3C)
+    last = plan.stream(start, sector, 400) - 1
+    plan.write(SEED, 0x0421, at=last + 30)
+    plan.write(CTRL, 0x1, at=last + 52, label="restart")
+    pulse = simulate_axi_only(plan)["restart"]
+    if not 55 <= pulse - last <= 65:
+        raise ValueError("restart pulse %d clocks after read A" % (pulse - last))
+    sector = Sector(rng, channel, 0x0421)
+    cycle = plan.stream(last + 100, sector, 300)
+    plan.read(PAIRS, at=cycle + 20)
+    return plan, LATENCY
+
+
+def join_plan(rng, history):
+    """Reads A, B and C of one sector. B starts after eight idle clocks and
+    C after one. The first samples of B and C come from a channel whose
+    previous bits are history applied to the end of the read before."""
+    plan = Plan(DEPTH)
+    plan.write(SYNC, SYNC_MARK)
+    setup_levels(plan)
+    start = last_write_edge(plan) + 4
+    zero = RESET_CYCLES + 1
+    channel = Channel(rng, 0.0)
+    sector = Sector(rng, channel, 0x7FFF)
+
+    def word(cycle):
+        return cycle + 6 - zero
+
+    # A ends in word 31 of bank 0, B starts in word 8 of bank 1
+    count = 300
+    while word(start + count - 1) % 128 != 31:
+        count += 1
+    cycle = plan.stream(start, sector, count)
+    ends = [cycle - 1]
+    for gap, length in ((8, 150), (1, 150)):
+        cycle += gap
+        channel.symbols = [-s if history >> index & 1 else s
+                           for index, s in enumerate(channel.symbols)]
+        cycle = plan.stream(cycle, sector, length)
+        ends.append(cycle - 1)
+    plan.read(PAIRS, at=cycle + 20)
+    return plan, ends
+
+
+JOIN_HISTORY = 0x7
+
+
+def run_read_join(rng):
+    plan, _ = join_plan(rng, JOIN_HISTORY)
+    return plan, LATENCY
+
+
+def run_axi_reset_short(rng):
+    plan = Plan(DEPTH)
+    plan.write(GAINS, 0x0507)
+    plan.write(CTRL, 0x2)
+    plan.write(SEED, 0x2222)
+    plan.write(SYNC, SYNC_MARK)
+    setup_levels(plan)
+    start = last_write_edge(plan) + 4
+    channel = Channel(rng, 1.0)
+    sector = Sector(rng, channel, 0x2222)
+
+    # Every group away from its default while the data stream
+    at = start + 200
+    plan.write(SLICER, 0x0C, at=at)
+    plan.write(coef_address(1), 0x04, at=at)
+    plan.write(coef_address(2), 0xFE, at=at)
+    plan.write(SEED, 0x0BAD, at=at)
+    plan.write(SYNC, 0x1A7D, at=at)
+
+    # axi_rst_n low for one axi_clk cycle, sampled at exactly one edge
+    low = start + 500 + (start + 1) % 2
+    high = low + 2
+    plan.axi_rst_n[low] = 0
+    plan.axi_rst_n[low + 1] = 0
+    cycle = start
+    while cycle < low + 250:
         x0, x1, data = sector.pair()
-        plan.pair(cycle, x0, x1, data if index < count - 4 else None)
+        plan.pair(cycle, x0, x1, data if cycle + 8 < low else None)
         cycle += 1
-    return plan, LATENCY + 4
+
+    # Accesses presented in the first cycle after the reset ends
+    for addr in (ID, CTRL, SLICER, GAINS, SEED, SYNC, coef_address(0),
+                 coef_address(1), coef_address(2), ref_address(0),
+                 ref_address(31)):
+        plan.read(addr, at=high)
+    plan.write(coef_address(3), 0x05, at=high)
+    plan.read(coef_address(3), at=high + 60)
+
+    # Reprogrammed after the reset, a new sector decodes again
+    setup_levels(plan, at=cycle + 2)
+    plan.write(SYNC, SYNC_MARK, at=cycle + 2)
+    plan.write(SEED, 0x6543, at=cycle + 2)
+    plan.write(CTRL, 0x1, at=cycle + 2, label="restart")
+    begin = simulate_axi_only(plan)["restart"] + 20
+    sector = Sector(rng, channel, 0x6543)
+    cycle = plan.stream(begin, sector, 300)
+    plan.read(PAIRS, at=cycle + 20)
+    return plan, LATENCY
+
+
+def run_search_write(rng):
+    plan = Plan(DEPTH)
+    plan.write(SYNC, 0x1A7D)
+    plan.write(SEED, 0x1111)
+    setup_levels(plan)
+    start = last_write_edge(plan) + 4
+    channel = Channel(rng, 0.5)
+
+    # SYNC and SEED change while the preamble passes the descrambler
+    sector = Sector(rng, channel, 0x5D2E, preamble=400)
+    plan.write(SYNC, SYNC_MARK, at=start + 170, label="sync")
+    plan.write(SEED, 0x5D2E, at=start + 190, label="seed")
+    cycle = plan.stream(start, sector, 500)
+    edges = simulate_axi_only(plan)
+    if not start + 139 < edges["sync"] < edges["seed"] < start + 200 + 139:
+        raise ValueError("SYNC and SEED writes outside the search")
+
+    # A read that ends with the mark on its last bit, and SEED written in
+    # the gap before the next read, whose first bit is the first data bit
+    plan.write(SEED, 0x7777, at=cycle + 2)
+    plan.write(CTRL, 0x1, at=cycle + 10, label="restart")
+    begin = cycle + 40
+    sector = Sector(rng, channel, 0x0C0C)
+    last = plan.stream(begin, sector, (PREAMBLE_BITS + 16) // 2) - 1
+    plan.write(SEED, 0x0C0C, at=last + 139 + 6, label="gap_seed")
+    begin = last + 40
+    edges = simulate_axi_only(plan)
+    if not edges["restart"] < last - 40 \
+            or not last + 139 <= edges["gap_seed"] < begin + 139:
+        raise ValueError("SEED write outside the gap after the mark")
+    cycle = plan.stream(begin, sector, 200)
+    plan.read(PAIRS, at=cycle + 20)
+    return plan, LATENCY
+
+
+def run_restart_twice(rng):
+    plan = Plan(DEPTH)
+    plan.write(SEED, 0x2468)
+    plan.write(SYNC, SYNC_MARK)
+    setup_levels(plan)
+    start = last_write_edge(plan) + 4
+    channel = Channel(rng, 0.5)
+
+    # A restart in read A tags a pair in mid-data
+    plan.write(CTRL, 0x1, at=start + 300, label="restart_one")
+    sector = Sector(rng, channel, 0x2468)
+    tagged = simulate_axi_only(plan)["restart_one"] + 1
+    plan.stream(start, sector, tagged - start)
+
+    # From the tagged pair on, the bits leave as recorded
+    last = tagged + 40
+    for cycle in range(tagged, last + 1):
+        x0, x1, _ = sector.pair()
+        plan.pair(cycle, x0, x1, sector.recorded)
+
+    # Two more restarts in the gap, before the first tag reaches the
+    # descrambler; read B's first pair carries one tag
+    plan.write(SEED, 0x1357, at=last + 2)
+    plan.write(CTRL, 0x1, at=last + 10, label="restart_two")
+    plan.write(CTRL, 0x1, at=last + 16, label="restart_three")
+    begin = last + 50
+    edges = simulate_axi_only(plan)
+    if not edges["restart_two"] < edges["restart_three"] < begin - 1 \
+            or begin > tagged + 139:
+        raise ValueError("restarts outside the gap")
+    sector = Sector(rng, channel, 0x1357)
+    cycle = plan.stream(begin, sector, 300)
+    plan.read(PAIRS, at=cycle + 20)
+    return plan, LATENCY
 
 
 def run_saturation(rng):
@@ -762,6 +1032,7 @@ def run_noise(rng):
     plan = Plan(DEPTH)
     plan.write(GAINS, 0x0608)
     plan.write(CTRL, 0x2)
+    plan.write(SYNC, SYNC_MARK)
     setup_levels(plan)
 
     # Every tap carries a coefficient, so that a tap chain that moves during
@@ -792,6 +1063,7 @@ def run_level_offset(rng):
     plan = Plan(DEPTH)
     plan.write(GAINS, 0x0508)
     plan.write(CTRL, 0x2)
+    plan.write(SYNC, SYNC_MARK)
 
     # Levels 7 above the noiseless samples put the errors of many branches
     # at exactly -7, the largest that is not clipped
@@ -814,9 +1086,16 @@ RUNS = {
     "config_stream": run_config_stream,
     "restart": run_restart,
     "main_tap8": run_main_tap8,
+    "main_tap6": run_main_tap6,
     "saturation": run_saturation,
     "noise": run_noise,
     "level_offset": run_level_offset,
+    "sync_offset": run_sync_offset,
+    "restart_drain": run_restart_drain,
+    "read_join": run_read_join,
+    "axi_reset_short": run_axi_reset_short,
+    "search_write": run_search_write,
+    "restart_twice": run_restart_twice,
 }
 
 

@@ -35,6 +35,7 @@ def register_defaults(eq_taps=EQ_TAPS):
         "kp": 0xA,
         "ki": 0x2,
         "seed": 0x7FFF,
+        "sync": 0x0000,
         "coef": coefs,
         "ref": [0] * 32,
     }
@@ -95,6 +96,8 @@ class Axi:
             return ("gains", None, True)
         if offset == 0x010:
             return ("seed", None, True)
+        if offset == 0x014:
+            return ("sync", None, True)
         if offset == 0x020:
             return ("status", None, False)
         if offset == 0x024:
@@ -114,7 +117,7 @@ class Axi:
         name, index, _ = target
         regs = self.regs
         if name == "id":
-            value = 0x52430001 | (self.eq_taps << 8)
+            value = 0x52430002 | (self.eq_taps << 8)
         elif name == "ctrl":
             value = regs["loop_enable"] << 1
         elif name == "slicer":
@@ -123,6 +126,8 @@ class Axi:
             value = regs["kp"] | (regs["ki"] << 8)
         elif name == "seed":
             value = regs["seed"]
+        elif name == "sync":
+            value = regs["sync"]
         elif name == "status":
             value = core.eq_saturated | (core.freq_saturated << 1)
         elif name == "freq":
@@ -171,6 +176,9 @@ class Axi:
             groups.add("tr")
         elif name == "seed":
             regs["seed"] = merge(regs["seed"], 0x7FFF)
+            groups.add("descr")
+        elif name == "sync":
+            regs["sync"] = merge(regs["sync"], 0xFFFF)
             groups.add("descr")
         elif name == "coef":
             regs["coef"][index] = merge(regs["coef"][index], 0xFF)
@@ -258,6 +266,7 @@ class Core:
         self.copy_ki = defaults["ki"]
         self.copy_loop_enable = defaults["loop_enable"]
         self.copy_seed = defaults["seed"]
+        self.copy_sync = defaults["sync"]
         self.restart_pulse = 0
         self.clear_pulse = 0
 
@@ -269,6 +278,15 @@ class Core:
         self.x_valid = 0
         self.x0 = 0
         self.x1 = 0
+
+        # Read start and restart tag of each step, as (start, tag)
+        self.accepted_before = 0
+        self.x_step = (0, 0)
+        self.tap_step = (0, 0)
+        self.y_step = (0, 0)
+        self.s_step = (0, 0)
+        self.cand_step = (0, 0)
+        self.dec_step = (0, 0)
 
         # Equalizer history: (sample, coefficient vector used for it)
         self.history = [(0, [0] * 14) for _ in range(16)]
@@ -306,9 +324,14 @@ class Core:
         # Path memory, indexed by clocks since the core reset ended
         self.words = []
         self.bank_cache = {}
+        self.newest_best = 0
 
-        # Descrambler and port registers
+        # Restart, mark search, descrambler and port registers
         self.pending = 1
+        self.searching = 1
+        self.search_count = 0
+        self.search_bits = 0
+        self.load_seed = 0
         self.scrambler = 0
         self.nrz_valid = 0
         self.nrz_data = 0
@@ -334,9 +357,9 @@ class Core:
     def start_state(self, phase):
         """Best state of the newest valid step written before phase began."""
         for index in range(min(32 * phase, len(self.words)) - 1, -1, -1):
-            valid, _, best = self.words[index]
-            if valid:
-                return best
+            word = self.words[index]
+            if word["valid"]:
+                return word["best"]
         return 0
 
     def trace_bank(self, phase, state):
@@ -346,16 +369,20 @@ class Core:
         for address in range(31, -1, -1):
             held[address] = state
             index = 32 * phase + address
-            if 0 <= index < len(self.words):
-                valid, decisions, _ = self.words[index]
+            if phase < 0 or not 0 <= index < len(self.words):
+                continue
+            word = self.words[index]
+            if not word["valid"]:
+                continue
+            if word["start"]:
+                state = word["saved"]
             else:
-                valid = 0
-            if phase >= 0 and valid:
-                choice = decisions >> (2 * state) & 3
+                choice = word["decisions"] >> (2 * state) & 3
                 state = 4 * choice + (state >> 2)
         return held, state
 
     def decoded(self, index):
+        """Bits of the step in word index and its restart tag."""
         phase = index // 32
         if phase not in self.bank_cache:
             start = self.start_state(phase + 2)
@@ -363,7 +390,39 @@ class Core:
             held, _ = self.trace_bank(phase, state)
             self.bank_cache[phase] = held
         state = self.bank_cache[phase][index % 32]
-        return (state >> 1) & 1, state & 1
+        return (state >> 1) & 1, state & 1, self.words[index]["tag"]
+
+    # ------------------------------------------------------------------
+    # Mark search and descrambler
+    # ------------------------------------------------------------------
+
+    def descramble(self, bits, tag):
+        if tag:
+            self.searching = 1
+            self.search_count = 0
+            self.search_bits = 0
+        out = []
+        for bit in bits:
+            if self.searching:
+                out.append(bit)
+                self.search_bits = ((self.search_bits << 1) | bit) & 0xFFFF
+                self.search_count += 1
+                if self.search_count >= 16 \
+                        and self.search_bits == self.copy_sync:
+                    self.searching = 0
+                    self.load_seed = 1
+                continue
+
+            # The first data bit takes the seed that the copy holds when
+            # that bit is at the descrambler, which may be a pair later
+            if self.load_seed:
+                self.scrambler = self.copy_seed
+                self.load_seed = 0
+            state = self.scrambler
+            feedback = (state >> 14 ^ state >> 13) & 1
+            out.append(bit ^ feedback)
+            self.scrambler = ((state << 1) | feedback) & 0x7FFF
+        return out
 
     # ------------------------------------------------------------------
     # One core edge
@@ -393,6 +452,7 @@ class Core:
             self.copy_loop_enable = regs["loop_enable"]
         if "descr" in load:
             self.copy_seed = regs["seed"]
+            self.copy_sync = regs["sync"]
 
     def advance(self, inp, restart, clear):
         # Current-cycle values used by the next state
@@ -407,12 +467,26 @@ class Core:
         freq_event = self.freq_event
         cand_loaded = self.cand_loaded
         dec_valid, dec = self.dec_valid, self.dec
+        s_step, cand_step, dec_step = self.s_step, self.cand_step, self.dec_step
 
-        # ADC input register
-        self.x_valid = int(inp["adc_valid"])
-        if inp["adc_valid"]:
+        # ADC input register, read start and restart tag
+        accepted = int(inp["adc_valid"])
+        self.x_valid = accepted
+        if accepted:
             self.x0 = signed(inp["adc_data0"], 6)
             self.x1 = signed(inp["adc_data1"], 6)
+        start = int(accepted and not self.accepted_before)
+        tag = int(accepted and self.pending)
+        self.pending = int(restart or (self.pending and not accepted))
+        self.accepted_before = accepted
+
+        # Step flags follow the valid flags
+        self.dec_step = cand_step if cand_loaded else (0, 0)
+        self.cand_step = s_step
+        self.s_step = self.y_step
+        self.y_step = self.tap_step
+        self.tap_step = self.x_step
+        self.x_step = (start, tag)
 
         # Tap chain, coefficients of the copy while in the ADC register
         self.tap_valid = x_valid
@@ -499,12 +573,14 @@ class Core:
             self.check_modulo(self.cand)
         self.cand_loaded = s_valid
         if s_valid:
+            # A read's first step starts from equal path metrics
+            base = [0] * 16 if s_step[0] else metric_now
             fresh = []
             for state in range(16):
                 row = []
                 for p in range(4):
                     previous = 4 * p + (state >> 2)
-                    row.append(metric_now[previous]
+                    row.append(base[previous]
                                + q0[8 * p + (state >> 1)]
                                + q1[16 * (p & 1) + state])
                 fresh.append(row)
@@ -514,26 +590,27 @@ class Core:
         best = 0
         if dec_valid:
             best = metric_held.index(min(metric_held))
-        self.words.append((dec_valid, dec, best))
+        read_start = int(dec_valid and dec_step[0])
+        self.words.append({
+            "valid": dec_valid,
+            "decisions": dec,
+            "best": best,
+            "start": read_start,
+            "saved": self.newest_best if read_start else 0,
+            "tag": int(dec_valid and dec_step[1]),
+        })
+        if dec_valid:
+            self.newest_best = best
 
-        # Descrambler on the decoded pair of this cycle
+        # Mark search and descrambler on the decoded pair of this cycle
         index = len(self.words) - 1 - 133
         valid = 0
         data = 0
-        if index >= 0 and self.words[index][0]:
-            early, late = self.decoded(index)
-            if self.pending:
-                self.scrambler = self.copy_seed
-            state = self.scrambler
-            bits = []
-            for bit in (early, late):
-                feedback = (state >> 14 ^ state >> 13) & 1
-                bits.append(bit ^ feedback)
-                state = ((state << 1) | feedback) & 0x7FFF
-            self.scrambler = state
+        if index >= 0 and self.words[index]["valid"]:
+            early, late, tagged = self.decoded(index)
+            bits = self.descramble((early, late), tagged)
             valid = 1
             data = bits[0] | bits[1] << 1
-        self.pending = int(restart or (self.pending and not valid))
         self.nrz_valid = valid
         self.nrz_data = data
 

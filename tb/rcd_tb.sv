@@ -329,7 +329,11 @@ module rcd_tb;
     end
 
     // Written data
-    expected_lag = (test == "main_tap8") ? LATENCY + 4 : LATENCY;
+    case (test)
+      "main_tap8": expected_lag = LATENCY + 4;
+      "main_tap6": expected_lag = LATENCY + 3;
+      default:     expected_lag = LATENCY;
+    endcase
     data_lag = -1;
     for (int lag = LAG_LOW; lag <= LAG_HIGH; lag++) begin
       if (data_lag < 0 && lag_seen[lag] > 0 && lag_wrong[lag] == 0) begin
