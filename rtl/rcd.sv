@@ -44,11 +44,13 @@ module rcd #(
   logic [5:0] x0;
   logic [5:0] x1;
   logic       x_valid;
+  logic       x_tag;
 
   // Equalized samples
   logic [7:0] y0;
   logic [7:0] y1;
   logic       y_valid;
+  logic       y_tag;
   logic       eq_sat_event;
 
   // Timing loop status
@@ -59,16 +61,20 @@ module rcd #(
   logic [32*6-1:0] q0;
   logic [32*6-1:0] q1;
   logic            q_valid;
+  logic            q_tag;
 
   // Decisions and best state
   logic [31:0] dec;
   logic        dec_valid;
+  logic        dec_start;
+  logic        dec_tag;
   logic [3:0]  best_state;
   logic        best_valid;
 
   // Decoded bits
   logic [1:0] bits;
   logic       bits_valid;
+  logic       bits_tag;
 
   // Register interface
   logic        axi_rst_q;
@@ -90,6 +96,7 @@ module rcd #(
   logic [3:0]      ki_cfg;
   logic            loop_enable_cfg;
   logic [14:0]     seed_cfg;
+  logic [15:0]     sync_cfg;
   logic            load_eq;
   logic            load_bmu;
   logic            load_tr;
@@ -100,16 +107,18 @@ module rcd #(
   assign scan_out = '0;
 
   rcd_adc_in u_adc_in (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .rst_n      (rst_n),
-    .adc_data0  (adc_data0),
-    .adc_data1  (adc_data1),
-    .adc_valid  (adc_valid),
-    .core_rst_n (core_rst_n),
-    .x0         (x0),
-    .x1         (x1),
-    .x_valid    (x_valid)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .rst_n         (rst_n),
+    .adc_data0     (adc_data0),
+    .adc_data1     (adc_data1),
+    .adc_valid     (adc_valid),
+    .restart_pulse (restart_pulse),
+    .core_rst_n    (core_rst_n),
+    .x0            (x0),
+    .x1            (x1),
+    .x_valid       (x_valid),
+    .x_tag         (x_tag)
   );
 
   rcd_eq #(
@@ -121,11 +130,13 @@ module rcd #(
     .x0         (x0),
     .x1         (x1),
     .x_valid    (x_valid),
+    .x_tag      (x_tag),
     .coef_cfg   (coef_cfg),
     .load_cfg   (load_eq),
     .y0         (y0),
     .y1         (y1),
     .y_valid    (y_valid),
+    .y_tag      (y_tag),
     .sat_event  (eq_sat_event)
   );
 
@@ -153,11 +164,13 @@ module rcd #(
     .y0         (y0),
     .y1         (y1),
     .y_valid    (y_valid),
+    .y_tag      (y_tag),
     .ref_cfg    (ref_cfg),
     .load_cfg   (load_bmu),
     .q0         (q0),
     .q1         (q1),
-    .q_valid    (q_valid)
+    .q_valid    (q_valid),
+    .q_tag      (q_tag)
   );
 
   rcd_acs u_acs (
@@ -167,8 +180,11 @@ module rcd #(
     .q0         (q0),
     .q1         (q1),
     .q_valid    (q_valid),
+    .q_tag      (q_tag),
     .dec        (dec),
     .dec_valid  (dec_valid),
+    .dec_start  (dec_start),
+    .dec_tag    (dec_tag),
     .best_state (best_state),
     .best_valid (best_valid)
   );
@@ -179,23 +195,27 @@ module rcd #(
     .core_rst_n (core_rst_n),
     .dec        (dec),
     .dec_valid  (dec_valid),
+    .dec_start  (dec_start),
+    .dec_tag    (dec_tag),
     .best_state (best_state),
     .best_valid (best_valid),
     .bits       (bits),
-    .bits_valid (bits_valid)
+    .bits_valid (bits_valid),
+    .bits_tag   (bits_tag)
   );
 
   rcd_descr u_descr (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .core_rst_n    (core_rst_n),
-    .bits          (bits),
-    .bits_valid    (bits_valid),
-    .seed_cfg      (seed_cfg),
-    .load_cfg      (load_descr),
-    .restart_pulse (restart_pulse),
-    .nrz_data      (nrz_data),
-    .nrz_valid     (nrz_valid)
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .core_rst_n (core_rst_n),
+    .bits       (bits),
+    .bits_valid (bits_valid),
+    .bits_tag   (bits_tag),
+    .seed_cfg   (seed_cfg),
+    .sync_cfg   (sync_cfg),
+    .load_cfg   (load_descr),
+    .nrz_data   (nrz_data),
+    .nrz_valid  (nrz_valid)
   );
 
   rcd_axi u_axi (
@@ -255,6 +275,7 @@ module rcd #(
     .ki_cfg          (ki_cfg),
     .loop_enable_cfg (loop_enable_cfg),
     .seed_cfg        (seed_cfg),
+    .sync_cfg        (sync_cfg),
     .load_eq         (load_eq),
     .load_bmu        (load_bmu),
     .load_tr         (load_tr),

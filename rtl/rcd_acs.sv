@@ -9,8 +9,11 @@ module rcd_acs (
   input  logic [32*6-1:0] q0,
   input  logic [32*6-1:0] q1,
   input  logic            q_valid,
+  input  logic            q_tag,
   output logic [31:0]     dec,
   output logic            dec_valid,
+  output logic            dec_start,
+  output logic            dec_tag,
   output logic [3:0]      best_state,
   output logic            best_valid
 );
@@ -65,21 +68,30 @@ module rcd_acs (
   // --------------------------------------------------------------------------
 
   logic cand_valid;
+  logic cand_tag;
   logic group_valid;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       cand_valid  <= 1'b0;
+      cand_tag    <= 1'b0;
       dec_valid   <= 1'b0;
+      dec_tag     <= 1'b0;
       group_valid <= 1'b0;
       best_valid  <= 1'b0;
     end else begin
       cand_valid  <= q_valid;
+      cand_tag    <= q_tag;
       dec_valid   <= cand_valid;
+      dec_tag     <= cand_tag;
       group_valid <= dec_valid;
       best_valid  <= group_valid;
     end
   end
+
+  // A step starts a read when no step came in the cycle before it, which
+  // group_valid still shows. A core reset clears both flags.
+  assign dec_start = dec_valid && !group_valid;
 
   // --------------------------------------------------------------------------
   // Compare and select
@@ -102,9 +114,16 @@ module rcd_acs (
 
   // States 4g .. 4g+3 share the predecessors g, g+4, g+8 and g+12, so each
   // group of four states is one butterfly with its own clock gate.
+  //
+  // The candidates clear in the cycle after a read's last step, at the edge
+  // that takes its decisions and metrics, so the next read's first step
+  // sees every metric as zero. The clear comes from flops and uses the
+  // synchronous reset, which keeps the loop free of an extra gate.
   logic cand_enable;
+  logic cand_load;
 
-  assign cand_enable = q_valid || !core_rst_n;
+  assign cand_enable = q_valid || cand_valid || !core_rst_n;
+  assign cand_load = q_valid && core_rst_n;
 
   for (genvar g = 0; g < 4; g++) begin : g_group
     logic                 cand_clk;
@@ -134,7 +153,7 @@ module rcd_acs (
     );
 
     always_ff @(posedge cand_clk) begin
-      if (!core_rst_n) begin
+      if (!cand_load) begin
         cand_q <= '0;
       end else begin
         cand_q <= cand_next;

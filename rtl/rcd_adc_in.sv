@@ -1,5 +1,5 @@
 // ============================================================================
-// rcd_adc_in.sv: ADC port registers and core reset
+// rcd_adc_in.sv: ADC port registers, core reset and restart tag
 // ============================================================================
 
 module rcd_adc_in (
@@ -9,10 +9,12 @@ module rcd_adc_in (
   input  logic [5:0] adc_data0,
   input  logic [5:0] adc_data1,
   input  logic       adc_valid,
+  input  logic       restart_pulse,
   output logic       core_rst_n,
   output logic [5:0] x0,
   output logic [5:0] x1,
-  output logic       x_valid
+  output logic       x_valid,
+  output logic       x_tag
 );
 
   // Core reset register
@@ -22,11 +24,29 @@ module rcd_adc_in (
 
   // A pair is dropped when the core enters reset in the next cycle, so that
   // no unit is handed a pair while it is itself in reset.
+  logic accept;
+
+  assign accept = adc_valid & rst_n;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       x_valid <= 1'b0;
     end else begin
-      x_valid <= adc_valid & rst_n;
+      x_valid <= accept;
+    end
+  end
+
+  // Restart tag, carried by the first pair accepted while a restart is
+  // pending
+  logic restart_pending;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      restart_pending <= 1'b1;
+      x_tag <= 1'b0;
+    end else begin
+      restart_pending <= restart_pulse | (restart_pending & !accept);
+      x_tag <= accept & restart_pending;
     end
   end
 

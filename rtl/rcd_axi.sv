@@ -59,7 +59,7 @@ module rcd_axi (
   logic        w_ready;
   logic        w_accept;
   logic        w_clk;
-  logic [14:0] w_data;
+  logic [15:0] w_data;
   logic [1:0]  w_strb;
 
   logic b_valid;
@@ -111,20 +111,20 @@ module rcd_axi (
     .gclk    (w_clk)
   );
 
-  // No writable field lies above bit 14, so only the two low lanes are held
+  // No writable field lies above bit 15, so only the two low lanes are held
   always_ff @(posedge w_clk) begin
-    w_data <= s_axi_wdata[14:0];
+    w_data <= s_axi_wdata[15:0];
     w_strb <= s_axi_wstrb[1:0];
   end
 
   // Byte offsets and the upper lanes are ignored
-  logic [22:0] unused_input;
-  assign unused_input = {s_axi_awaddr[1:0], s_axi_araddr[1:0], s_axi_wstrb[3:2], s_axi_wdata[31:15]};
+  logic [21:0] unused_input;
+  assign unused_input = {s_axi_awaddr[1:0], s_axi_araddr[1:0], s_axi_wstrb[3:2], s_axi_wdata[31:16]};
 
   // Write request
   assign wr_en   = aw_full & w_full & !b_valid & axi_rst_q;
   assign wr_addr = {aw_word, 2'b00};
-  assign wr_data = {17'b0, w_data};
+  assign wr_data = {16'b0, w_data};
   assign wr_strb = {2'b0, w_strb};
 
   // Write response

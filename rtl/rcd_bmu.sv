@@ -9,11 +9,13 @@ module rcd_bmu (
   input  logic [7:0]      y0,
   input  logic [7:0]      y1,
   input  logic            y_valid,
+  input  logic            y_tag,
   input  logic [32*8-1:0] ref_cfg,
   input  logic            load_cfg,
   output logic [32*6-1:0] q0,
   output logic [32*6-1:0] q1,
-  output logic            q_valid
+  output logic            q_valid,
+  output logic            q_tag
 );
 
   // --------------------------------------------------------------------------
@@ -85,8 +87,10 @@ module rcd_bmu (
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       q_valid <= 1'b0;
+      q_tag   <= 1'b0;
     end else begin
       q_valid <= y_valid;
+      q_tag   <= y_tag;
     end
   end
 

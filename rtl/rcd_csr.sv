@@ -28,6 +28,7 @@ module rcd_csr #(
   output logic [3:0]      ki_cfg,
   output logic            loop_enable_cfg,
   output logic [14:0]     seed_cfg,
+  output logic [15:0]     sync_cfg,
   output logic            load_eq,
   output logic            load_bmu,
   output logic            load_tr,
@@ -46,6 +47,7 @@ module rcd_csr #(
   localparam logic [9:0] SLICER_WORD = 10'h002;
   localparam logic [9:0] GAINS_WORD  = 10'h003;
   localparam logic [9:0] SEED_WORD   = 10'h004;
+  localparam logic [9:0] SYNC_WORD   = 10'h005;
   localparam logic [9:0] STATUS_WORD = 10'h008;
   localparam logic [9:0] FREQ_WORD   = 10'h009;
   localparam logic [9:0] PAIRS_WORD  = 10'h00A;
@@ -53,7 +55,7 @@ module rcd_csr #(
   localparam logic [4:0] REF_BLOCK   = 5'h01;
 
   localparam logic [4:0]  TAP_COUNT = 5'(EQ_TAPS);
-  localparam logic [31:0] ID_VALUE  = {16'h5243, 8'(EQ_TAPS), 8'h01};
+  localparam logic [31:0] ID_VALUE  = {16'h5243, 8'(EQ_TAPS), 8'h02};
 
   // ==========================================================================
   // Write decode
@@ -68,6 +70,8 @@ module rcd_csr #(
   logic               ki_write;
   logic               seed_low_write;
   logic               seed_high_write;
+  logic               sync_low_write;
+  logic               sync_high_write;
   logic [EQ_TAPS-1:0] coef_write;
   logic [31:0]        ref_write;
   logic               restart_request;
@@ -81,6 +85,7 @@ module rcd_csr #(
                | (wr_word == SLICER_WORD)
                | (wr_word == GAINS_WORD)
                | (wr_word == SEED_WORD)
+               | (wr_word == SYNC_WORD)
                | wr_coef
                | wr_ref;
 
@@ -91,6 +96,8 @@ module rcd_csr #(
   assign ki_write        = wr_en & (wr_word == GAINS_WORD) & wr_strb[1];
   assign seed_low_write  = wr_en & (wr_word == SEED_WORD) & wr_strb[0];
   assign seed_high_write = wr_en & (wr_word == SEED_WORD) & wr_strb[1];
+  assign sync_low_write  = wr_en & (wr_word == SYNC_WORD) & wr_strb[0];
+  assign sync_high_write = wr_en & (wr_word == SYNC_WORD) & wr_strb[1];
 
   for (genvar i = 0; i < EQ_TAPS; i++) begin : g_coef_write
     assign coef_write[i] = wr_en & wr_coef & (wr_word[3:0] == 4'(i)) & wr_strb[0];
@@ -265,6 +272,44 @@ module rcd_csr #(
 
   assign seed_cfg = {seed_high, seed_low};
 
+  // Sync mark
+  logic       sync_low_clk;
+  logic       sync_high_clk;
+  logic [7:0] sync_low;
+  logic [7:0] sync_high;
+
+  rcd_cg u_sync_low_cg (
+    .clk     (axi_clk),
+    .en      (sync_low_write | !axi_rst_q),
+    .scan_en (scan_en),
+    .gclk    (sync_low_clk)
+  );
+
+  always_ff @(posedge sync_low_clk) begin
+    if (!axi_rst_q) begin
+      sync_low  <= 8'h00;
+    end else begin
+      sync_low  <= wr_data[7:0];
+    end
+  end
+
+  rcd_cg u_sync_high_cg (
+    .clk     (axi_clk),
+    .en      (sync_high_write | !axi_rst_q),
+    .scan_en (scan_en),
+    .gclk    (sync_high_clk)
+  );
+
+  always_ff @(posedge sync_high_clk) begin
+    if (!axi_rst_q) begin
+      sync_high <= 8'h00;
+    end else begin
+      sync_high <= wr_data[15:8];
+    end
+  end
+
+  assign sync_cfg = {sync_high, sync_low};
+
   // ==========================================================================
   // Load strobes
   // ==========================================================================
@@ -281,7 +326,7 @@ module rcd_csr #(
       load_eq    <= |coef_write;
       load_bmu   <= |ref_write;
       load_tr    <= ctrl_write | slicer_write | kp_write | ki_write;
-      load_descr <= seed_low_write | seed_high_write;
+      load_descr <= seed_low_write | seed_high_write | sync_low_write | sync_high_write;
     end
   end
 
@@ -373,8 +418,8 @@ module rcd_csr #(
   logic [31:0] pairs_read;
 
   // Reads have no side effect, and no register reaches the upper lanes
-  logic [23:0] unused_request;
-  assign unused_request = {rd_en, rd_addr[1:0], wr_addr[1:0], wr_strb[3:2], wr_data[31:15]};
+  logic [22:0] unused_request;
+  assign unused_request = {rd_en, rd_addr[1:0], wr_addr[1:0], wr_strb[3:2], wr_data[31:16]};
 
   assign rd_word = rd_addr[11:2];
   assign rd_coef = (rd_word[9:4] == COEF_BLOCK) & ({1'b0, rd_word[3:0]} < TAP_COUNT);
@@ -406,6 +451,7 @@ module rcd_csr #(
       SLICER_WORD: rd_data = {25'b0, threshold_cfg};
       GAINS_WORD:  rd_data = {20'b0, ki_cfg, 4'b0, kp_cfg};
       SEED_WORD:   rd_data = {17'b0, seed_cfg};
+      SYNC_WORD:   rd_data = {16'b0, sync_cfg};
       STATUS_WORD: rd_data = status_read;
       FREQ_WORD:   rd_data = freq_read;
       PAIRS_WORD:  rd_data = pairs_read;

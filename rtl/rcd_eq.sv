@@ -11,11 +11,13 @@ module rcd_eq #(
   input  logic [5:0]      x0,
   input  logic [5:0]      x1,
   input  logic            x_valid,
+  input  logic            x_tag,
   input  logic [14*8-1:0] coef_cfg,
   input  logic            load_cfg,
   output logic [7:0]      y0,
   output logic [7:0]      y1,
   output logic            y_valid,
+  output logic            y_tag,
   output logic            sat_event
 );
 
@@ -110,6 +112,7 @@ module rcd_eq #(
 
   logic  tap_clk;
   logic  tap_valid;
+  logic  tap_tag;
   word_t tap_sum   [EQ_TAPS+1];
   word_t tap_carry [EQ_TAPS+1];
 
@@ -232,8 +235,10 @@ module rcd_eq #(
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       tap_valid <= 1'b0;
+      tap_tag   <= 1'b0;
     end else begin
       tap_valid <= x_valid;
+      tap_tag   <= x_tag;
     end
   end
 
@@ -269,9 +274,11 @@ module rcd_eq #(
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       y_valid   <= 1'b0;
+      y_tag     <= 1'b0;
       sat_event <= 1'b0;
     end else begin
       y_valid   <= tap_valid;
+      y_tag     <= tap_tag;
       sat_event <= tap_valid & (saturated[0] | saturated[1]);
     end
   end

@@ -8,10 +8,13 @@ module rcd_pm (
   input  logic        core_rst_n,
   input  logic [31:0] dec,
   input  logic        dec_valid,
+  input  logic        dec_start,
+  input  logic        dec_tag,
   input  logic [3:0]  best_state,
   input  logic        best_valid,
   output logic [1:0]  bits,
-  output logic        bits_valid
+  output logic        bits_valid,
+  output logic        bits_tag
 );
 
   // --------------------------------------------------------------------------
@@ -34,13 +37,50 @@ module rcd_pm (
   assign address = count[4:0];
 
   // --------------------------------------------------------------------------
+  // Newest best state
+  // --------------------------------------------------------------------------
+
+  logic       best_clk;
+  logic       best_enable;
+  logic [3:0] best_last;
+  logic [3:0] start_state;
+  logic [3:0] saved_state;
+
+  assign best_enable = best_valid || !core_rst_n;
+
+  rcd_cg u_cg_best (
+    .clk     (clk),
+    .en      (best_enable),
+    .scan_en (scan_en),
+    .gclk    (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    if (!core_rst_n) begin
+      best_last <= '0;
+    end else begin
+      best_last <= best_state;
+    end
+  end
+
+  // The best state of the last word of a phase arrives in the first
+  // pre-traceback step and bypasses best_last. Starting a cycle later would
+  // push the decode reads into the next write phase of their bank.
+  assign start_state = best_valid ? best_state : best_last;
+
+  // A read start's word is written at least two cycles after the previous
+  // read's last word, and with exactly two its best state arrives in the
+  // cycle of the write, so the saved state takes the same bypass.
+  assign saved_state = dec_start ? start_state : 4'd0;
+
+  // --------------------------------------------------------------------------
   // SRAM banks
   // --------------------------------------------------------------------------
 
   logic [45:0] write_word;
   logic [45:0] bank_rdata [4];
 
-  assign write_word = {13'd0, dec_valid, dec};
+  assign write_word = {7'd0, dec_tag, saved_state, dec_start, dec_valid, dec};
 
   // Both traceback banks read from word 31 down while the write bank counts
   // up. The bank two phases behind the write bank stays idle.
@@ -109,48 +149,17 @@ module rcd_pm (
   // Word muxes
   // --------------------------------------------------------------------------
 
-  logic [32:0] pre_word;
-  logic [32:0] decode_word;
+  logic [37:0] pre_word;
+  logic [38:0] decode_word;
 
   always_comb begin
     pre_word = '0;
     decode_word = '0;
     for (int b = 0; b < 4; b++) begin
-      pre_word = pre_word | (bank_rdata[b][32:0] & {33{pre_select[b]}});
-      decode_word = decode_word | (bank_rdata[b][32:0] & {33{decode_select[b]}});
+      pre_word = pre_word | (bank_rdata[b][37:0] & {38{pre_select[b]}});
+      decode_word = decode_word | (bank_rdata[b][38:0] & {39{decode_select[b]}});
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Newest best state
-  // --------------------------------------------------------------------------
-
-  logic       best_clk;
-  logic       best_enable;
-  logic [3:0] best_last;
-  logic [3:0] start_state;
-
-  assign best_enable = best_valid || !core_rst_n;
-
-  rcd_cg u_cg_best (
-    .clk     (clk),
-    .en      (best_enable),
-    .scan_en (scan_en),
-    .gclk    (best_clk)
-  );
-
-  always_ff @(posedge best_clk) begin
-    if (!core_rst_n) begin
-      best_last <= '0;
-    end else begin
-      best_last <= best_state;
-    end
-  end
-
-  // The best state of the last word of a phase arrives in the first
-  // pre-traceback step and bypasses best_last. Starting a cycle later would
-  // push the decode reads into the next write phase of their bank.
-  assign start_state = best_valid ? best_state : best_last;
 
   // --------------------------------------------------------------------------
   // Pre-traceback
@@ -158,7 +167,10 @@ module rcd_pm (
 
   logic [15:0][1:0] pre_decision;
   logic             pre_valid;
+  logic             pre_start;
+  logic [3:0]       pre_saved;
   logic [3:0]       pre_from;
+  logic [3:0]       pre_back;
   logic [3:0]       pre_next;
   logic             pre_clk;
   logic             pre_enable;
@@ -166,8 +178,11 @@ module rcd_pm (
 
   assign pre_decision = pre_word[31:0];
   assign pre_valid = pre_word[32];
+  assign pre_start = pre_word[33];
+  assign pre_saved = pre_word[37:34];
   assign pre_from = step_first ? start_state : pre_state;
-  assign pre_next = {pre_decision[pre_from], pre_from[3:2]};
+  assign pre_back = {pre_decision[pre_from], pre_from[3:2]};
+  assign pre_next = pre_start ? pre_saved : pre_back;
   assign pre_enable = pre_valid || step_first;
 
   rcd_cg u_cg_pre (
@@ -189,7 +204,11 @@ module rcd_pm (
   // phase's pre-traceback reached, which pre_state still holds.
   logic [15:0][1:0] decode_decision;
   logic             decode_valid;
+  logic             decode_start;
+  logic [3:0]       decode_saved;
+  logic             decode_tag;
   logic [3:0]       decode_from;
+  logic [3:0]       decode_back;
   logic [3:0]       decode_next;
   logic             decode_clk;
   logic             decode_enable;
@@ -197,8 +216,12 @@ module rcd_pm (
 
   assign decode_decision = decode_word[31:0];
   assign decode_valid = decode_word[32];
+  assign decode_start = decode_word[33];
+  assign decode_saved = decode_word[37:34];
+  assign decode_tag = decode_word[38];
   assign decode_from = step_first ? pre_state : decode_state;
-  assign decode_next = {decode_decision[decode_from], decode_from[3:2]};
+  assign decode_back = {decode_decision[decode_from], decode_from[3:2]};
+  assign decode_next = decode_start ? decode_saved : decode_back;
   assign decode_enable = decode_valid || step_first;
 
   rcd_cg u_cg_decode (
@@ -220,6 +243,7 @@ module rcd_pm (
   logic [4:0] entry_index;
   logic       entry_clk;
   logic [1:0] entry_bits;
+  logic       entry_tag;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -241,6 +265,7 @@ module rcd_pm (
   // Bit 1 of the state is the earlier bit of the step
   always_ff @(posedge entry_clk) begin
     entry_bits <= {decode_from[0], decode_from[1]};
+    entry_tag <= decode_tag;
   end
 
   // --------------------------------------------------------------------------
@@ -252,12 +277,14 @@ module rcd_pm (
   // in the order of their clocks.
   logic [31:0]      lifo_valid;
   logic [31:0][1:0] lifo_bits;
+  logic [31:0]      lifo_tag;
 
   for (genvar e = 0; e < 32; e++) begin : g_lifo
     logic       slot_clk;
     logic       slot_enable;
     logic       slot_valid;
     logic [1:0] slot_bits;
+    logic       slot_tag;
 
     assign slot_enable = entry_index == 5'(e) || !core_rst_n;
 
@@ -278,10 +305,12 @@ module rcd_pm (
 
     always_ff @(posedge slot_clk) begin
       slot_bits <= entry_bits;
+      slot_tag <= entry_tag;
     end
 
     assign lifo_valid[e] = slot_valid;
     assign lifo_bits[e] = slot_bits;
+    assign lifo_tag[e] = slot_tag;
   end
 
   // --------------------------------------------------------------------------
@@ -296,6 +325,8 @@ module rcd_pm (
   logic       out_clk;
   logic [1:0] pop_bits;
   logic [1:0] align_bits;
+  logic       pop_tag;
+  logic       align_tag;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -332,14 +363,17 @@ module rcd_pm (
 
   always_ff @(posedge pop_clk) begin
     pop_bits <= lifo_bits[entry_index];
+    pop_tag <= lifo_tag[entry_index];
   end
 
   always_ff @(posedge align_clk) begin
     align_bits <= pop_bits;
+    align_tag <= pop_tag;
   end
 
   always_ff @(posedge out_clk) begin
     bits <= align_bits;
+    bits_tag <= align_tag;
   end
 
 endmodule
