@@ -36,9 +36,9 @@ below. Bench runs are those of ``tb/rcd_tb.sv``, selected by ``+test``.
        output stream pauses, the next pair restarts the descrambler from its
        seed, and every later bit of the sector is wrong.
      - high
-     - The descrambler state holds through gaps and loads the seed only on
-       the first valid pair after a core reset or a restart write
-       (specification section 7).
+     - The descrambler state holds through gaps. It loads the seed only at
+       the first data bit after the sync mark that follows a core reset or a
+       restart (specification section 7, and R11 below).
      - Bench runs ``gaps`` and ``restart``, checked bit-exact against the
        reference model.
    * - R2
@@ -127,9 +127,87 @@ below. Bench runs are those of ``tb/rcd_tb.sv``, selected by ``+test``.
      - medium
      - Latencies count with the main tap at tap 0. The bound holds for main
        taps up to index 8, and the integration notes give the rule.
-     - Bench runs ``workload`` (main tap 0) and ``main_tap8`` (latency 144).
+     - Bench runs ``workload`` (main tap 0), ``main_tap6`` (143) and
+       ``main_tap8`` (144).
 
-3. Left to the Design
+3. Second Review
+================
+
+A second reading of the plan worked the cases below through it after the
+first full pass. Each case holds for the plan. Each was turned into a
+directed bench run and run on the design of that time. The runs of R11,
+R12 and R14 failed there on the case itself, and their fixes changed the
+architecture, so the specification, the reference model and the RTL changed
+together. R13 is a rule for the front end, which the specification now
+states. R15 did not fail on the design, whose specification had already
+registered the load strobes. All the runs below pass on the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - The timing loop locks on the preamble, so ``adc_valid`` rises well
+       before the sync mark. With the seed loaded on the first valid pair,
+       reads that open 200 and 201 bits before the mark XOR the same mark
+       and data with different phases of the sequence, and the formatter's
+       search for a fixed mark fails.
+     - high
+     - Bits pass unchanged until the 16-bit mark in ``SYNC`` has passed, on
+       either bit of a pair, and the seed applies at the next bit
+       (specification section 7.2).
+     - Bench runs ``sync_offset`` and ``search_write``, which check the
+       preamble, the mark and the data against the recorded bits.
+   * - R12
+     - A restart written while about 80 pairs of the previous read are
+       still in the path memory loads the seed on that read's bits, and
+       the next read starts with a sequence already 80 pairs on.
+     - high
+     - The restart tags the first pair accepted at the port after it, and
+       the tag travels with its step through the SRAM word and the LIFO
+       (specification section 7.1).
+     - Bench runs ``restart_drain`` and ``restart_twice``.
+   * - R13
+     - With the main tap at index 6, the tap chain holds a read's last three
+       pairs through the gap after it, and they leave as the next read's
+       first six bits. A gap of 10 clocks inside a read delays three pairs
+       to 153 clocks.
+     - medium
+     - A read is a gapless run of pairs and continues for ``ceil(m/2)``
+       pairs after its last wanted pair (specification sections 2 and 3.3,
+       integration notes). No RTL change. On the earlier design these runs
+       differed only at the descrambler (R11).
+     - Bench runs ``main_tap6`` and ``main_tap8``, which end a read with
+       trailing pairs and check every wanted bit at constant latency.
+   * - R14
+     - Read A ends in word 31 of bank 0 and read B starts in word 8 of bank
+       1 eight clocks later. The metrics carry over, so B's first samples
+       weigh A's last states, and the pre-traceback runs from B's best state
+       back into A. On the bench stimulus the last three bits of A are
+       decoded wrongly.
+     - high
+     - A read's first step starts from equal metrics. Its word carries a
+       read-start flag and the best state of the read before it, and both
+       tracebacks continue from that state there (specification sections
+       5.3 and 6.2).
+     - Bench run ``read_join``, with gaps of eight clocks and one clock.
+   * - R15
+     - An AXI reset of one ``axi_clk`` cycle. If the copies loaded only
+       while the domain is in reset, they would sample the old values and
+       keep them after the registers take their defaults.
+     - medium
+     - None needed in the RTL. The load strobes are registered, so the
+       copies load in the ``axi_clk`` cycle after the registers take their
+       defaults (specification section 9.2). On the earlier design the run
+       differed only at the descrambler (R11) and the ID version.
+     - Bench run ``axi_reset_short`` and the four-state reset simulation.
+
+4. Left to the Design
 =====================
 
 The review found these points sound: the 10-bit modulo metric range, the

@@ -63,21 +63,30 @@ Path                             Latency     Bound
 ===============================  ==========  ==========
 
 The figures hold with the equalizer's main tap at coefficient index 0. A
-main tap at index ``m`` delays the data by ``m/2`` clocks more, because the
-filter then aligns each output with the sample ``m`` positions earlier. The
-NRZ bound holds for main taps up to index 8, and the phase bound for main
+main tap at index ``m`` delays the data by ``ceil(m/2)`` clocks more, because
+the filter then aligns each output with the sample ``m`` positions earlier.
+The NRZ bound holds for main taps up to index 8, and the phase bound for main
 taps up to index 10. Firmware that places the main tap elsewhere must add
-``m/2`` clocks to the formatter's sync-mark search window.
+``ceil(m/2)`` clocks to the formatter's sync-mark search window.
+
+The front end must keep ``adc_valid`` high without a gap for the whole of a
+read, because a gap ends the read and the detector starts the next pair from
+equal path metrics. With the main tap at index ``m``, a read must also run on
+for ``ceil(m/2)`` pairs after the last bit that the formatter wants, and the
+first ``2 ceil(m/2)`` bits of the next read belong to those trailing pairs.
 
 5. Firmware Sequence
 ====================
 
 After the AXI reset, firmware writes the coefficients, the 32 reference
-levels, the slicer threshold, the loop gains and the descrambler seed, and
-then sets ``CTRL.loop_enable``. At the start of each sector it writes
-``CTRL.restart``, so that the first valid pair that follows is descrambled
-from the seed. Register writes take effect in the datapath one core clock
-after they are performed and need no quiet period.
+levels, the slicer threshold, the loop gains, the descrambler seed and the
+sync mark, and then sets ``CTRL.loop_enable``. Before each sector it writes
+``CTRL.restart``. The first pair accepted after the write carries the
+restart, and from its bits on the block passes the preamble and the sync
+mark unchanged and descrambles the data that follow the mark. The formatter
+therefore finds the same mark in every read, at a fixed latency from the
+samples. Register writes take effect in the datapath one core clock after
+they are performed and need no quiet period.
 
 6. Scan
 =======

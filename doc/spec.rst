@@ -359,7 +359,8 @@ a restart is pending carries the restart tag and clears it. The tag stays
 with the pair's detection step through the path memory (section 6) and
 reaches the descrambler with the bits of that step. Bits of an earlier read
 that are still in the path memory when the restart is written are thus
-treated as before it.
+treated as before it. A restart pulse in the cycle in which a pending restart
+tags a pair leaves a new restart pending, which tags the next accepted pair.
 
 With a main tap at index ``m`` the tagged step carries the bits of the pair
 ``ceil(m/2)`` pairs earlier (section 3.3), so the search starts up to
@@ -372,8 +373,9 @@ From the tagged bits on, the descrambler searches the bit stream for the
 16-bit mark ``SYNC.mark``, whose bit 15 is the mark's first bit. After each
 bit it compares the last 16 bits received since the tag with the mark, so a
 match can end on either bit of a pair and needs at least 16 bits after the
-tag. Every bit up to and including the one that completes the match leaves
-unchanged. The next bit is the sector's first data bit, and the search ends
+tag. Each bit is compared with the mark that the copy holds in the cycle in
+which the bit reaches the descrambler. Every bit up to and including the one
+that completes the match leaves unchanged. The next bit is the sector's first data bit, and the search ends
 until the next tag. A new tag that arrives while data is descrambled starts
 a new search.
 
@@ -390,7 +392,8 @@ as
    s     = {s[13:0], f}
 
 The sector's first data bit is processed from ``s = SEED``, whichever bit of
-its pair it is. The state advances one step per data bit, and holds through
+its pair it is, with the seed that the copy holds in the cycle in which that
+bit reaches the descrambler. The state advances one step per data bit, and holds through
 gaps and while the descrambler searches.
 
 8. Configuration
