@@ -31,8 +31,10 @@ EQUIV = python3 tools/eqcheck/run.py --libs '$(strip $(LIB_SS))' \
   --clock clk --clock axi_clk --constant scan_en=0 --remove-port scan_out --tie-open SI=0 \
   --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS)
 
-# Netlists with register copies are compared from both resets
-EQUIV_AFTER_RESET = --after-reset --reset rst_n=0 --reset axi_rst_n=0 --reset-cycles 4
+# Netlists with register copies are proved through the netlist before the
+# copies, which then also keys the result
+EQUIV_COPIES = --before-copies $(BUILD)/4_gpl.v
+equiv-place equiv-route: EQUIV_FILES += $(BUILD)/4_gpl.v
 
 # ----------------------------------------------------------------------------
 # ASAP7 libraries

@@ -23,10 +23,8 @@ parser.add_argument("--remove-port", action="append", default=[])
 parser.add_argument("--tie-open", action="append", default=[],
                     help="PIN=VALUE for scan flops whose PIN is left open")
 parser.add_argument("--budget", type=int, default=3600, help="wall-clock seconds")
-parser.add_argument("--after-reset", action="store_true",
-                    help="compare from both resets held with the clocks ticking, copies coupled")
-parser.add_argument("--reset", action="append", default=[], help="PORT=VALUE held during the reset")
-parser.add_argument("--reset-cycles", type=int, default=4)
+parser.add_argument("--before-copies",
+                    help="the same netlist before the register copies of the layout")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("rtl", nargs="+")
 args = parser.parse_args()
@@ -57,27 +55,34 @@ for port in args.remove_port:
 if run(reference + rtl, "ref.log") != 0:
     sys.exit(f"equivalence: reference not written, see {work}/ref.log")
 
-# Netlist copy without the removed ports
-with open(os.path.join(root, args.netlist)) as source:
-    netlist = source.read()
-for port in args.remove_port:
-    netlist = re.sub(rf"(module\s+{args.top}\s*\([^;]*?)\b{port}\s*,\s*", r"\1", netlist, count=1)
-    netlist = re.sub(rf"(module\s+{args.top}\s*\([^;]*?),\s*{port}\s*\)", r"\1)", netlist, count=1)
-    netlist = re.sub(rf"\boutput(\s+\[[^\]]+\])?\s+{port}\s*;", rf"wire\1 {port};", netlist, count=1)
-
+# Prepared netlists
 # Scan inputs stay open until the chains are stitched; with scan_en held at
 # 0 their value is never read, so the copy ties them to a constant.
-for tie in args.tie_open:
-    pin, value = tie.split("=")
 
-    def tied(match):
-        if f".{pin}(" in match[0]:
-            return match[0]
-        return f"{match[1]}.{pin}(1'b{value}),\n    {match[2]}"
 
-    netlist = re.sub(r"(\bSDF\w+\s+\S+\s*\()([^;]*?\);)", tied, netlist)
-with open(os.path.join(inputs, "net.v"), "w") as copy:
-    copy.write(netlist)
+def prepared(path, name):
+    with open(os.path.join(root, path)) as source:
+        netlist = source.read()
+    for port in args.remove_port:
+        netlist = re.sub(rf"(module\s+{args.top}\s*\([^;]*?)\b{port}\s*,\s*", r"\1", netlist, count=1)
+        netlist = re.sub(rf"(module\s+{args.top}\s*\([^;]*?),\s*{port}\s*\)", r"\1)", netlist, count=1)
+        netlist = re.sub(rf"\boutput(\s+\[[^\]]+\])?\s+{port}\s*;", rf"wire\1 {port};", netlist, count=1)
+    for tie in args.tie_open:
+        pin, value = tie.split("=")
+
+        def tied(match):
+            if f".{pin}(" in match[0]:
+                return match[0]
+            return f"{match[1]}.{pin}(1'b{value}),\n    {match[2]}"
+
+        netlist = re.sub(r"(\bSDF\w+\s+\S+\s*\()([^;]*?\);)", tied, netlist)
+    with open(os.path.join(inputs, name), "w") as copy:
+        copy.write(netlist)
+    return f"in/{name}"
+
+
+netlist = prepared(args.netlist, "net.v")
+before = prepared(args.before_copies, "before.v") if args.before_copies else None
 
 # Hints
 hint_paths = []
@@ -86,7 +91,7 @@ for number, folder in enumerate(args.hints):
     shutil.copytree(os.path.join(root, folder), target)
     hint_paths.append(f"in/hints{number}")
 
-# Job
+# Jobs
 
 
 def quoted(items):
@@ -94,44 +99,53 @@ def quoted(items):
 
 
 constants = ", ".join(f"{name}: {value}" for name, value in (pair.split("=") for pair in args.constant))
-job = [
-    "input_paths:",
-    "  - ['in/ref.v', 'in/ref.v.boxes']",
-    "  - ['in/net.v', 'in/ref.v.boxes']",
-    f"verilog_design1_top: '{args.top}'",
-    f"verilog_design2_top: '{args.top}'",
-    f"liberty_files: {quoted(libs)}",
-    "mode: replace",
-    "golden_x: free",
-    "coarse_cells: true",
-    f"clock: {quoted(args.clock)}",
-    "control_rule: off",
-    f"constants: {{{constants}}}",
-    f"hints: {quoted(hint_paths)}",
-    f"budget_wall_s: {args.budget}",
-    f"threads: {args.threads}",
-    "report_json: report.json",
-]
-# Register copies made in the layout power up apart from their originals, so
-# a netlist that holds them is compared from a reset held for a few ticks of
-# every clock, with the registers that no reset sets coupled one to one.
-if args.after_reset:
-    resets = ", ".join(f"{name}: {value}" for name, value in (pair.split("=") for pair in args.reset))
-    job[job.index("mode: replace")] = "mode: reset"
-    job += [f"reset: {{{resets}}}", f"reset_cycles: {args.reset_cycles}",
-            "settle_on: each_clock", "unset_registers: coupled"]
 
-with open(os.path.join(work, "job.yaml"), "w") as out:
-    out.write("\n".join(job) + "\n")
 
-# Check
-start = time.time()
-status = run(["eqcheck", "--config", "job.yaml"], "eqcheck.log")
-seconds = time.time() - start
-with open(os.path.join(work, "eqcheck.log")) as log:
-    lines = log.read().splitlines()
-for line in lines[-5:]:
-    print(line)
-verdict = "equivalent" if status == 0 else f"not proved (exit {status})"
-print(f"equivalence: {args.netlist} {verdict} in {seconds:.0f} s")
-sys.exit(0 if status == 0 else 1)
+def check(name, golden, candidate, settings, target):
+    job = [
+        "input_paths:",
+        f"  - {quoted(golden)}",
+        f"  - {quoted(candidate)}",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: {quoted(libs)}",
+        "mode: replace",
+        *settings,
+        f"clock: {quoted(args.clock)}",
+        "control_rule: off",
+        f"constants: {{{constants}}}",
+        f"budget_wall_s: {args.budget}",
+        f"threads: {args.threads}",
+        f"report_json: {name}.json",
+    ]
+    with open(os.path.join(work, f"{name}.yaml"), "w") as out:
+        out.write("\n".join(job) + "\n")
+    start = time.time()
+    status = run(["eqcheck", "--config", f"{name}.yaml"], f"{name}.log")
+    seconds = time.time() - start
+    with open(os.path.join(work, f"{name}.log")) as log:
+        lines = log.read().splitlines()
+    for line in lines[-5:]:
+        print(line)
+    verdict = "equivalent" if status == 0 else f"not proved (exit {status})"
+    print(f"equivalence: {target} {verdict} in {seconds:.0f} s")
+    return status == 0
+
+
+# Netlist against the RTL
+to_rtl = ["golden_x: free", "coarse_cells: true", f"hints: {quoted(hint_paths)}"]
+first = before or netlist
+target = args.before_copies or args.netlist
+if not check("rtl", ["in/ref.v", "in/ref.v.boxes"], [first, "in/ref.v.boxes"], to_rtl, target):
+    sys.exit(1)
+
+# Register copies
+# A copy of a register without a reset powers up apart from its original and
+# stays apart until its first load, so no reset sequence makes the netlist
+# equal to the RTL. The netlist is taken as golden against the netlist before
+# the copies instead. That proof covers every power-up in which each copy
+# holds the value of its original.
+if before:
+    target = f"{args.netlist} against {args.before_copies}, copies powered up as their originals,"
+    if not check("copies", [netlist], [before], [], target):
+        sys.exit(1)
