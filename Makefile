@@ -75,10 +75,10 @@ equiv-gpl: place
 	$(call prove,$(BUILD)/4_gpl.v,equiv-gpl)
 
 equiv-place: place
-	$(call prove,$(BUILD)/4_place.v,equiv-place,$(EQUIV_AFTER_RESET))
+	$(call prove,$(BUILD)/4_place.v,equiv-place,$(EQUIV_COPIES))
 
 equiv-route: final
-	$(call prove,$(BUILD)/final/rcd.v,equiv-route,$(EQUIV_AFTER_RESET))
+	$(call prove,$(BUILD)/final/rcd.v,equiv-route,$(EQUIV_COPIES))
 
 # ----------------------------------------------------------------------------
 # Testbench
