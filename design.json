@@ -52,24 +52,17 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=gaps",
-      "+test=midbank_end",
+      "+test=reads",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=axi_regs",
       "+test=config_stream",
       "+test=restart",
+      "+test=sync_mark",
       "+test=main_tap8",
-      "+test=saturation",
-      "+test=noise",
-      "+test=level_offset",
       "+test=main_tap6",
-      "+test=sync_offset",
-      "+test=restart_drain",
-      "+test=read_join",
-      "+test=axi_reset_short",
-      "+test=search_write",
-      "+test=restart_twice"
+      "+test=saturation",
+      "+test=noise"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -406,6 +407,78 @@ def write_files(name, plan, result, folder):
         handle.writelines(stim_lines)
     with open(os.path.join(folder, name + ".exp"), "w") as handle:
         handle.writelines(exp_lines)
+
+
+# ----------------------------------------------------------------------------
+# Runs of several parts
+# ----------------------------------------------------------------------------
+
+def join(plans):
+    """Places the parts one after the other. Each part keeps its own opening
+    reset of both domains, so it starts from the state it was written for."""
+    offsets = part_offsets(plans)
+    length = offsets[-1] + plans[-1].length
+    if length > DEPTH:
+        raise ValueError("run is longer than the bench's memory")
+
+    joined = Plan(length)
+    for offset, plan in zip(offsets, plans):
+        end = offset + plan.length
+        for name in ("rst_n", "axi_rst_n", "valid", "x0", "x1", "written",
+                     "rate", "probe"):
+            getattr(joined, name)[offset:end] = getattr(plan, name)
+        for op in plan.ops:
+            moved = copy.copy(op)
+            moved.at += offset
+            joined.ops.append(moved)
+        joined.bready_low += [cycle + offset for cycle in plan.bready_low]
+        joined.rready_low += [cycle + offset for cycle in plan.rready_low]
+
+        # The reset of a later part must start with an axi_clk cycle
+        if offset > 0:
+            joined.rst_n[offset - 1] = 0
+            joined.axi_rst_n[offset - 1] = 0
+    return joined
+
+
+def part_offsets(plans):
+    """Even offsets keep the axi_clk phase of each part, and one idle cycle
+    before each later part holds the early start of its reset."""
+    offsets = [0]
+    for plan in plans[:-1]:
+        end = offsets[-1] + plan.length
+        offsets.append(end + 2 - end % 2)
+    return offsets
+
+
+def checked_outputs(out):
+    """The outputs that the testbench compares in a cycle."""
+    fields = ["nrz_valid", "nrz_data", "phase_code", "awready", "wready",
+              "arready", "bvalid", "rvalid"]
+    if out["bvalid"]:
+        fields.append("bresp")
+    if out["rvalid"]:
+        fields += ["rresp", "rdata"]
+    return [(field, out[field]) for field in fields]
+
+
+def check_parts(parts, result):
+    """Every part must see the same inputs and give the same checked outputs
+    as it does alone, or the joined run would check less than its parts."""
+    if len(parts) == 1:
+        return
+    plans = [plan for _, plan in parts]
+    for (name, plan), offset in zip(parts, part_offsets(plans)):
+        alone = simulate(plan)
+        for cycle in range(plan.length):
+            joined = offset + cycle
+            same = result.stimulus[joined] == alone.stimulus[cycle]
+            if cycle >= CHECK_FROM:
+                same &= checked_outputs(result.expected[joined]) \
+                    == checked_outputs(alone.expected[cycle])
+            if not same:
+                raise ValueError("part %s differs from its own run at cycle %d"
+                                 % (name, cycle))
 
 
 # ----------------------------------------------------------------------------
@@ -1076,7 +1149,7 @@ def run_level_offset(rng):
     return plan, None
 
 
-RUNS = {
+PARTS = {
     "workload": run_workload,
     "gaps": run_gaps,
     "midbank_end": run_midbank_end,
@@ -1098,6 +1171,21 @@ RUNS = {
     "restart_twice": run_restart_twice,
 }
 
+RUNS = {
+    "workload": ("workload",),
+    "reads": ("gaps", "midbank_end", "read_join"),
+    "core_reset": ("core_reset",),
+    "axi_reset": ("axi_reset", "axi_reset_short"),
+    "axi_regs": ("axi_regs",),
+    "config_stream": ("config_stream",),
+    "restart": ("restart", "restart_drain", "restart_twice"),
+    "sync_mark": ("sync_offset", "search_write"),
+    "main_tap8": ("main_tap8",),
+    "main_tap6": ("main_tap6",),
+    "saturation": ("saturation",),
+    "noise": ("noise", "level_offset"),
+}
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -1106,14 +1194,25 @@ def main():
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     args = parser.parse_args()
     for name in args.runs:
-        rng = random.Random(name)
-        plan, lag = RUNS[name](rng)
-        plan.trim()
+        parts = []
+        lags = set()
+        for part in RUNS[name]:
+            rng = random.Random(part)
+            plan, lag = PARTS[part](rng)
+            plan.trim()
+            parts.append((part, plan))
+            if lag is not None:
+                lags.add(lag)
+        if len(lags) > 1:
+            raise ValueError("parts of %s differ in data latency" % name)
+
+        plan = join([part_plan for _, part_plan in parts])
         result = simulate(plan)
+        check_parts(parts, result)
         check_probe(plan, result)
         check_same_edge(name, result)
-        if lag is not None:
-            check_written(plan, result, lag)
+        if lags:
+            check_written(plan, result, lags.pop())
         check_stable_reads(result)
         write_files(name, plan, result, args.out)
         pairs = sum(plan.valid)

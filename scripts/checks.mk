@@ -9,7 +9,7 @@ SRAM_MODEL  = tb/models/fakeram_32x46.sv
 # Inputs, each can be given on the command line
 SCAN_NETLIST   ?= $(BUILD)/4_place.v
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
-XCHECK_RUNS    ?= core_reset axi_reset axi_reset_short
+XCHECK_RUNS    ?= core_reset axi_reset
 FANOUT_DB      ?= $(BUILD)/4_place.odb
 STAGE_DB       ?= $(BUILD)/6_route.odb
 STAGE_SPEF     ?= $(BUILD)/6_route.spef
