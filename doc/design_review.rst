@@ -20,7 +20,9 @@ before the specification was written.
 ===========
 
 The findings, their fixes and the test or run that covers each are listed
-below. Bench runs are those of ``tb/rcd_tb.sv``, selected by ``+test``.
+below. Bench runs are those of the top testbench, selected by ``+test``. A
+run may hold several parts one after the other, each from its own reset, and
+a part is named as ``run/part``.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +41,8 @@ below. Bench runs are those of ``tb/rcd_tb.sv``, selected by ``+test``.
      - The descrambler state holds through gaps. It loads the seed only at
        the first data bit after the sync mark that follows a core reset or a
        restart (specification section 7, and R11 below).
-     - Bench runs ``gaps`` and ``restart``, checked bit-exact against the
-       reference model.
+     - Bench parts ``reads/gaps`` and ``restart/restart``, checked
+       bit-exact against the reference model.
    * - R2
      - After a core reset the first phases decode banks not written since
        the reset. An SRAM at all ones reads a set valid bit, so about 96
@@ -68,8 +70,9 @@ below. Bench runs are those of ``tb/rcd_tb.sv``, selected by ``+test``.
      - high
      - Candidates load only on a valid step, and the decision word's valid is
        that load flag delayed one clock. The LIFO holds 32 entries of a bit
-       pair and a valid flag, and a skipped word writes a cleared flag.
-     - Bench run ``gaps`` measures ``bit_latency_spread_cycles`` = 0 across
+       pair, a valid flag and (since R12) the restart tag, and a skipped word
+       writes a cleared flag.
+     - Bench part ``reads/gaps`` holds the latency at 140 clocks across
        gaps of 1, 2 and 40 clocks and across a bank boundary.
    * - R5
      - A read ends at word ``k`` of a bank and the next bank holds no valid
@@ -79,7 +82,7 @@ below. Bench runs are those of ``tb/rcd_tb.sv``, selected by ``+test``.
      - The pre-traceback starts from the best state of the newest valid step
        it covers, or before it, from a pipelined 16-way comparison outside
        the loop (specification section 6.2).
-     - Bench run ``midbank_end`` on noiseless samples checks every decoded
+     - Bench part ``reads/midbank_end`` on noiseless samples checks every decoded
        bit against the written bit.
    * - R6
      - A separate carry-save tap-chain stage of 310 to 400 ps against about
@@ -135,7 +138,7 @@ below. Bench runs are those of ``tb/rcd_tb.sv``, selected by ``+test``.
 
 A second reading of the plan worked the cases below through it after the
 first full pass. Each case holds for the plan. Each was turned into a
-directed bench run and run on the design of that time. The runs of R11,
+directed bench part and run on the design of that time. The runs of R11,
 R12 and R14 failed there on the case itself, and their fixes changed the
 architecture, so the specification, the reference model and the RTL changed
 together. R13 is a rule for the front end, which the specification now
@@ -161,7 +164,8 @@ registered the load strobes. All the runs below pass on the changed RTL.
      - Bits pass unchanged until the 16-bit mark in ``SYNC`` has passed, on
        either bit of a pair, and the seed applies at the next bit
        (specification section 7.2).
-     - Bench runs ``sync_offset`` and ``search_write``, which check the
+     - Bench parts ``sync_mark/sync_offset`` and ``sync_mark/search_write``,
+       which check the
        preamble, the mark and the data against the recorded bits.
    * - R12
      - A restart written while about 80 pairs of the previous read are
@@ -171,7 +175,7 @@ registered the load strobes. All the runs below pass on the changed RTL.
      - The restart tags the first pair accepted at the port after it, and
        the tag travels with its step through the SRAM word and the LIFO
        (specification section 7.1).
-     - Bench runs ``restart_drain`` and ``restart_twice``.
+     - Bench parts ``restart/restart_drain`` and ``restart/restart_twice``.
    * - R13
      - With the main tap at index 6, the tap chain holds a read's last three
        pairs through the gap after it, and they leave as the next read's
@@ -195,7 +199,8 @@ registered the load strobes. All the runs below pass on the changed RTL.
        read-start flag and the best state of the read before it, and both
        tracebacks continue from that state there (specification sections
        5.3 and 6.2).
-     - Bench run ``read_join``, with gaps of eight clocks and one clock.
+     - Bench part ``reads/read_join``, with gaps of eight clocks and one
+       clock.
    * - R15
      - An AXI reset of one ``axi_clk`` cycle. If the copies loaded only
        while the domain is in reset, they would sample the old values and
@@ -205,7 +210,8 @@ registered the load strobes. All the runs below pass on the changed RTL.
        copies load in the ``axi_clk`` cycle after the registers take their
        defaults (specification section 9.2). On the earlier design the run
        differed only at the descrambler (R11) and the ID version.
-     - Bench run ``axi_reset_short`` and the four-state reset simulation.
+     - Bench part ``axi_reset/axi_reset_short`` and the four-state reset
+       simulation.
 
 4. Left to the Design
 =====================

@@ -399,7 +399,7 @@ gaps and while the descrambler searches.
 8. Configuration
 ================
 
-The register file (``doc/interface.rst``) runs on ``axi_clk`` at the east
+The register file (Interface, section 4) runs on ``axi_clk`` at the east
 end. Each datapath unit keeps a core-clock copy of the registers it reads,
 placed with its logic. A copy is loaded, behind a clock gate, on every core
 edge during the ``axi_clk`` cycle that follows a write to its group or the
@@ -516,13 +516,19 @@ cells. The estimate assumed simpler cells than the kit's full adders and
 compound gates, and the Booth-coded tap products are smaller than plain
 array multipliers. Nothing is added to reach a size.
 
-==============================  ============  ============
-Figure                          12 taps       14 taps
-==============================  ============  ============
-Cells                           16,322        17,342
-Registers                       2,896         2,985
-Standard-cell area (um2)        2,347         2,486
-==============================  ============  ============
+==============================  ============  ============  ============
+Figure                          12 taps       14 taps       14 taps,
+                                                            after R14
+==============================  ============  ============  ============
+Cells                           16,322        17,342        17,693
+Registers                       2,896         2,985         3,081
+Standard-cell area (um2)        2,347         2,486         2,516
+==============================  ============  ============  ============
+
+The first two columns are the netlists at the RTL freeze, from which the
+outline below was derived. The third is the RTL after the changes for the
+second review's cases R11, R12 and R14 (Design Review, section 3), which
+the fixed outline holds at 53.9% start utilization.
 
 11.2 Outline
 ------------
@@ -570,10 +576,18 @@ placement, counted through buffers and inverters. The placement stage
 copies every register above that count once global placement has placed
 its loads: the loads are split into location clusters of at most 16, and
 each cluster gets its own copy with the same data, clock and scan-enable
-nets, placed at the cluster's centre. At the freeze 162 registers get 269
-copies, mostly the ADC input registers, whose bits drive the Booth digits of
-every tap, the equalizer outputs, which reach 64 subtractors, and the
-coefficient copies. The copies join the scan chains like any other flop.
+nets, placed at the cluster's centre. After the second review's changes 166
+registers get 265 copies, mostly the ADC input registers, whose bits drive
+the Booth digits of every tap, the equalizer outputs, which reach 64
+subtractors, and the coefficient copies. The copies join the scan chains
+like any other flop.
+
+A copy of a register without a reset equals its original only from their
+first common load, which for the configuration copies is the AXI reset and
+for data registers the first valid pair through them. The equivalence proof
+of the placed and routed netlists therefore assumes copies that power up
+equal to their originals. The gate-level testbench runs from random starts
+cover the netlist without that assumption.
 
 11.5 Pins and layers
 --------------------

@@ -68,5 +68,5 @@ names  = ["s_axi_wdata[31]", "s_axi_wdata[30]", "s_axi_wdata[29]", "s_axi_wdata[
           "s_axi_wdata[27]", "s_axi_wdata[26]", "s_axi_wdata[25]", "s_axi_wdata[24]",
           "s_axi_wdata[23]", "s_axi_wdata[22]", "s_axi_wdata[21]", "s_axi_wdata[20]",
           "s_axi_wdata[19]", "s_axi_wdata[18]", "s_axi_wdata[17]", "s_axi_wdata[16]",
-          "s_axi_wdata[15]", "s_axi_wstrb[3]", "s_axi_wstrb[2]"]
-reason = "no writable field lies above bit 14 (SEED is the widest), so the upper data bits and byte strobes reach no register"
+          "s_axi_wstrb[3]", "s_axi_wstrb[2]"]
+reason = "no writable field lies above bit 15 (SYNC is the widest), so the upper data bits and byte strobes reach no register"
