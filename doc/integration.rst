@@ -119,7 +119,7 @@ File               Contents
 7.1 Layout and Abstract
 -----------------------
 
-The outline is 167.4 um by 33.48 um. The abstract has 150 signal pins on M4
+The outline is 168.75 um by 33.75 um. The abstract has 150 signal pins on M4
 and M6, 31 on the west edge and 119 on the east edge, and none on the long
 edges. ``VDD`` and ``VSS`` are pins on the block's M9 straps, eight of each,
 1.6 um wide at a pitch of 21.6 um. Every layer from M1 to M9 is obstructed

@@ -516,38 +516,38 @@ cells. The estimate assumed simpler cells than the kit's full adders and
 compound gates, and the Booth-coded tap products are smaller than plain
 array multipliers. Nothing is added to reach a size.
 
+The figures of the synthesized netlist are listed below. The RTL was first
+frozen at 14 taps. The second review's cases R11, R12 and R14 (Design
+Review, section 3) then changed the architecture, and the RTL was frozen
+again after those changes. The outline follows from the second freeze.
+
 ==============================  ============  ============  ============
-Figure                          12 taps       14 taps       14 taps,
-                                                            after R14
+Figure                          12 taps       14 taps,      14 taps,
+                                              first freeze  freeze
 ==============================  ============  ============  ============
 Cells                           16,322        17,342        17,693
 Registers                       2,896         2,985         3,081
-Standard-cell area (um2)        2,347         2,486         2,516
+Standard-cell area (um2)        2,347         2,486         2,541
 ==============================  ============  ============  ============
-
-The first two columns are the netlists at the RTL freeze, from which the
-outline below was derived. The third is the RTL after the changes for the
-second review's cases R11, R12 and R14 (Design Review, section 3), which
-the fixed outline holds at 53.9% start utilization.
 
 11.2 Outline
 ------------
 
 The outline follows from the synthesized area. The core holds the standard
 cells and the four SRAMs (4 x 6.08 x 11.2 = 272 um2) at 54% utilization,
-which gives a core of (2,486 + 272) / 0.54 = 5,108 um2. The die is five
+which gives a core of (2,541 + 272) / 0.54 = 5,209 um2. The die is five
 times as wide as it is tall, and the core lies inside it with a margin of
-one row pair (1.08 um) on every side. With the row height of 0.27 um and the
-placement grid, this gives the outline below.
+one row pair (1.08 um) on every side. With the core height rounded up to
+whole rows of 0.27 um, this gives the outline below.
 
 =================  =====================  ===========
 Item               Size (um)              Area (um2)
 =================  =====================  ===========
-Die                167.40 x 33.48         5,604.6
-Core               165.24 x 31.32         5,175.3
+Die                168.75 x 33.75         5,695.3
+Core               166.59 x 31.59         5,262.6
 =================  =====================  ===========
 
-The start utilization of the core is 53.3%. Scan flops, the clock trees and
+The start utilization of the core is 53.5%. Scan flops, the clock trees and
 timing repair raise it to about 62% after the clock tree.
 
 11.3 Regions and macros
@@ -565,7 +565,7 @@ The west pair is mirrored (``MY``) so that every SRAM's pins, which are on
 its left edge, face the channel, where the bank multiplexers and traceback
 logic are placed. Each macro has a 2 um halo, and the stacked macros are
 2 um apart, so the macros span 24.4 um and are centred in the core's
-height. About 1.5 um of tapped rows remain between each halo and the core
+height. About 1.6 um of tapped rows remain between each halo and the core
 edge.
 
 11.4 Register copies

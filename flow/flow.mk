@@ -15,8 +15,8 @@ PYTHON_EXE           ?= python3
 PLACE_SITE            = asap7sc7p5t
 CORE_UTILIZATION      = 54
 DIE_ASPECT            = 5
-# Outline fixed at RTL freeze (commit 901d63b): 167.40 x 33.48 um
-DIE_HEIGHT            = 33.48
+# Outline fixed at RTL freeze (commit 978e113): 168.75 x 33.75 um
+DIE_HEIGHT            = 33.75
 CORE_MARGIN           = 1
 MACRO_HALO            = 2
 MACRO_SPACING         = 2
