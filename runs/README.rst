@@ -24,6 +24,8 @@ r06     f368abd    whole sign-off        +0.063     0         +0.005     0      
 r07     6bd11c4    whole sign-off        +0.058     0         +0.010     0            0     3,073
 r08     8ee9258    whole sign-off        +0.058     0         +0.010     0            0     3,073
 r09     57cb73b    equivalence           n/a        n/a       n/a        n/a          n/a   3,073
+r10     3a50ffd    whole sign-off        +0.059     0         +0.009     0            0     3,158
+r11     3a50ffd    equivalence           n/a        n/a       n/a        n/a          n/a   3,158
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -41,3 +43,7 @@ The records are:
 * ``r08_clean_signoff.rst``: the same sign-off from a clean checkout.
 * ``r09_equivalence_of_copies.rst``: the team's equivalence check on the
   netlists with register copies, still without a proof.
+* ``r10_second_review.rst``: the second review's cases, the RTL change and
+  second freeze, the outline derived from it, and the whole sign-off.
+* ``r11_equivalence_through_gpl.rst``: the proof of the netlists with
+  register copies through the netlist before them.
