@@ -26,6 +26,7 @@ r08     8ee9258    whole sign-off        +0.058     0         +0.010     0      
 r09     57cb73b    equivalence           n/a        n/a       n/a        n/a          n/a   3,073
 r10     3a50ffd    whole sign-off        +0.059     0         +0.009     0            0     3,158
 r11     3a50ffd    equivalence           n/a        n/a       n/a        n/a          n/a   3,158
+r12     ccc6708    whole sign-off        +0.059     0         +0.009     0            0     3,158
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -47,3 +48,4 @@ The records are:
   second freeze, the outline derived from it, and the whole sign-off.
 * ``r11_equivalence_through_gpl.rst``: the proof of the netlists with
   register copies through the netlist before them.
+* ``r12_clean_signoff.rst``: the same sign-off from a clean checkout.

@@ -17,11 +17,12 @@ are on the west (left) edge, the NRZ, AXI and scan outputs on the east edge.
 
 ## Status
 
-The block is signed off at commit `3a50ffd` (run r10). The layout was built
-from synthesis to GDS, the hand-off views were written, and the whole
-sign-off gave `SIGNOFF PASS` with 28 checks passed, run with `--record` to
-take the new figures into `runs/signoff.csv`. The project's own checks all
-passed on the same layout. The team's equivalence check proves the routed
+The block is signed off. `make signoff` from a clean checkout of commit
+`ccc6708` (run r12) built the layout from synthesis to GDS, wrote the
+hand-off views and gave `SIGNOFF PASS` with 29 checks passed, and the
+project's own checks all passed on the same layout. Its figures equal those
+of r10 (commit `3a50ffd`), which recorded them and which the table below
+cites. The team's equivalence check proves the routed
 netlist equal to the RTL through the netlist before the register copies
 (r11), for every power-up in which each copy holds its original's value.
 The block is one flat level, so sign-off's own timing is the flat timing and
@@ -36,9 +37,9 @@ the new area.
 
 | Item | State |
 |---|---|
-| Sign-off (`signoff run signoff/rcd.toml`) | PASS, r10 at `3a50ffd` |
-| Own checks (`make checks check-floorplan`) | all pass, r10 |
-| Equivalence of the routed netlist (`make equiv-route`) | proved, r11 |
+| Sign-off (`signoff run signoff/rcd.toml`) | PASS, r12 at `ccc6708` (r10 at `3a50ffd`) |
+| Own checks (`make checks check-floorplan`) | all pass, r10 and r12 |
+| Equivalence of the routed netlist (`make equiv-route`) | proved, r11 and r12 |
 | RTL freeze | `978e113`: 17,693 cells, 2,541 um2 of cells, die 168.75 x 33.75 um (5,695.3 um2). First freeze `901d63b` |
 | Open items | none in `signoff/pending` |
 
