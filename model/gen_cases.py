@@ -279,6 +279,9 @@ class Result:
         self.reads = []
         self.nrz = []
         self.series = {STATUS: [], FREQ: [], PAIRS: []}
+        self.restarts = []
+        self.tags = []
+        self.marks = []
 
 
 def simulate(plan, length=None):
@@ -309,7 +312,10 @@ def simulate(plan, length=None):
                                      | core.freq_saturated << 1)
         result.series[FREQ].append(core.freq)
         result.series[PAIRS].append(core.pairs)
+        result.restarts.append(core.restart_pulse)
+        result.marks.append(core.copy_sync)
         model.step(inp)
+        result.tags.append(int(plan.valid[cycle] and core.x_step[1]))
     if not master.idle():
         raise ValueError("AXI operations left over at the end of the run")
     result.writes = model.axi.performed_writes
@@ -1011,6 +1017,45 @@ def run_search_write(rng):
     return plan, LATENCY
 
 
+def run_mark_rewrite(rng):
+    old = SYNC_MARK
+    new = 0xB44B
+    plan = Plan(DEPTH)
+    plan.write(SEED, 0x2961)
+    plan.write(SYNC, old)
+    setup_levels(plan)
+    start = last_write_edge(plan) + 4
+    channel = Channel(rng, 0.5)
+
+    # The two marks share their last eight bits, and SYNC changes once the
+    # first eight bits of the old mark have passed the descrambler. The old
+    # mark then completes against the new copy and is passed over, and the
+    # new mark recorded 32 bits later starts the data.
+    preamble = [PREAMBLE[index % 4] for index in range(PREAMBLE_BITS)]
+    header = preamble + mark_bits(old) + preamble[:32] + mark_bits(new)
+    if (old ^ new) & 0xFF or mark_end(header, old) != PREAMBLE_BITS + 15 \
+            or mark_end(header, new) != len(header) - 1:
+        raise ValueError("sync marks found away from their planned place")
+
+    # The pair that holds the old mark's bits 6 and 7 is at the descrambler
+    # (c+139) in the cycle of the write, the last with the old copy
+    plan.write(SYNC, new, at=start + 200, label="sync")
+    edge = simulate_axi_only(plan)["sync"]
+    half = edge - 139
+    first = half - (PREAMBLE_BITS + 6) // 2
+    sector = Sector(rng, channel, 0x2961)
+    sector.header = header
+    cycle = plan.stream(first, sector, (len(header) + 400) // 2)
+
+    result = simulate(plan, edge + 4)
+    if first < start or result.marks[edge] != old \
+            or result.marks[edge + 1] != new:
+        raise ValueError("SYNC copy does not change after the old mark's "
+                         "first half")
+    plan.read(PAIRS, at=cycle + 20)
+    return plan, LATENCY
+
+
 def run_restart_twice(rng):
     plan = Plan(DEPTH)
     plan.write(SEED, 0x2468)
@@ -1043,6 +1088,40 @@ def run_restart_twice(rng):
         raise ValueError("restarts outside the gap")
     sector = Sector(rng, channel, 0x1357)
     cycle = plan.stream(begin, sector, 300)
+    plan.read(PAIRS, at=cycle + 20)
+    return plan, LATENCY
+
+
+def run_restart_meet(rng):
+    plan = Plan(DEPTH)
+    plan.write(SEED, 0x3E1F)
+    plan.write(SYNC, SYNC_MARK)
+    setup_levels(plan)
+    start = last_write_edge(plan) + 4
+    channel = Channel(rng, 0.5)
+
+    # The read opens with a mark whose first two bits are in the pair that
+    # takes the tag left by the core reset. The restart pulse of the same
+    # cycle tags the next pair, so that mark is cut short and the search
+    # finds the full mark after a preamble.
+    mark = mark_bits(SYNC_MARK)
+    preamble = [PREAMBLE[index % 4] for index in range(PREAMBLE_BITS)]
+    header = mark + preamble + mark
+    if mark_end(header, SYNC_MARK) != 15 \
+            or mark_end(header[2:], SYNC_MARK) != len(header) - 3:
+        raise ValueError("sync mark found away from its planned place")
+
+    # The first pair of the read is on the port in the cycle of the pulse
+    plan.write(CTRL, 0x1, at=start + 20, label="restart")
+    first = simulate_axi_only(plan)["restart"]
+    sector = Sector(rng, channel, 0x3E1F)
+    sector.header = header
+    cycle = plan.stream(first, sector, (len(header) + 400) // 2)
+
+    result = simulate(plan, first + 1)
+    if not result.restarts[first] or not result.tags[first] \
+            or sum(plan.valid[:first]):
+        raise ValueError("restart pulse and tag of the first pair apart")
     plan.read(PAIRS, at=cycle + 20)
     return plan, LATENCY
 
@@ -1169,6 +1248,8 @@ PARTS = {
     "axi_reset_short": run_axi_reset_short,
     "search_write": run_search_write,
     "restart_twice": run_restart_twice,
+    "restart_meet": run_restart_meet,
+    "mark_rewrite": run_mark_rewrite,
 }
 
 RUNS = {
@@ -1178,8 +1259,9 @@ RUNS = {
     "axi_reset": ("axi_reset", "axi_reset_short"),
     "axi_regs": ("axi_regs",),
     "config_stream": ("config_stream",),
-    "restart": ("restart", "restart_drain", "restart_twice"),
-    "sync_mark": ("sync_offset", "search_write"),
+    "restart": ("restart", "restart_drain", "restart_twice",
+                "restart_meet"),
+    "sync_mark": ("sync_offset", "search_write", "mark_rewrite"),
     "main_tap8": ("main_tap8",),
     "main_tap6": ("main_tap6",),
     "saturation": ("saturation",),
