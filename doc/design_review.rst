@@ -164,8 +164,8 @@ registered the load strobes. All the runs below pass on the changed RTL.
      - Bits pass unchanged until the 16-bit mark in ``SYNC`` has passed, on
        either bit of a pair, and the seed applies at the next bit
        (specification section 7.2).
-     - Bench parts ``sync_mark/sync_offset`` and ``sync_mark/search_write``,
-       which check the
+     - Bench parts ``sync_mark/sync_offset``, ``sync_mark/search_write``
+       and ``sync_mark/mark_rewrite``, which check the
        preamble, the mark and the data against the recorded bits.
    * - R12
      - A restart written while about 80 pairs of the previous read are
@@ -175,7 +175,8 @@ registered the load strobes. All the runs below pass on the changed RTL.
      - The restart tags the first pair accepted at the port after it, and
        the tag travels with its step through the SRAM word and the LIFO
        (specification section 7.1).
-     - Bench parts ``restart/restart_drain`` and ``restart/restart_twice``.
+     - Bench parts ``restart/restart_drain``, ``restart/restart_twice`` and
+       ``restart/restart_meet`` (a restart in the cycle of a tag).
    * - R13
      - With the main tap at index 6, the tap chain holds a read's last three
        pairs through the gap after it, and they leave as the next read's

@@ -373,8 +373,8 @@ From the tagged bits on, the descrambler searches the bit stream for the
 16-bit mark ``SYNC.mark``, whose bit 15 is the mark's first bit. After each
 bit it compares the last 16 bits received since the tag with the mark, so a
 match can end on either bit of a pair and needs at least 16 bits after the
-tag. Each bit is compared with the mark that the copy holds in the cycle in
-which the bit reaches the descrambler. Every bit up to and including the one
+tag. The comparison after a bit uses the whole mark that the copy holds in
+the cycle in which that bit reaches the descrambler. Every bit up to and including the one
 that completes the match leaves unchanged. The next bit is the sector's first data bit, and the search ends
 until the next tag. A new tag that arrives while data is descrambled starts
 a new search.

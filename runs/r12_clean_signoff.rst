@@ -28,3 +28,14 @@ The ``record`` check passed against the figures recorded in r10, and every
 figure equals r10's: setup +0.059 ns, hold +0.009 ns, IR drop 1.13%,
 21,113 placed cells, 3,158 um2 of cells and 23.5 mW on the workload. The
 flow repeats exactly at a pinned thread count.
+
+Later bench parts
+-----------------
+
+Two bench parts were added after this run: ``restart/restart_meet`` (a
+restart pulse in the cycle in which a pending restart tags a pair) and
+``sync_mark/mark_rewrite`` (``SYNC`` rewritten while a mark is half through
+the descrambler). With them, ``signoff run --only
+lock,design,bench,coverage,mutants,gatesim`` passed on the layout of this
+run: 24 of 24 gate-level runs, lines 99.6% and branches 99.4%, mutants 30 of
+30 and 19 of 20. The RTL and the layout are unchanged.

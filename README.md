@@ -22,7 +22,8 @@ The block is signed off. `make signoff` from a clean checkout of commit
 hand-off views and gave `SIGNOFF PASS` with 29 checks passed, and the
 project's own checks all passed on the same layout. Its figures equal those
 of r10 (commit `3a50ffd`), which recorded them and which the table below
-cites. The team's equivalence check proves the routed
+cites. Two bench parts added afterwards passed the sign-off's bench,
+coverage, mutant and gate-level checks on the same layout (r12). The team's equivalence check proves the routed
 netlist equal to the RTL through the netlist before the register copies
 (r11), for every power-up in which each copy holds its original's value.
 The block is one flat level, so sign-off's own timing is the flat timing and
