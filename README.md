@@ -75,7 +75,7 @@ from r10 at commit `3a50ffd`.
 | Coverage | 90% of lines and branches | 99.6%, 99.4% | r10 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | r10 |
 
-Power on the workload run is 23.5 mW at SS, of which 14.5 mW is the four
+Power on the workload run is 23.5 mW at SS (r10, `3a50ffd`), of which 14.5 mW is the four
 SRAMs. The SRAM figures rest on a typical-only Liberty model and 1.2 mW for
 each SRAM, so power, IR drop and every timing path through an SRAM are
 estimates.
