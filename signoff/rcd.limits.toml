@@ -124,3 +124,12 @@ max    = 0
 [[goal]]
 figure = "bench_phase_latency_cycles"
 max    = 12
+
+# ---------------------------------------------------------------------------
+# outline: fixed at RTL freeze, 54% starting utilization, five times as
+# wide as tall (die 168.75 x 33.75 um)
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 5695.4
