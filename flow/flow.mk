@@ -145,9 +145,14 @@ picture: final
 # Checks
 # ----------------------------------------------------------------------------
 
+FLOORPLAN_DEF ?= $(BUILD)/4_place.def
+
+# The chains are counted against the specification's number, not against
+# SCAN_CHAINS, so that a wrong flow setting is caught.
+
 check-floorplan: place
 	python3 scripts/check_floorplan.py \
-	  --def $(BUILD)/4_place.def \
+	  --def $(FLOORPLAN_DEF) \
 	  --netlist $(NETLIST) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) \
 	  --limits signoff/rcd.limits.toml \
@@ -158,7 +163,7 @@ check-floorplan: place
 	  --spacing $(MACRO_SPACING) \
 	  --channel $(MACRO_CHANNEL) \
 	  --max-layer $(MAX_ROUTING_LAYER) \
-	  --chains $(SCAN_CHAINS)
+	  --chains $(CHAIN_COUNT)
 
 # Synthesis through placement, failing on unconstrained endpoints, names in
 # the constraints that match nothing, illegal macros and open supplies.

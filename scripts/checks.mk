@@ -20,6 +20,7 @@ SLVT_DESIGN    ?= $(BUILD)/final/rcd.def
 FANOUT_LIMIT  = 16
 STAGE_MARGIN  = 150
 SLVT_LIMIT    = 25
+CHAIN_COUNT   = 8
 
 .PHONY: checks scan-shift xcheck fanout stage-balance slvt-share
 

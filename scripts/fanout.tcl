@@ -101,7 +101,7 @@ set offenders 0
 foreach entry $counts {
   lassign $entry name sinks
   if {$sinks > $limit} {
-    puts [format "fanout: %5d sinks  %s" $sinks $name]
+    puts "fanout: $name drives $sinks sinks, more than $limit"
     incr offenders
   }
 }
