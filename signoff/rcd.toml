@@ -70,3 +70,54 @@ names  = ["s_axi_wdata[31]", "s_axi_wdata[30]", "s_axi_wdata[29]", "s_axi_wdata[
           "s_axi_wdata[19]", "s_axi_wdata[18]", "s_axi_wdata[17]", "s_axi_wdata[16]",
           "s_axi_wstrb[3]", "s_axi_wstrb[2]"]
 reason = "no writable field lies above bit 15 (SYNC is the widest), so the upper data bits and byte strobes reach no register"
+
+# ----------------------------------------------------------------------------
+# faults of the own checks
+# ----------------------------------------------------------------------------
+
+# Damage to built files goes through tests/faults/faults.mk, which takes the
+# file names from the checks' own make variables.
+
+[[fault]]
+name    = "scan_link_cut"
+build   = "make -s -f Makefile -f tests/faults/faults.mk cut-scan-link SCAN_NETLIST=build/rcd/final/rcd.v"
+command = "make scan-shift SCAN_NETLIST=build/rcd/final/rcd.v"
+says    = "reaches nothing, not exactly one SI pin or scan_out"
+
+[[fault]]
+name    = "axi_reset_removed"
+patch   = "tests/faults/axi_reset.patch"
+build   = "make synth SYNTH_THREADS=4"
+command = "make xcheck"
+says    = "s_axi_awready unknown"
+
+[[fault]]
+name    = "clone_limit_raised"
+patch   = "tests/faults/clone_limit.patch"
+build   = "make place PNR_THREADS=4"
+command = "make fanout PNR_THREADS=4"
+says    = "sinks, more than 16"
+
+[[fault]]
+name    = "stage_downsized"
+build   = "make -s -f Makefile -f tests/faults/faults.mk slow-stage PNR_THREADS=4"
+command = "make stage-balance PNR_THREADS=4"
+says    = "faster than the slowest stage, more than 150 ps"
+
+[[fault]]
+name    = "slvt_swap"
+build   = "make -s -f Makefile -f tests/faults/faults.mk slvt-swap"
+command = "make slvt-share"
+says    = "of the cells are SLVT, above 25%"
+
+[[fault]]
+name    = "macro_in_channel"
+build   = "make -s -f Makefile -f tests/faults/faults.mk move-macros"
+command = "make check-floorplan PNR_THREADS=4"
+says    = "um wide, at least 14.0 um needed"
+
+[[fault]]
+name    = "scan_chain_count"
+patch   = "tests/faults/scan_chains.patch"
+command = "make check-floorplan PNR_THREADS=4"
+says    = "chain 7 branches or ends after 0 flops"
