@@ -85,6 +85,12 @@ command = "make scan-shift SCAN_NETLIST=build/rcd/final/rcd.v"
 says    = "reaches nothing, not exactly one SI pin or scan_out"
 
 [[fault]]
+name    = "scan_enable_tied"
+build   = "make -s -f Makefile -f tests/faults/faults.mk tie-scan-enable SCAN_NETLIST=build/rcd/final/rcd.v"
+command = "make scan-shift SCAN_NETLIST=build/rcd/final/rcd.v"
+says    = "1 of 8 chains failed"
+
+[[fault]]
 name    = "axi_reset_removed"
 patch   = "tests/faults/axi_reset.patch"
 build   = "make synth SYNTH_THREADS=4"

@@ -5,10 +5,13 @@
 # Read after the Makefile, so that each target damages the file that its
 # check reads: make -f Makefile -f tests/faults/faults.mk TARGET
 
-.PHONY: cut-scan-link slow-stage slvt-swap move-macros
+.PHONY: cut-scan-link tie-scan-enable slow-stage slvt-swap move-macros
 
 cut-scan-link:
-	python3 tests/faults/cut_scan_link.py $(SCAN_NETLIST)
+	python3 tests/faults/tie_scan_pin.py $(SCAN_NETLIST) SI
+
+tie-scan-enable:
+	python3 tests/faults/tie_scan_pin.py $(SCAN_NETLIST) SE
 
 slow-stage:
 	LIB_SS='$(strip $(LIB_SS))' FUNC_SDC=$(STAGE_SDC) STAGE_DB=$(STAGE_DB) STAGE_SPEF='$(STAGE_SPEF)' \
