@@ -32,18 +32,18 @@ foreach path [find_timing_paths -to $endpoints -path_delay max \
     }
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
     set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master]} {
+      continue
+    }
     if {![regexp {^([A-Z0-9]+?)x[0-9p]+f?_ASAP7_75t_\w+$} $master -> function]} {
       continue
     }
-    if {[string match SDFH* $master] || [string match DFF* $master]} {
-      continue
-    }
     set weakest $master
-    set weakest_width [expr {[[$inst getMaster] getWidth] + 1}]
+    set weakest_width [[$inst getMaster] getWidth]
     foreach lib [$db getLibs] {
       foreach candidate [$lib getMasters] {
         set name [$candidate getName]
-        if {[regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_R\$" $name] && [$candidate getWidth] < $weakest_width} {
+        if {[regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_R\$" $name] && [$candidate getWidth] <= $weakest_width} {
           set weakest $name
           set weakest_width [$candidate getWidth]
         }
