@@ -6,15 +6,19 @@ VIEWS_DIR     = $(BUILD)/views
 VIEWS_WORK    = $(BUILD)/views_work
 VIEWS_CORNERS = ss ff
 VIEWS_ENV     = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
-VIEWS_SCRIPTS = flow/setup.tcl flow/views.tcl flow/views_model.tcl flow/views_lef.tcl flow/views_lib.tcl
+VIEWS_SCRIPTS = flow/setup.tcl flow/views.tcl flow/views_spef.tcl flow/views_model.tcl flow/views_lef.tcl flow/views_lib.tcl
 
 .PHONY: views
 
+# The parasitics come from OpenROAD's extraction of the final DEF, the one
+# that sign-off runs. The router's own extraction gave 10% more wire
+# capacitance and worst slacks up to 8 ps below those of sign-off.
+#
 # The views are made again only when the layout, the constraints, the
 # scripts or the settings change.
 views: final
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	@key=$$({ cat $(BUILD)/6_route.odb $(BUILD)/final/rcd.gds $(BUILD)/final/rcd.v $(FUNC_SDC) $(SHIFT_SDC) \
+	@key=$$({ cat $(BUILD)/6_route.odb $(BUILD)/final/rcd.gds $(BUILD)/final/rcd.def $(BUILD)/final/rcd.v $(FUNC_SDC) $(SHIFT_SDC) \
 	  $(VIEWS_SCRIPTS); echo "$(call settings,$(COMMON_VARS) VIEWS_CORNERS)"; } | sha1sum | cut -c1-12); \
 	if [ -f $(VIEWS_WORK)/views.$$key.stamp ]; then \
 	  echo "views are up to date ($$key)"; \
@@ -25,6 +29,8 @@ views: final
 	  cp $(SHIFT_SDC) $(VIEWS_DIR)/rcd_shift.sdc; \
 	  $(VIEWS_ENV) $(PNR) flow/views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }; \
+	  $(VIEWS_ENV) openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/views_spef.tcl > $(VIEWS_WORK)/spef.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/spef.log; exit 1; }; \
 	  for corner in $(VIEWS_CORNERS); do \
 	    VIEW_CORNER=$$corner $(VIEWS_ENV) $(PNR) flow/views_model.tcl > $(VIEWS_WORK)/model_$$corner.log 2>&1 \
 	      || { tail -20 $(VIEWS_WORK)/model_$$corner.log; exit 1; }; \

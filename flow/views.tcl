@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl: abstract and parasitics of the routed block
+# views.tcl: abstract of the routed block
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -95,11 +95,3 @@ foreach line [split [string trimright [read $source] \n] \n] {
 }
 close $source
 close $target
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-# The kit has one set of extraction rules, so one file serves every corner
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/rcd.spef
