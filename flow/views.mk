@@ -44,3 +44,16 @@ views: final
 	  touch $(VIEWS_WORK)/views.$$key.stamp; \
 	fi
 	@ls -l $(VIEWS_DIR)
+
+# ----------------------------------------------------------------------------
+# Views against the sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT = build/signoff/rcd
+
+.PHONY: compare-views
+
+compare-views: views
+	python3 scripts/compare_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --signoff $(SIGNOFF_OUT) \
+	  --netlist $(BUILD)/final/rcd.v --def $(BUILD)/final/rcd.def --sdc $(FUNC_SDC) \
+	  --libs-ss '$(strip $(LIB_SS))' --libs-ff '$(strip $(LIB_FF))'
