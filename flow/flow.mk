@@ -73,6 +73,10 @@ FLOW_ENV = $(call settings,$(FLOW_VARS))
 
 .PHONY: floorplan pdn scan place cts route final picture check-floorplan ci-flow early-place
 
+# Pictures of a DEF, with the units coloured and the SRAMs outlined
+# Run as: $(call draw,DEF,PNG)
+draw = klayout -zz -rd def=$(1) -rd png=$(2) -rd lefs='$(strip $(CELL_LEFS) $(MACRO_LEF))' -rd width=1200 -r flow/picture.py
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -106,8 +110,7 @@ scan: pdn
 place: scan
 	$(call run_stage,4_place,place.tcl,$(BUILD)/3_scan.odb $(FUNC_SDC) flow/clone.tcl,$(PLACE_VARS))
 	@if [ ! -f $(BUILD)/4_place.png ] || [ $(BUILD)/4_place.png -ot $(BUILD)/4_place.def ]; then \
-	  PICTURE_DEF=$(BUILD)/4_place.def PICTURE_PNG=$(BUILD)/4_place.png PICTURE_RESOLUTION=0.1 \
-	  $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/4_place_picture.log 2>&1; \
+	  $(call draw,$(BUILD)/4_place.def,$(BUILD)/4_place.png) > $(BUILD)/4_place_picture.log 2>&1; \
 	fi
 
 cts: place
@@ -137,9 +140,9 @@ final: route
 LAYOUT_PICTURE = doc/rcd_layout.png
 
 picture: final
-	PICTURE_DEF=$(BUILD)/final/rcd.def PICTURE_PNG=$(LAYOUT_PICTURE) PICTURE_RESOLUTION=0.2 \
-	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1 \
+	$(call draw,$(BUILD)/final/rcd.def,$(LAYOUT_PICTURE)) > $(BUILD)/final/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/final/picture.log; exit 1; }
+	@[ -s $(LAYOUT_PICTURE) ] || { echo "no picture in $(LAYOUT_PICTURE)"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks
