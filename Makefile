@@ -141,4 +141,5 @@ clean:
 	rm -rf $(BUILD)
 
 -include scripts/checks.mk
+-include scripts/records.mk
 -include flow/views.mk
