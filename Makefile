@@ -27,7 +27,7 @@ include tools/tools.mk
 # never because a file was only touched.
 content_key = $(shell { cat $(1); echo '$(2)'; } | sha1sum | cut -c1-12)
 
-.PHONY: all synth equiv-synth equiv-gpl equiv-place equiv-route test test-verilator test-sim early signoff clean
+.PHONY: all synth equiv-synth equiv-gpl equiv-place equiv-route test test-verilator test-sim early signoff release clean
 
 all: synth
 
@@ -130,11 +130,30 @@ early: $(SYNTH_NETLIST)
 # The whole sign-off, then the project's own checks on the same layout. Both
 # run even when the first fails, and the target fails if either did.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff: final views
 	@status=0; \
-	signoff run signoff/rcd.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/rcd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-floorplan SCAN_NETLIST=$(BUILD)/final/rcd.v || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+
+# Every result from the checkout: the testbench in both simulators, the
+# layout and its views, the whole sign-off with the release bars, the own
+# checks, the routed netlist against the RTL, the views against the
+# sign-off's timing and the excerpts for the run record.
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory test || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory equiv-route || status=1; \
+	$(MAKE) --no-print-directory compare-views || status=1; \
+	$(MAKE) --no-print-directory timing-excerpt || status=1; \
+	if [ $$status -eq 0 ]; then echo "release: every step passed"; else echo "release: FAIL"; fi; \
 	exit $$status
 
 clean:

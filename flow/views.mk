@@ -49,7 +49,7 @@ views: final
 # Views against the sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_OUT = build/signoff/rcd
+SIGNOFF_OUT ?= build/signoff/rcd
 
 .PHONY: compare-views
 
