@@ -39,6 +39,13 @@ SCAN_CHAINS           = 8
 CLONE_FANOUT          = 16
 RESET_PORTS           = rst_n axi_rst_n
 
+# Spare cells: groups for each region, and the cells of one group
+SPARE_GROUPS          = equalizer 7 branch_metrics 4 detector 5 path_memory 3 descrambler 2 axi 3
+SPARE_LOGIC           = INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 \
+  OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1
+SPARE_FLOPS           = DFFHQNx1_ASAP7_75t_R 1
+SPARE_TIES            = TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+
 # Clock trees and hold. Options that only one tool knows come in by
 # CTS_TOOL_ARGS from the tool settings.
 CTS_BUFFERS           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
@@ -60,7 +67,8 @@ FLOORPLAN_VARS        = PLACE_SITE CORE_UTILIZATION DIE_ASPECT DIE_HEIGHT CORE_M
   MACRO_CHANNEL TAP_CELL TAP_DISTANCE PIN_LAYERS
 PDN_VARS              = MACRO_HALO
 SCAN_VARS             =
-PLACE_VARS            = PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS TAP_CELL CLONE_FANOUT RESET_PORTS
+PLACE_VARS            = PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS TAP_CELL CLONE_FANOUT RESET_PORTS \
+  SPARE_GROUPS SPARE_LOGIC SPARE_FLOPS SPARE_TIES
 CTS_VARS              = CTS_ARGS SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN CLOCK_SLEW SHIFT_SDC
 ROUTE_VARS            = FILL_CELLS
 FINAL_VARS            = FILL_CELLS TAP_CELL
@@ -104,7 +112,7 @@ scan: pdn
 	$(call run_stage,3_scan,scan.tcl,$(BUILD)/2_pdn.odb $(FUNC_SDC),$(SCAN_VARS))
 
 place: scan
-	$(call run_stage,4_place,place.tcl,$(BUILD)/3_scan.odb $(FUNC_SDC) flow/clone.tcl,$(PLACE_VARS))
+	$(call run_stage,4_place,place.tcl,$(BUILD)/3_scan.odb $(FUNC_SDC) flow/clone.tcl flow/spares.tcl,$(PLACE_VARS))
 	@if [ ! -f $(BUILD)/4_place.png ] || [ $(BUILD)/4_place.png -ot $(BUILD)/4_place.def ]; then \
 	  PICTURE_DEF=$(BUILD)/4_place.def PICTURE_PNG=$(BUILD)/4_place.png PICTURE_RESOLUTION=0.1 \
 	  $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/4_place_picture.log 2>&1; \

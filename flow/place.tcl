@@ -180,6 +180,14 @@ detailed_placement
 check_placement
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spares come after the data flow's own cells are legal, so that they take
+# the room that is left and move none of them far.
+source [file dirname [info script]]/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
