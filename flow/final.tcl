@@ -5,7 +5,7 @@
 set corners {ss ff}
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_stage 6_route
+load_stage 7_eco
 set_propagated_clock [all_clocks]
 
 file mkdir $results/final
@@ -22,7 +22,7 @@ write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $results/final/r
 # Timing on the extracted wires
 # ----------------------------------------------------------------------------
 
-read_spef $results/6_route.spef
+read_spef $results/7_eco.spef
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

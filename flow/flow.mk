@@ -59,6 +59,12 @@ FILL_FLAVORS          = R L
 FILL_CELLS            = $(foreach flavor,$(FILL_FLAVORS),$(addsuffix _ASAP7_75t_$(flavor), \
   DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5))
 
+# Repair after routing works on extracted wires and aims at the sign-off
+# limits. The hold margin is just under zero, so that endpoints that already
+# meet hold get no padding.
+ECO_SETUP_MARGIN      = 0
+ECO_HOLD_MARGIN       = -0.01
+
 # Settings that each stage reads. A stage restarts when its own change, or
 # those that every stage reads.
 COMMON_VARS           = PLATFORM_DIR RESULTS_DIR NETLIST FUNC_SDC LIB_SS LIB_FF TECH_LEF CELL_LEFS \
@@ -71,15 +77,16 @@ PLACE_VARS            = PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS TAP_CELL CLONE_FA
   SPARE_GROUPS SPARE_LOGIC SPARE_FLOPS SPARE_TIES
 CTS_VARS              = CTS_ARGS SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN CLOCK_SLEW SHIFT_SDC
 ROUTE_VARS            = FILL_CELLS
+ECO_VARS              = ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS SHIFT_SDC
 FINAL_VARS            = FILL_CELLS TAP_CELL
 
 FLOW_VARS = PNR_THREADS $(sort $(COMMON_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(SCAN_VARS) \
-  $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(FINAL_VARS))
+  $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(ECO_VARS) $(FINAL_VARS))
 
 settings = $(foreach var,$(1),$(var)='$(strip $($(var)))')
 FLOW_ENV = $(call settings,$(FLOW_VARS))
 
-.PHONY: floorplan pdn scan place cts route final picture check-floorplan ci-flow early-place
+.PHONY: floorplan pdn scan place cts route eco final picture check-floorplan ci-flow early-place
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -124,12 +131,15 @@ cts: place
 route: cts
 	$(call run_stage,6_route,route.tcl,$(BUILD)/5_cts.odb $(FUNC_SDC),$(ROUTE_VARS))
 
+eco: route
+	$(call run_stage,7_eco,eco.tcl,$(BUILD)/6_route.odb $(BUILD)/6_route.spef $(FUNC_SDC) $(SHIFT_SDC),$(ECO_VARS))
+
 # The GDS merge keeps each cell as an instance of its own layout
 CELL_GDS = $(foreach flavor,$(FILL_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-final: route
+final: eco
 	@mkdir -p $(BUILD)/final
-	@key=$$({ cat $(BUILD)/6_route.odb flow/setup.tcl flow/final.tcl flow/merge_gds.py; echo "$(call settings,$(COMMON_VARS) $(FINAL_VARS))"; } | sha1sum | cut -c1-12); \
+	@key=$$({ cat $(BUILD)/7_eco.odb flow/setup.tcl flow/final.tcl flow/merge_gds.py; echo "$(call settings,$(COMMON_VARS) $(FINAL_VARS))"; } | sha1sum | cut -c1-12); \
 	if [ -f $(BUILD)/final/rcd.$$key.stamp ] && [ -f $(BUILD)/final/rcd.gds ]; then \
 	  echo "final is up to date ($$key)"; \
 	else \

@@ -14,7 +14,7 @@ VIEWS_SCRIPTS = flow/setup.tcl flow/views.tcl flow/views_model.tcl flow/views_le
 # scripts or the settings change.
 views: final
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	@key=$$({ cat $(BUILD)/6_route.odb $(BUILD)/final/rcd.gds $(BUILD)/final/rcd.v $(FUNC_SDC) $(SHIFT_SDC) \
+	@key=$$({ cat $(BUILD)/7_eco.odb $(BUILD)/final/rcd.gds $(BUILD)/final/rcd.v $(FUNC_SDC) $(SHIFT_SDC) \
 	  $(VIEWS_SCRIPTS); echo "$(call settings,$(COMMON_VARS) VIEWS_CORNERS)"; } | sha1sum | cut -c1-12); \
 	if [ -f $(VIEWS_WORK)/views.$$key.stamp ]; then \
 	  echo "views are up to date ($$key)"; \

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
-read_db $results/6_route.odb
+read_db $results/7_eco.odb
 
 set block [ord::get_db_block]
 set views $::env(VIEWS_DIR)

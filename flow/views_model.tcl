@@ -6,7 +6,7 @@
 # the fast model takes the slow corner's clock-to-output.
 set corners $::env(VIEW_CORNER)
 source [file dirname [info script]]/setup.tcl
-read_db $results/6_route.odb
+read_db $results/7_eco.odb
 
 # ----------------------------------------------------------------------------
 # Constraints

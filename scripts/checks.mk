@@ -11,8 +11,8 @@ SCAN_NETLIST   ?= $(BUILD)/4_place.v
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 XCHECK_RUNS    ?= core_reset axi_reset
 FANOUT_DB      ?= $(BUILD)/4_place.odb
-STAGE_DB       ?= $(BUILD)/6_route.odb
-STAGE_SPEF     ?= $(BUILD)/6_route.spef
+STAGE_DB       ?= $(BUILD)/7_eco.odb
+STAGE_SPEF     ?= $(BUILD)/7_eco.spef
 STAGE_SDC      ?= $(FUNC_SDC)
 SLVT_DESIGN    ?= $(BUILD)/final/rcd.def
 
