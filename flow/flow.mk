@@ -39,11 +39,12 @@ SCAN_CHAINS           = 8
 CLONE_FANOUT          = 16
 RESET_PORTS           = rst_n axi_rst_n
 
-# Spare cells: groups for each region, and the cells of one group
-SPARE_GROUPS          = equalizer 7 branch_metrics 4 detector 5 path_memory 3 descrambler 2 axi 3
+# Spare cells: groups for each region, and the cells of one group. Spare
+# flops are left out, because every flop must shift in a scan chain.
+SPARE_GROUPS          = equalizer 8 branch_metrics 6 detector 9 path_memory 2 descrambler 2 axi 5
 SPARE_LOGIC           = INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 \
   OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1
-SPARE_FLOPS           = DFFHQNx1_ASAP7_75t_R 1
+SPARE_FLOPS           =
 SPARE_TIES            = TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
 
 # Clock trees and hold. Options that only one tool knows come in by

@@ -79,6 +79,7 @@ foreach {region groups} $::env(SPARE_GROUPS) {
   if {[llength $registers] == 0} {
     error "no placed registers in region $region"
   }
+  puts [format "%-16s %5d registers, %2d groups" $region [llength $registers] $groups]
 
   for {set group 0} {$group < $groups} {incr group} {
     set prefix spare_${region}_$group
