@@ -194,3 +194,47 @@ Timing models          Read back in OpenSTA, with the arcs of ``clk`` and
 
 The following are not checked: pin access by a router at the SoC, the
 models against flat timing of the layout, and the GDS against the abstract.
+
+8. Spare Cells
+==============
+
+The block contains 32 groups of spare cells for corrections that change
+only the metal and via layers. The Specification, section 11.7, gives the
+cells of a group and how the count was derived. The groups of each region
+are listed below, with the span of their cells along the strip in the
+routed layout of commit ``917eab6``.
+
+===========================  ======  ====================================  ==============
+Region                       Groups  Instances                             Span (x, um)
+===========================  ======  ====================================  ==============
+Equalizer and timing loop    8       ``spare_equalizer_0`` to ``_7``       2.7 to 53.7
+Branch metrics               6       ``spare_branch_metrics_0`` to ``_5``  62.9 to 155.9
+Detector                     9       ``spare_detector_0`` to ``_8``        61.9 to 158.2
+Path memory                  2       ``spare_path_memory_0`` and ``_1``    160.7 to 165.2
+Descrambler                  2       ``spare_descrambler_0`` and ``_1``    57.0 to 61.1
+AXI slave and register file  5       ``spare_axi_0`` to ``_4``             30.9 to 157.3
+===========================  ======  ====================================  ==============
+
+A group ``N`` of region ``R`` contains the cells ``spare_R_N_KIND_I``
+(``KIND`` is the cell name in lower case, such as ``nand2x1``) and the tie
+cells ``spare_R_N_tie_high`` and ``spare_R_N_tie_low``, which drive the nets
+``spare_R_N_high`` and ``spare_R_N_low``.
+
+A metal-only correction keeps to the rules below.
+
+* Only the spare cells listed above take on new logic. No cell is added,
+  removed, moved or resized, and the fill stays as it is.
+* An input is taken into use by cutting it from its tie net and joining it
+  to the new net. Inputs that the correction does not use stay on their tie
+  net, and no input is left open.
+* A spare output drives only the inputs that the correction gives it. A net
+  that a spare takes over is cut from its old driver.
+* Only the routing layers M2 to M7 and the vias between M1 and M7 change.
+  The cells' own layers, M1 inside the cells, and the power grid on M8 and
+  M9 stay as they are.
+
+The correction is made on the routed database and routed again
+incrementally, with only the changed nets rerouted, and the result must
+have no open, short or routing overflow. Before release, the new layout must
+be compared with the taped-out one with the base layers held, and its
+netlist proved equal to the corrected RTL.

@@ -611,3 +611,73 @@ its halo. The static drop is 1.05% on ``VDD`` and 1.22% on ``VSS`` (r04),
 which leaves 1.8% of the 3% budget to the levels above the block. Static IR
 drop must stay within 3% of the supply on each rail, with 1.2 mW for each
 SRAM. SLVT cells are at most 25% of the cells.
+
+11.7 Spare cells
+----------------
+
+Spare cells allow a logic fault found after tape-out to be corrected by a
+change of the metal and via layers alone. They are placed in groups in
+every region of the data flow, after detailed placement of the block's own
+cells, so that a correction finds a gate within a short wire of the logic
+that it changes.
+
+The spare area is 1% of the placed cell area (3,158 um2 in r10), or about
+32 um2. Every group contains the cells below, 12 cells in 1.02 um2. The mix
+covers most gate-level corrections: an inversion, a two-input function of
+either polarity, a term added to a signal or masked out of it, a
+multiplexer and a buffer for a net that a correction lengthens. The kit has
+no two-input multiplexer cell, so the AO22 of a group with one of its
+inverters on the select forms one.
+
+================  =====  ===========  ==============
+Cell              Count  Area (um2)   Inputs tied to
+================  =====  ===========  ==============
+``INVx2``         2      0.117        TIELO
+``NAND2x1``       2      0.175        TIEHI
+``NOR2x1``        2      0.175        TIELO
+``AOI21x1``       1      0.117        TIEHI
+``OAI21x1``       1      0.117        TIELO
+``AO22x1``        1      0.131        TIELO
+``BUFx4``         1      0.102        TIELO
+``TIEHIx1``       1      0.044        none
+``TIELOx1``       1      0.044        none
+Group             12     1.021
+================  =====  ===========  ==============
+
+Each group has its own tie cells, so that a tie net stays short and a
+correction that needs a constant finds both levels in the group. The
+outputs of the spare gates are open.
+
+The groups are shared out among the regions in proportion to their
+registers, rounded, with at least two in each region. A region is the area
+covered by the placed registers of its units (register copies excluded),
+and its groups are anchored at evenly spaced registers in west-to-east
+order. The shares are given in the table below, with the registers of the
+placed layout of commit ``917eab6``.
+
+===========================  ========================  =========  ======
+Region                       Units                     Registers  Groups
+===========================  ========================  =========  ======
+Equalizer and timing loop    ADC input, equalizer,     758        8
+                             timing recovery
+Branch metrics               branch metrics            642        6
+Detector                     detector                  890        9
+Path memory                  path memory               186        2
+Descrambler                  descrambler               70         2
+AXI slave and register file  AXI slave, register file  535        5
+Total                                                  3,081      32
+===========================  ========================  =========  ======
+
+The 32 groups hold 384 cells and 32.7 um2, 1.03% of the placed cell area.
+The logic spares and their tie cells are marked ``dont_touch``, so that the
+clock tree, repair and routing stages keep them as placed and wired.
+
+Spare flip-flops are left out. A first build had 24 groups, each with one
+scan-less flop (``DFFHQNx1``, data and clock tied low) besides the cells
+above. On its routed layout (commit ``e76c9db``) sign-off's structure,
+equivalence, RTL, placement, routing, LVS, DRC, gate-level simulation and
+timing checks passed, but the scan shift check rejected each of the 24 flops
+as having no scan input. Full scan requires every flop to shift in one of
+the 8 chains, and a spare flop put to use by a correction would hold state
+outside them. The check is therefore kept as it is, and the groups hold
+combinational cells only.
