@@ -672,6 +672,13 @@ The 32 groups hold 384 cells and 32.7 um2, 1.03% of the placed cell area.
 The logic spares and their tie cells are marked ``dont_touch``, so that the
 clock tree, repair and routing stages keep them as placed and wired.
 
+On the routed layout of commit ``917eab6`` sign-off's structure,
+equivalence, RTL, placement, routing, LVS, DRC, gate-level simulation and
+timing checks passed (setup +0.041 ns, hold +0.010 ns), as did the scan
+shift, X, fanout, stage-balance, SLVT and floorplan checks and the
+equivalence proof of the routed netlist. Sign-off's antenna, grid, power
+and IR-drop checks were not run on that layout.
+
 Spare flip-flops are left out. A first build had 24 groups, each with one
 scan-less flop (``DFFHQNx1``, data and clock tied low) besides the cells
 above. On its routed layout (commit ``e76c9db``) sign-off's structure,
