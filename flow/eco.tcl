@@ -137,7 +137,10 @@ foreach net $touched {
   }
 }
 
-# Overflow stops the stage here, because congestion is not allowed
+# Overflow stops the stage here, because congestion is not allowed.
+# The router can also stop on a pin that it finds no access to, on a net
+# that repair did not touch. Destroy that net's wire as well and run the
+# stage again.
 global_route -end_incremental
 detailed_route -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $results/7_eco_drc.rpt \
