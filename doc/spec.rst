@@ -676,7 +676,7 @@ On the routed layout of commit ``917eab6`` sign-off's structure,
 equivalence, RTL, placement, routing, LVS, DRC, gate-level simulation and
 timing checks passed (setup +0.041 ns, hold +0.010 ns), as did the scan
 shift, X, fanout, stage-balance, SLVT and floorplan checks and the
-equivalence proof of the routed netlist. Its grid, macro, power and IR-drop
+equivalence proof of the routed netlist. Sign-off's grid, macro, power and IR-drop
 checks passed too (23.5 mW, 1.13% worst drop), and the antenna check has
 nothing to judge, because the kit has no antenna rules. The bench,
 coverage, mutant, crossing and project checks were not run on that layout.
