@@ -39,6 +39,14 @@ SCAN_CHAINS           = 8
 CLONE_FANOUT          = 16
 RESET_PORTS           = rst_n axi_rst_n
 
+# Spare cells: groups for each region, and the cells of one group. Spare
+# flops are left out, because every flop must shift in a scan chain.
+SPARE_GROUPS          = equalizer 8 branch_metrics 6 detector 9 path_memory 2 descrambler 2 axi 5
+SPARE_LOGIC           = INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 \
+  OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1
+SPARE_FLOPS           =
+SPARE_TIES            = TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+
 # Clock trees and hold. Options that only one tool knows come in by
 # CTS_TOOL_ARGS from the tool settings.
 CTS_BUFFERS           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
@@ -52,6 +60,12 @@ FILL_FLAVORS          = R L
 FILL_CELLS            = $(foreach flavor,$(FILL_FLAVORS),$(addsuffix _ASAP7_75t_$(flavor), \
   DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5))
 
+# Repair after routing works on extracted wires and aims at the sign-off
+# limits. The hold margin is just under zero, so that endpoints that already
+# meet hold get no padding.
+ECO_SETUP_MARGIN      = 0
+ECO_HOLD_MARGIN       = -0.01
+
 # Settings that each stage reads. A stage restarts when its own change, or
 # those that every stage reads.
 COMMON_VARS           = PLATFORM_DIR RESULTS_DIR NETLIST FUNC_SDC LIB_SS LIB_FF TECH_LEF CELL_LEFS \
@@ -60,18 +74,20 @@ FLOORPLAN_VARS        = PLACE_SITE CORE_UTILIZATION DIE_ASPECT DIE_HEIGHT CORE_M
   MACRO_CHANNEL TAP_CELL TAP_DISTANCE PIN_LAYERS
 PDN_VARS              = MACRO_HALO
 SCAN_VARS             =
-PLACE_VARS            = PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS TAP_CELL CLONE_FANOUT RESET_PORTS
+PLACE_VARS            = PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS TAP_CELL CLONE_FANOUT RESET_PORTS \
+  SPARE_GROUPS SPARE_LOGIC SPARE_FLOPS SPARE_TIES
 CTS_VARS              = CTS_ARGS SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN CLOCK_SLEW SHIFT_SDC
 ROUTE_VARS            = FILL_CELLS
+ECO_VARS              = ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS SHIFT_SDC
 FINAL_VARS            = FILL_CELLS TAP_CELL
 
 FLOW_VARS = PNR_THREADS $(sort $(COMMON_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(SCAN_VARS) \
-  $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(FINAL_VARS))
+  $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(ECO_VARS) $(FINAL_VARS))
 
 settings = $(foreach var,$(1),$(var)='$(strip $($(var)))')
 FLOW_ENV = $(call settings,$(FLOW_VARS))
 
-.PHONY: floorplan pdn scan place cts route final picture check-floorplan ci-flow early-place
+.PHONY: floorplan pdn scan place cts route eco final picture check-floorplan ci-flow early-place
 
 # Pictures of a DEF, with the units coloured and the SRAMs outlined
 # Run as: $(call draw,DEF,PNG)
@@ -108,7 +124,7 @@ scan: pdn
 	$(call run_stage,3_scan,scan.tcl,$(BUILD)/2_pdn.odb $(FUNC_SDC),$(SCAN_VARS))
 
 place: scan
-	$(call run_stage,4_place,place.tcl,$(BUILD)/3_scan.odb $(FUNC_SDC) flow/clone.tcl,$(PLACE_VARS))
+	$(call run_stage,4_place,place.tcl,$(BUILD)/3_scan.odb $(FUNC_SDC) flow/clone.tcl flow/spares.tcl,$(PLACE_VARS))
 	@if [ ! -f $(BUILD)/4_place.png ] || [ $(BUILD)/4_place.png -ot $(BUILD)/4_place.def ]; then \
 	  $(call draw,$(BUILD)/4_place.def,$(BUILD)/4_place.png) > $(BUILD)/4_place_picture.log 2>&1; \
 	fi
@@ -119,12 +135,15 @@ cts: place
 route: cts
 	$(call run_stage,6_route,route.tcl,$(BUILD)/5_cts.odb $(FUNC_SDC),$(ROUTE_VARS))
 
+eco: route
+	$(call run_stage,7_eco,eco.tcl,$(BUILD)/6_route.odb $(BUILD)/6_route.spef $(FUNC_SDC) $(SHIFT_SDC),$(ECO_VARS))
+
 # The GDS merge keeps each cell as an instance of its own layout
 CELL_GDS = $(foreach flavor,$(FILL_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-final: route
+final: eco
 	@mkdir -p $(BUILD)/final
-	@key=$$({ cat $(BUILD)/6_route.odb flow/setup.tcl flow/final.tcl flow/merge_gds.py; echo "$(call settings,$(COMMON_VARS) $(FINAL_VARS))"; } | sha1sum | cut -c1-12); \
+	@key=$$({ cat $(BUILD)/7_eco.odb flow/setup.tcl flow/final.tcl flow/merge_gds.py; echo "$(call settings,$(COMMON_VARS) $(FINAL_VARS))"; } | sha1sum | cut -c1-12); \
 	if [ -f $(BUILD)/final/rcd.$$key.stamp ] && [ -f $(BUILD)/final/rcd.gds ]; then \
 	  echo "final is up to date ($$key)"; \
 	else \
