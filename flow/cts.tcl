@@ -79,20 +79,45 @@ proc nearest_leaf {iterm root} {
   return $best
 }
 
-# Each SRAM gets a buffer of the leaf's own kind, fed from the net above the
-# leaf, so it sits at the registers' depth without loading their leaf net.
+# The SRAMs sit together in the channel, so they tend to pick one leaf. Their
+# buffers are not hung on that leaf's feed net, whose two leaves then came
+# 20 ps later than the rest of the tree (r13). Each feed instead gets a copy
+# of its buffer on the net above it, and the SRAMs that chose it hang below
+# that copy, each through a buffer of the leaf's own kind. The SRAMs then sit
+# at the registers' depth without loading any register net.
+set feeds [dict create]
 foreach {iterm root} $sram_clocks {
   set leaf [nearest_leaf $iterm $root]
-  set driver [[$leaf getFirstOutput] getInst]
-  set feed [[$driver findITerm A] getNet]
-  $iterm connect $feed
-  lassign [$iterm getAvgXY] found x y
-  set sram [[$iterm getInst] getName]
-  insert_buffer -buffer_cell [[$driver getMaster] getName] \
-    -load_pins [list $sram/[[$iterm getMTerm] getName]] \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name sram_clock_buffer -net_name sram_clock
-  puts "$sram clocked beside [$leaf getName], root $root"
+  set feed [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  dict lappend feeds [$feed getName] $iterm $leaf
+}
+
+dict for {feed_name members} $feeds {
+  set feed_driver [[[$block findNet $feed_name] getFirstOutput] getInst]
+  set upper [[$feed_driver findITerm A] getNet]
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach {iterm leaf} $members {
+    $iterm connect $upper
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell [[$feed_driver getMaster] getName] -load_pins $pins \
+    -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+    -buffer_name sram_clock_feed -net_name sram_clock_feed
+
+  foreach {iterm leaf} $members pin $pins {
+    set leaf_driver [[$leaf getFirstOutput] getInst]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins [list $pin] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name sram_clock_buffer -net_name sram_clock
+    puts "[[$iterm getInst] getName] clocked beside [$leaf getName], feed $feed_name"
+  }
 }
 
 # ----------------------------------------------------------------------------
