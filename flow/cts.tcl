@@ -79,12 +79,10 @@ proc nearest_leaf {iterm root} {
   return $best
 }
 
-# The SRAMs sit together in the channel, so they tend to pick one leaf. Their
-# buffers are not hung on that leaf's feed net, whose two leaves then came
-# 20 ps later than the rest of the tree (r13). Each feed instead gets a copy
-# of its buffer on the net above it, and the SRAMs that chose it hang below
-# that copy, each through a buffer of the leaf's own kind. The SRAMs then sit
-# at the registers' depth without loading any register net.
+# The SRAMs sit together in the channel and often take one leaf. Their buffers
+# are hung below a copy of that leaf's feed buffer, placed among them, and
+# not on the feed net itself, which then made its own two leaves the latest
+# of the tree. The SRAMs keep the registers' depth and load no register net.
 set feeds [dict create]
 foreach {iterm root} $sram_clocks {
   set leaf [nearest_leaf $iterm $root]
