@@ -161,7 +161,10 @@ report_worst_slack -min -digits 3
 # to SE, and each chain link) get hold repair too. The functional case
 # analysis is restored for the reports.
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Setup is repaired 30 ps beyond the placement margin. At the bare margin the
+# repair stopped wherever its last step left the detector loop, +39 or +59 ps
+# at sign-off on trees that clock that loop alike (r13).
+repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN) + 30}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
