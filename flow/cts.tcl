@@ -79,20 +79,43 @@ proc nearest_leaf {iterm root} {
   return $best
 }
 
-# Each SRAM gets a buffer of the leaf's own kind, fed from the net above the
-# leaf, so it sits at the registers' depth without loading their leaf net.
+# The SRAMs sit together in the channel and often take one leaf. Their buffers
+# are hung below a copy of that leaf's feed buffer, placed among them, and
+# not on the feed net itself, which then made its own two leaves the latest
+# of the tree. The SRAMs keep the registers' depth and load no register net.
+set feeds [dict create]
 foreach {iterm root} $sram_clocks {
   set leaf [nearest_leaf $iterm $root]
-  set driver [[$leaf getFirstOutput] getInst]
-  set feed [[$driver findITerm A] getNet]
-  $iterm connect $feed
-  lassign [$iterm getAvgXY] found x y
-  set sram [[$iterm getInst] getName]
-  insert_buffer -buffer_cell [[$driver getMaster] getName] \
-    -load_pins [list $sram/[[$iterm getMTerm] getName]] \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name sram_clock_buffer -net_name sram_clock
-  puts "$sram clocked beside [$leaf getName], root $root"
+  set feed [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  dict lappend feeds [$feed getName] $iterm $leaf
+}
+
+dict for {feed_name members} $feeds {
+  set feed_driver [[[$block findNet $feed_name] getFirstOutput] getInst]
+  set upper [[$feed_driver findITerm A] getNet]
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach {iterm leaf} $members {
+    $iterm connect $upper
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell [[$feed_driver getMaster] getName] -load_pins $pins \
+    -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+    -buffer_name sram_clock_feed -net_name sram_clock_feed
+
+  foreach {iterm leaf} $members pin $pins {
+    set leaf_driver [[$leaf getFirstOutput] getInst]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins [list $pin] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name sram_clock_buffer -net_name sram_clock
+    puts "[[$iterm getInst] getName] clocked beside [$leaf getName], feed $feed_name"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -138,7 +161,10 @@ report_worst_slack -min -digits 3
 # to SE, and each chain link) get hold repair too. The functional case
 # analysis is restored for the reports.
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Setup is repaired 30 ps beyond the placement margin. At the bare margin the
+# repair stopped wherever its last step left the detector loop, +39 or +59 ps
+# at sign-off on trees that clock that loop alike (r13).
+repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN) + 30}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
