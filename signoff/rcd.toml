@@ -31,6 +31,16 @@ name = "shift"
 sdc  = ["constraints/rcd_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# power and drop
+# ----------------------------------------------------------------------------
+
+# The workload power and the static drop are taken at SS. At its 0.63 V
+# supply the drop is the largest share of the supply (1.39% against 1.13%
+# at TT on the layout of r15).
+[power]
+corner = "SS"
+
+# ----------------------------------------------------------------------------
 # path memory SRAM
 # ----------------------------------------------------------------------------
 
