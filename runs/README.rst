@@ -27,6 +27,8 @@ r09     57cb73b    equivalence           n/a        n/a       n/a        n/a    
 r10     3a50ffd    whole sign-off        +0.059     0         +0.009     0            0     3,158
 r11     3a50ffd    equivalence           n/a        n/a       n/a        n/a          n/a   3,158
 r12     ccc6708    whole sign-off        +0.059     0         +0.009     0            0     3,158
+r13     a9f6fe2    clock tree, slack     +0.089     0         +0.009     n/a          n/a   3,160
+r14     917eab6    spares, ECO stage     +0.041     0         +0.010     0            0     3,177
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -49,3 +51,7 @@ The records are:
 * ``r11_equivalence_through_gpl.rst``: the proof of the netlists with
   register copies through the netlist before them.
 * ``r12_clean_signoff.rst``: the same sign-off from a clean checkout.
+* ``r13_clock_tree.rst``: the ``clk`` skew traced to the SRAM clock join,
+  the worst hold endpoints, and the setup repair margin after the tree.
+* ``r14_spares_and_eco.rst``: spare-cell groups, why they hold no flops,
+  and the post-route ECO stage.
