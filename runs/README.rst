@@ -29,6 +29,7 @@ r11     3a50ffd    equivalence           n/a        n/a       n/a        n/a    
 r12     ccc6708    whole sign-off        +0.059     0         +0.009     0            0     3,158
 r13     a9f6fe2    clock tree, slack     +0.089     0         +0.009     n/a          n/a   3,160
 r14     917eab6    spares, ECO stage     +0.041     0         +0.010     0            0     3,177
+r15     32212f7    whole sign-off        +0.066     0         +0.012     0            0     3,179
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -55,3 +56,5 @@ The records are:
   the worst hold endpoints, and the setup repair margin after the tree.
 * ``r14_spares_and_eco.rst``: spare-cell groups, why they hold no flops,
   and the post-route ECO stage.
+* ``r15_closing_signoff.rst``: the closing sign-off from a clean checkout,
+  with its worst paths and clock trees, and power and drop at SS.
