@@ -26,14 +26,47 @@ Clock        Period     Requirement
 ===========  =========  ============================================================
 ``clk``      1,176 ps   core clock, enters on the west edge
 ``axi_clk``  2,352 ps   ``clk`` divided by 2 in the SoC, rising edges aligned with
-                        ``clk`` at the block's registers, enters on the east edge
+                        ``clk`` at the ports within the window below, enters on
+                        the east edge
 ===========  =========  ============================================================
 
 The block times both clocks as one synchronous family, with every path
 between them over one core period, and has no synchronizer. An ``axi_clk``
 that is not edge-aligned with ``clk`` is outside the design. The clock trees
-inside the block start at the clock ports, and the SoC's own insertion delay
-to those ports must be balanced between the two clocks.
+inside the block start at the clock ports. Their insertion delays, as the
+mean, smallest and largest arrival at the registers (and for ``clk`` at the
+SRAM clock pins, which set its largest arrival), are given below for the
+layout of r15.
+
+===========  ======  ==========  ==========  ==========
+Clock        Corner  Mean (ps)   Smallest    Largest
+===========  ======  ==========  ==========  ==========
+``clk``      SS      276.8       268.9       312.4
+``axi_clk``  SS      231.9       220.0       244.2
+``clk``      FF      149.6       142.4       164.9
+``axi_clk``  FF      127.5       121.0       132.3
+===========  ======  ==========  ==========  ==========
+
+The ``axi_clk`` tree thus reaches its registers 44.9 ps before the ``clk``
+tree at SS and 22.1 ps before it at FF. An ``axi_clk`` edge that reaches its
+port ``d`` later than the ``clk`` edge reaches its own adds ``d`` to the
+setup slack and takes it from the hold slack of every path from ``clk`` to
+``axi_clk``, and the reverse on paths from ``axi_clk`` to ``clk``. The worst
+slacks of those paths in the sign-off of r15 give the window below, within
+which the SoC must deliver ``axi_clk`` relative to ``clk`` at the ports.
+Both bounds come from hold at FF.
+
+============  ======================  ======================  ================
+Corner        ``clk`` to ``axi_clk``  ``axi_clk`` to ``clk``  Window for ``d``
+              setup, hold (ps)        setup, hold (ps)        (ps)
+============  ======================  ======================  ================
+SS            410.8, 101.8            473.4, 68.3             -68.3 to +101.8
+FF            767.9, 41.9             816.2, 29.1             -29.1 to +41.9
+Every corner                                                  -29.1 to +41.9
+============  ======================  ======================  ================
+
+The slacks include the block's 5% OCV derate and clock uncertainty. The
+SoC's own variation in delivering the two clocks must fit inside the window.
 
 3. Resets
 =========
@@ -164,11 +197,33 @@ needed at the ports.
 The clock arcs assume propagated clocks at the SoC. With ideal clocks the
 timer takes the insertion delay out of the clock-to-output arcs.
 
+The port timing of the models of r15 is given below by interface, with the
+budgets of the Interface, section 1, beside it. Setup and hold are counted
+from the clock's edge at its port, and a negative setup lets the data arrive
+after that edge. The figures carry no OCV derate, so the SoC applies its
+own. The models agree with the block's sign-off timing within 0.6 ps (r15).
+
+========================  ===============  ==============  ==============  ===========
+Interface                 Figure           SS (ps)         FF (ps)         Budget (ps)
+========================  ===============  ==============  ==============  ===========
+``adc_*``                 setup, hold      -38.2, 142.8    -39.5, 91.2     470 in
+``rst_n``                 setup, hold      -32.7, 144.1    -35.0, 89.9     470 in
+``phase_code``            clock to output  454.4 to 668.5  234.9 to 350.3  470 out
+``nrz_*``                 clock to output  478.7 to 612.8  249.4 to 326.9  590 out
+``s_axi_*`` inputs        setup, hold      41.7, 166.6     17.9, 87.5      1,180 in
+``axi_rst_n``             setup, hold      -90.6, 131.9    -55.8, 78.3     1,180 in
+``s_axi_*`` outputs       clock to output  340.8 to 489.6  184.3 to 256.5  1,180 out
+``scan_in``                setup, hold      -78.0, 143.7    -53.8, 93.0     470 in
+``scan_out``              clock to output  384.0 to 450.7  199.2 to 232.6  470 out
+========================  ===============  ==============  ==============  ===========
+
 7.3 Parasitics and Constraints
 ------------------------------
 
-The ASAP7 PDK has one set of extraction rules, so one SPEF serves both
-corners. The constraint files are the ones that sign-off reads. They set
+The SPEF is extracted by OpenROAD from the final DEF with the PDK's rules,
+as sign-off extracts it, and equals sign-off's own parasitics. The ASAP7
+PDK has one set of extraction rules, so one SPEF serves both corners. The
+constraint files are the ones that sign-off reads. They set
 the port budgets against the mean clock arrival at the block's registers by
 a procedure file of the sign-off command (``/opt/signoff/sdc.tcl``), which the SoC's
 timing setup must also provide.
@@ -192,8 +247,16 @@ Timing models          Read back in OpenSTA, with the arcs of ``clk`` and
                        ``rcd_ss``.
 =====================  ======================================================
 
-The following are not checked: pin access by a router at the SoC, the
-models against flat timing of the layout, and the GDS against the abstract.
+``make compare-views`` then reads the views back as the SoC would and
+compares them with the sign-off of the same layout: the setup, hold and
+clock-to-output of every interface in both models against the sign-off's
+timing of the routed block, the outline, pins, supply pins and obstructions
+of the abstract against the layout, and the worst slacks of the netlist and
+SPEF in the static timer against the sign-off's. It fails on a difference
+above 5 ps. The release record (r16) holds its table.
+
+The following are not checked: pin access by a router at the SoC, and the
+GDS against the abstract.
 
 8. Spare Cells
 ==============
@@ -202,17 +265,17 @@ The block contains 32 groups of spare cells for corrections that change
 only the metal and via layers. The Specification, section 11.7, gives the
 cells of a group and how the count was derived. The groups of each region
 are listed below, with the span of their cells along the strip in the
-routed layout of commit ``917eab6``.
+routed layout of r15 (commit ``32212f7``).
 
 ===========================  ======  ====================================  ==============
 Region                       Groups  Instances                             Span (x, um)
 ===========================  ======  ====================================  ==============
-Equalizer and timing loop    8       ``spare_equalizer_0`` to ``_7``       2.7 to 53.7
-Branch metrics               6       ``spare_branch_metrics_0`` to ``_5``  62.9 to 155.9
-Detector                     9       ``spare_detector_0`` to ``_8``        61.9 to 158.2
+Equalizer and timing loop    8       ``spare_equalizer_0`` to ``_7``       2.8 to 53.6
+Branch metrics               6       ``spare_branch_metrics_0`` to ``_5``  62.9 to 155.5
+Detector                     9       ``spare_detector_0`` to ``_8``        62.1 to 157.2
 Path memory                  2       ``spare_path_memory_0`` and ``_1``    160.7 to 165.2
 Descrambler                  2       ``spare_descrambler_0`` and ``_1``    57.0 to 61.1
-AXI slave and register file  5       ``spare_axi_0`` to ``_4``             30.9 to 157.3
+AXI slave and register file  5       ``spare_axi_0`` to ``_4``             30.9 to 157.1
 ===========================  ======  ====================================  ==============
 
 A group ``N`` of region ``R`` contains the cells ``spare_R_N_KIND_I``
@@ -238,3 +301,34 @@ incrementally, with only the changed nets rerouted, and the result must
 have no open, short or routing overflow. Before release, the new layout must
 be compared with the taped-out one with the base layers held, and its
 netlist proved equal to the corrected RTL.
+
+9. Power
+========
+
+The block draws the power below on the testbench's workload run (two bits
+per clock without a gap) at SS, 0.63 V and 100 C, with the wires extracted
+from the routed layout of r15. The SRAMs have a typical-only timing and power
+model, and sign-off adds the specification's 1.2 mW to each, so their share
+and the total are estimates.
+
+=====================  ==========
+Part                   Power (mW)
+=====================  ==========
+SRAMs (4)              14.50
+Clock trees            1.17
+Registers              2.70
+Combinational logic    3.32
+Total                  21.69
+Of the total, leakage  0.57
+=====================  ==========
+
+The static drop inside the block on the same run is given below for each
+rail, with the supply fed at the block's M9 pins. The drop of the SoC's grid
+and package up to those pins must stay within what is left of the 3%.
+
+=======  =========  =====  =====  ========================
+Rail     Drop (mV)  Drop   Limit  Left to the levels above
+=======  =========  =====  =====  ========================
+``VDD``  7.8        1.23%  3%     1.77%
+``VSS``  8.8        1.39%  3%     1.61%
+=======  =========  =====  =====  ========================

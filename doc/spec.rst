@@ -516,8 +516,10 @@ cells. The estimate assumed simpler cells than the kit's full adders and
 compound gates, and the Booth-coded tap products are smaller than plain
 array multipliers. Nothing is added to reach a size.
 
-The figures of the synthesized netlist are listed below. The RTL was first
-frozen at 14 taps. The second review's cases R11, R12 and R14 (Design
+The figures of the synthesized netlist are listed below. Cells are its
+standard cells without the four SRAMs, as sign-off counts them (its figure
+``synth_cells``, 17,689 in r15 at the second freeze), and area is the
+standard-cell area from the cells' LEF. The RTL was first frozen at 14 taps. The second review's cases R11, R12 and R14 (Design
 Review, section 3) then changed the architecture, and the RTL was frozen
 again after those changes. The outline follows from the second freeze.
 
@@ -525,7 +527,7 @@ again after those changes. The outline follows from the second freeze.
 Figure                          12 taps       14 taps,      14 taps,
                                               first freeze  freeze
 ==============================  ============  ============  ============
-Cells                           16,322        17,342        17,693
+Cells                           16,318        17,338        17,689
 Registers                       2,896         2,985         3,081
 Standard-cell area (um2)        2,347         2,486         2,541
 ==============================  ============  ============  ============
@@ -607,10 +609,10 @@ M9 straps at a 21.6 um pitch. The M9 straps are the block's ``VDD`` and
 stacked vias of at most eight rows of cuts, which keeps the M6 landing pad
 within its 640 nm width rule. The SRAM straps reach M8 directly above each
 macro, so an SRAM's current does not run along the thin M6 straps around
-its halo. The static drop is 1.05% on ``VDD`` and 1.22% on ``VSS`` (r04),
-which leaves 1.8% of the 3% budget to the levels above the block. Static IR
-drop must stay within 3% of the supply on each rail, with 1.2 mW for each
-SRAM. SLVT cells are at most 25% of the cells.
+its halo. On the workload at SS the static drop is 1.23% on ``VDD`` and
+1.39% on ``VSS`` (r15), which leaves 1.6% of the 3% budget to the levels
+above the block. Static IR drop must stay within 3% of the supply on each
+rail, with 1.2 mW for each SRAM. SLVT cells are at most 25% of the cells.
 
 11.7 Spare cells
 ----------------
@@ -672,21 +674,19 @@ The 32 groups hold 384 cells and 32.7 um2, 1.03% of the placed cell area.
 The logic spares and their tie cells are marked ``dont_touch``, so that the
 clock tree, repair and routing stages keep them as placed and wired.
 
-On the routed layout of commit ``917eab6`` sign-off's structure,
-equivalence, RTL, placement, routing, LVS, DRC, gate-level simulation and
-timing checks passed (setup +0.041 ns, hold +0.010 ns), as did the scan
-shift, X, fanout, stage-balance, SLVT and floorplan checks and the
-equivalence proof of the routed netlist. Sign-off's grid, macro, power and IR-drop
-checks passed too (23.5 mW, 1.13% worst drop), and the antenna check has
-nothing to judge, because the kit has no antenna rules. The bench,
-coverage, mutant, crossing and project checks were not run on that layout.
+The whole sign-off of r15 (commit ``32212f7``) passed with the spare cells
+in place, as did the project's own checks and the equivalence proof of the
+routed netlist.
 
 Spare flip-flops are left out. A first build had 24 groups, each with one
 scan-less flop (``DFFHQNx1``, data and clock tied low) besides the cells
-above. On its routed layout (commit ``e76c9db``) sign-off's structure,
-equivalence, RTL, placement, routing, LVS, DRC, gate-level simulation and
-timing checks passed, but the scan shift check rejected each of the 24 flops
-as having no scan input. Full scan requires every flop to shift in one of
-the 8 chains, and a spare flop put to use by a correction would hold state
-outside them. The check is therefore kept as it is, and the groups hold
-combinational cells only.
+above. Sign-off's structure, equivalence, RTL, placement, routing, LVS, DRC,
+gate-level simulation and timing checks accepted them on its routed layout
+(commit ``e76c9db``, r14), but the scan shift check rejected each of the 24
+flops as having no scan input. Every flop of the block is a scan flop in one
+of the 8 chains (section 10), and a spare flop put to use by a correction
+would hold state outside them. The check is therefore kept as it is, and
+the groups hold combinational cells only. A correction that needs a
+register must take one from the chains' own logic or be made in the base
+layers. Spare scan flops stitched into the chains and clocked by the tree
+were not tried.
