@@ -51,9 +51,35 @@ may be a link to an empty folder elsewhere.
 3. Release Run
 ==============
 
-The release run is ``make release`` from a clean checkout of the release
-commit with an empty build folder. Its results are added here, and its
-record to ``runs/``, once it has passed.
+``make release`` was run from a clean checkout of the release candidate,
+commit ``c1897bf``, with an empty build folder, at 8 threads, and passed
+every step in 19 minutes (run r16). The tagged commit ``v1.0`` differs from
+the candidate only in documents. The steps and their results are listed
+below.
+
+=======================================  =====================================
+Step                                     Result
+=======================================  =====================================
+Testbench, Verilator and four-state      12 of 12 runs pass in each
+simulator
+Whole sign-off with ``--release``        SIGNOFF PASS, 30 checks passed, 4 not
+                                         applicable, none open
+Own checks                               scan shift, X after reset, fanout,
+                                         stage balance, SLVT share, floorplan
+                                         and scan targets pass
+Faults of the own checks                 8 of 8 caught inside the sign-off
+Routed netlist against the RTL           proved through the netlist before the
+                                         register copies
+Views against the sign-off               within 0.6 ps, LEF equal to the layout
+Worst paths and clock trees              written, equal to r15
+=======================================  =====================================
+
+The routed layout is the same file as that of r15, so the figures of the
+README, which come from r15, hold for the release. Not run for the release
+were SoC-level timing with the views, a router's pin access at the SoC, the
+SRAMs' own layout (empty cells in the GDS) and a metal-only correction with
+the spare cells. ATPG was not run, and scan is checked by the shift
+simulation through every chain.
 
 4. Estimates
 ============

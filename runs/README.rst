@@ -30,6 +30,7 @@ r12     ccc6708    whole sign-off        +0.059     0         +0.009     0      
 r13     a9f6fe2    clock tree, slack     +0.089     0         +0.009     n/a          n/a   3,160
 r14     917eab6    spares, ECO stage     +0.041     0         +0.010     0            0     3,177
 r15     32212f7    whole sign-off        +0.066     0         +0.012     0            0     3,179
+r16     c1897bf    release               +0.066     0         +0.012     0            0     3,179
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -58,3 +59,5 @@ The records are:
   and the post-route ECO stage.
 * ``r15_closing_signoff.rst``: the closing sign-off from a clean checkout,
   with its worst paths and clock trees, and power and drop at SS.
+* ``r16_release.rst``: the release run of 1.0 from a clean checkout, with
+  the views compared against the sign-off.
