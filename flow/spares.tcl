@@ -131,8 +131,9 @@ foreach {region groups} $::env(SPARE_GROUPS) {
 puts [format "spare cells: %d, %.2f um2" $spare_count $spare_area]
 
 # ----------------------------------------------------------------------------
-# Legalization
+# Supplies and legalization
 # ----------------------------------------------------------------------------
 
+global_connect
 detailed_placement
 check_placement
