@@ -253,7 +253,7 @@ clock-to-output of every interface in both models against the sign-off's
 timing of the routed block, the outline, pins, supply pins and obstructions
 of the abstract against the layout, and the worst slacks of the netlist and
 SPEF in the static timer against the sign-off's. It fails on a difference
-above 5 ps. The release record (r16) holds its table.
+above 5 ps. The release record (r17) holds its table.
 
 The following are not checked: pin access by a router at the SoC, and the
 GDS against the abstract.

@@ -52,10 +52,12 @@ may be a link to an empty folder elsewhere.
 ==============
 
 ``make release`` was run from a clean checkout of the release candidate,
-commit ``c1897bf``, with an empty build folder, at 8 threads, and passed
-every step in 19 minutes (run r16). The tagged commit ``v1.0`` differs from
-the candidate only in documents. The steps and their results are listed
-below.
+commit ``0bf07c8``, with an empty build folder, at 8 threads, and passed
+every step in 20 minutes (run r17). CI passed on the same commit. The
+tagged commit ``v1.0`` differs from the candidate only in documents. A first
+candidate (``c1897bf``, run r16) passed the same run, but CI failed on it,
+because the placed database had the spare cells' supplies open. The steps
+of r17 and their results are listed below.
 
 =======================================  =====================================
 Step                                     Result

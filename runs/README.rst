@@ -31,6 +31,7 @@ r13     a9f6fe2    clock tree, slack     +0.089     0         +0.009     n/a    
 r14     917eab6    spares, ECO stage     +0.041     0         +0.010     0            0     3,177
 r15     32212f7    whole sign-off        +0.066     0         +0.012     0            0     3,179
 r16     c1897bf    release               +0.066     0         +0.012     0            0     3,179
+r17     0bf07c8    release               +0.066     0         +0.012     0            0     3,179
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -59,5 +60,7 @@ The records are:
   and the post-route ECO stage.
 * ``r15_closing_signoff.rst``: the closing sign-off from a clean checkout,
   with its worst paths and clock trees, and power and drop at SS.
-* ``r16_release.rst``: the release run of 1.0 from a clean checkout, with
-  the views compared against the sign-off.
+* ``r16_release.rst``: the release run on the first candidate, which passed,
+  and CI's failure on that candidate.
+* ``r17_release.rst``: the release run of 1.0 on the corrected candidate,
+  with the views compared against the sign-off.

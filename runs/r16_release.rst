@@ -18,7 +18,7 @@ below.
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS rcd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    scan-shift: 8 chains of 406 407 406 407 406 407 407 500 flops, 1174 bits compared, pass
-   xcheck: RTL runs core_reset axi_reset, netlist: 8 outputs known in cycles 4 to 400, pass, 0 failures
+   xcheck: RTL runs core_reset axi_reset, netlist: 8 outputs known in cycles 4 to 400 (8 unknown at cycle 0, nrz_valid high in 189 cycles), pass, 0 failures
    fanout: 0 of 3344 registers drive more than 16 sinks, largest 16 (u_adc_in.x0[3]$_DFF_P__clone14)
    stage-balance: 3 stages, slowest 936.6 ps, spread 35.3 ps (limit 150), 0 failures
    slvt-share: 0 of 21331 standard cells are SLVT, 0.0% (limit 25%; R 19085, L 2246, SL 0)
@@ -30,8 +30,7 @@ below.
 The sign-off ran with ``--release``, which allows no open item, and its
 report holds ``release: true`` and no check left out. The ``record`` check
 found every main figure within its bound of r15's, and the routed DEF is the
-same file as in r15, so every figure of r15 holds for the release. The
-tagged commit ``v1.0`` differs from ``c1897bf`` only in documents.
+same file as in r15, so every figure of r15 holds for this run.
 
 1. Views against the sign-off
 -----------------------------
@@ -210,7 +209,27 @@ axi_clk to clk              FF      579    544, 432                  -23.8  -34.
 port budget reference pins  FF             1, 1                      -22.1
 ==========================  ======  =====  ========================  =====  ========  =======
 
-3. Not run
+3. CI on the candidate
+----------------------
+
+CI (``.ci/run``) then failed on the candidate in the placement checks that
+it runs on the placed database, with 768 failures, every one a supply pin
+of a spare cell.
+
+.. code-block:: text
+
+   FAIL spare_axi_4_bufx4_0/VDD is not connected
+   FAIL spare_axi_4_bufx4_0/VSS is not connected
+   Error: checks.tcl, 102 768 placement checks failed
+
+The spare cells are created after the power grid's global connection, and
+only the routing stage connected their supplies, so the placed database
+had them open while the routed one was complete. The spare-cell script now
+connects them as soon as the groups are placed (``0bf07c8``). The routed DEF
+built from that commit is the same file as that of r15 and r16. The release
+run was made again on it (r17).
+
+4. Not run
 ----------
 
 No SoC-level timing was run with the views, and no router has tried the

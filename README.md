@@ -25,18 +25,18 @@ hand-off views and gave `SIGNOFF PASS` with 29 checks passed, and recorded
 its figures. The project's own checks all passed on the same layout, and
 each of them failed inside the sign-off on the bad input that it plants.
 Release 1.0 (tag `v1.0`) passed `make release` from a clean checkout of
-the release candidate, commit `c1897bf` (run r16): the whole sign-off with
+the release candidate, commit `0bf07c8` (run r17): the whole sign-off with
 `--release` gave `SIGNOFF PASS` with 30 checks and nothing open, and every
-other step passed on the same layout as r15. The release notes
-(`doc/release.rst`) list what was run and what was not.
+other step passed on the same layout as r15. CI passed on the same commit.
+The release notes (`doc/release.rst`) list what was run and what was not.
 
 | Item | State |
 |---|---|
-| Sign-off (`signoff run signoff/rcd.toml`) | PASS with `--release`, r16 at `c1897bf`; PASS with `--record`, r15 at `32212f7` |
-| Own checks (`make checks check-floorplan`) | all pass, r15 and r16 |
-| Faults of the own checks inside sign-off | 8 of 8 caught, r15 and r16 |
-| Equivalence of the routed netlist (`make equiv-route`) | proved, r15 and r16 |
-| Views against the sign-off (`make compare-views`) | within 0.6 ps, r15 and r16 |
+| Sign-off (`signoff run signoff/rcd.toml`) | PASS with `--release`, r17 at `0bf07c8`; PASS with `--record`, r15 at `32212f7` |
+| Own checks (`make checks check-floorplan`) | all pass, r15 and r17 |
+| Faults of the own checks inside sign-off | 8 of 8 caught, r15 and r17 |
+| Equivalence of the routed netlist (`make equiv-route`) | proved, r15 and r17 |
+| Views against the sign-off (`make compare-views`) | within 0.6 ps, r15 and r17 |
 | RTL freeze | `978e113` (second freeze). First freeze `901d63b` |
 | Outline | die 168.75 x 33.75 um (5,695.3 um2), held by the locked limits |
 | Open items | none in `signoff/pending` |
@@ -57,7 +57,7 @@ Three changes to the layout came after the second freeze's sign-off:
 Every target of the requirements is listed below with the measured figure
 and the run that gave it. Runs are described in `runs/`. All figures come
 from r15 at commit `32212f7`, power and drop from its run at SS, and the
-release run r16 at `c1897bf` reproduced them on the same layout.
+release run r17 at `0bf07c8` reproduced them on the same layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
