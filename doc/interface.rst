@@ -135,7 +135,8 @@ Offset     Register             Access  Fields                                  
 ``0x008``  ``SLICER``           RW      ``[6:0]`` threshold                                  ``0x00000010``
 ``0x00C``  ``GAINS``            RW      ``[3:0]`` kp, ``[11:8]`` ki                          ``0x0000020A``
 ``0x010``  ``SEED``             RW      ``[14:0]`` descrambler seed                          ``0x00007FFF``
-``0x014``  ``SYNC``             RW      ``[15:0]`` mark, first bit in bit 15                 ``0x00000000``
+``0x014``  ``SYNC``             RW      ``[15:0]`` mark, first bit in bit 15,                ``0x00000000``
+                                        ``[19:16]`` skip (release 1.1 on)
 ``0x020``  ``STATUS``           RO      ``[0]`` eq_saturated, ``[1]`` freq_saturated         ``0x00000000``
 ``0x024``  ``FREQ``             RO      ``[31:0]`` frequency register, sign-extended         ``0x00000000``
 ``0x028``  ``PAIRS``            RO      ``[31:0]`` accepted pairs, wrapping                  ``0x00000000``
@@ -144,6 +145,11 @@ Offset     Register             Access  Fields                                  
 ``0x080``  ``REF0`` ..          RW      ``[7:0]`` reference level ``i`` at ``0x080 + 4i``    ``0x00000000``
            ``REF31``
 =========  ===================  ======  ===================================================  ==============
+
+``SYNC.skip`` is the number of bits at the start of a read that are not the
+read's own and take no part in the sync-mark search (specification, section
+7.2). It was added in release 1.1. In release 1.0 bits 19 to 16 of ``SYNC``
+read as zero and writes to them have no effect.
 
 ``STATUS``, ``FREQ`` and ``PAIRS`` are core-clock registers, reset by
 ``rst_n``. The sticky flags of ``STATUS`` are set by the events that the

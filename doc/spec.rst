@@ -363,21 +363,34 @@ treated as before it. A restart pulse in the cycle in which a pending restart
 tags a pair leaves a new restart pending, which tags the next accepted pair.
 
 With a main tap at index ``m`` the tagged step carries the bits of the pair
-``ceil(m/2)`` pairs earlier (section 3.3), so the search starts up to
-``m`` bits ahead of the read's own first bit.
+``ceil(m/2)`` pairs earlier (section 3.3), so its first ``m`` bits are the
+previous read's last bits. The field ``SYNC.skip`` (section 7.2) tells the
+search how many such bits to leave out.
 
 7.2 Sync-mark search
 --------------------
 
 From the tagged bits on, the descrambler searches the bit stream for the
-16-bit mark ``SYNC.mark``, whose bit 15 is the mark's first bit. After each
-bit it compares the last 16 bits received since the tag with the mark, so a
-match can end on either bit of a pair and needs at least 16 bits after the
-tag. The comparison after a bit uses the whole mark that the copy holds in
-the cycle in which that bit reaches the descrambler. Every bit up to and including the one
-that completes the match leaves unchanged. The next bit is the sector's first data bit, and the search ends
-until the next tag. A new tag that arrives while data is descrambled starts
-a new search.
+16-bit mark ``SYNC.mark``, whose bit 15 is the mark's first bit. The bits
+from the tag on are numbered from 0, the earlier bit of the tagged step
+being bit 0. The first ``SYNC.skip`` bits (``s``, 0 to 15) are not the
+read's own. They leave unchanged and take no part in a match.
+
+After bit ``j`` the descrambler compares bits ``j-15`` to ``j`` with the
+mark. A match counts only when ``j >= 15 + s``, so it holds 16 of the
+read's own bits, and it can end on either bit of a pair. The comparison
+after bit ``j`` uses the mark and the value of ``s`` that the copy holds in
+the cycle in which bit ``j`` reaches the descrambler. A write of
+``SYNC.skip`` in mid-read therefore applies from the bits that reach the
+descrambler in the core cycle after the write on, and bits already compared
+are not compared again. Every bit up to and including the one that completes
+the match leaves unchanged. The next bit is the sector's first data bit,
+and the search ends until the next tag. A new tag that arrives while data is
+descrambled starts a new search.
+
+``SYNC.skip`` resets to 0, which gives the search of release 1.0, in which
+a match could hold foreign bits. Firmware sets it to the index of the main
+tap in use, ``m`` (0 to 13), before the restart of a read.
 
 7.3 Sequence
 ------------
@@ -497,7 +510,10 @@ Mode       Constraints           Clocks and case analysis
 
 Clock gates (``ICGx1_ASAP7_75t_R`` behind ``rcd_cg``, test enable on
 ``scan_en``) gate each pipeline stage by its valid flag, each configuration
-copy by its load strobe and each AXI register by its write strobe. Every flop
+copy by its load strobe and each AXI register by its write strobe. The one
+exception is ``SYNC.skip``, added in release 1.1 (section 12), which holds
+its value by a multiplexer on the free-running ``axi_clk``, because the
+change adds no clock gate to the routed block. Every flop
 is a scan flop in 8 chains. Chains 0 to 6 hold the ``clk`` flops, balanced by
 length, and chain 7 the ``axi_clk`` flops, so that no chain crosses domains.
 Chains run from ``scan_in`` on the west edge to ``scan_out`` on the east edge
@@ -690,3 +706,75 @@ the groups hold combinational cells only. A correction that needs a
 register must take one from the chains' own logic or be made in the base
 layers. Spare scan flops stitched into the chains and clocked by the tree
 were not tried.
+
+12. Release 1.1 Change
+======================
+
+Release 1.1 adds ``SYNC.skip`` (section 7.2). It is made as an engineering
+change on the routed database of release 1.0, whose RTL, constraints and
+flow scripts stay unchanged, so that the build still makes the 1.0 layout.
+The RTL and testbench changes are a patch applied to a copy of the 1.0
+sources.
+
+12.1 Logic
+----------
+
+The field is bits 19 to 16 of ``SYNC``, written with byte lane 2. The
+change touches three units and adds 13 flops.
+
+=================  ==============================================  =====
+Unit               Change                                          Flops
+=================  ==============================================  =====
+AXI slave          write data bits 19 to 16 and strobe 2 held      5
+                   with the two low lanes, behind the same gate
+Register file      ``SYNC.skip`` register, reset to 0, held by a   4
+                   multiplexer on ``axi_clk``; ``load_descr`` also
+                   set by a write of lane 2 of ``SYNC``; read data
+                   bits 19 to 16 of ``SYNC``
+Descrambler        copy of ``SYNC.skip`` behind the existing gate  4
+                   of the seed and mark copy; the count of pairs
+                   since the tag saturates at 15 and not at 8; the
+                   match qualifiers compare it with ``15 + s``
+=================  ==============================================  =====
+
+With ``n`` pairs received since the tag before the current pair (the tagged
+pair counted), the earlier bit of the current pair is bit ``2n`` and the
+later bit is bit ``2n+1``. The match on the earlier bit is qualified by
+``2n >= 15 + s`` and the one on the later bit by ``2n + 1 >= 15 + s``. At
+``s`` = 15 both need ``n`` = 15, so a 4-bit count that saturates at 15 is
+enough. At ``s`` = 0 the qualifiers reduce to ``n >= 8`` and ``n >= 7``, the
+conditions of release 1.0.
+
+Latencies, throughput, the port list, the pin order and the outline are
+those of release 1.0. The upper write data and strobe inputs, which 1.0
+left unread, now feed the AXI slave's write data registers.
+
+12.2 Layout change
+------------------
+
+The patched RTL is synthesized with the 1.0 synthesis script. Each register
+and clock-gate enable of the new netlist whose next-state function differs
+from the 1.0 routed netlist, or which is new, has its fan-in cone copied
+into the 1.0 database. The copy stops at every net that the 1.0 netlist
+already has with the same function, found by random simulation of both
+netlists from the register outputs and inputs, so that unchanged logic
+is reused. The equivalence proof of the changed netlist against the
+patched RTL confirms every match. Gates of the 1.0 netlist that no longer
+reach a register or an output are removed.
+
+Each new combinational gate whose function a spare cell of a nearby group
+(section 11.7) has is taken from that group and rewired, and only the rest
+are new cells. The new flops are scan flops in free sites beside the logic
+that they feed. Each is clocked from the leaf net of its group's clock (the
+write data gate, the ``axi_clk`` leaf of the load strobes, the seed and mark
+copy's gate) and joins the scan chain of its clock domain beside its nearest
+chain neighbour. New cells are legalized with every 1.0 cell locked, the
+changed nets are routed again incrementally, and the fill is replaced.
+Timing and repair use parasitics extracted by OpenROAD, as sign-off does.
+
+The change is signed off by its own configuration with the locked limits
+and a frozen table against the 1.0 database. Ports, pins, pin order,
+outline, the placement of every 1.0 cell and the clock tree are kept, with
+the added flops as new sinks of the clock tree and the removed gates listed
+as exceptions.
+
