@@ -106,7 +106,7 @@ The front end must keep ``adc_valid`` high without a gap for the whole of a
 read, because a gap ends the read and the detector starts the next pair from
 equal path metrics. With the main tap at index ``m``, a read must also run on
 for ``ceil(m/2)`` pairs after the last bit that the formatter wants, and the
-first ``2 ceil(m/2)`` bits of the next read belong to those trailing pairs.
+first ``m`` bits of the next read belong to those trailing pairs.
 
 5. Firmware Sequence
 ====================

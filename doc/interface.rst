@@ -78,7 +78,7 @@ has no gaps within a read. The detector starts each read from equal path
 metrics. With the equalizer's main tap at index ``m`` and ``h = ceil(m/2)``,
 the bits of a pair leave ``140 + h`` cycles after it, in the slot of the pair
 ``h`` pairs later. A read must then continue for ``h`` pairs after its last
-wanted pair, and the next read's first ``2h`` bits are the trailing pairs'
+wanted pair, and the next read's first ``m`` bits are the trailing pairs'
 bits.
 
 After each restart the bits pass unchanged until the 16 bits of
@@ -146,9 +146,10 @@ Offset     Register             Access  Fields                                  
            ``REF31``
 =========  ===================  ======  ===================================================  ==============
 
-``SYNC.skip`` is the number of bits at the start of a read that are not the
-read's own and take no part in the sync-mark search (specification, section
-7.2). It was added in release 1.1. In release 1.0 bits 19 to 16 of ``SYNC``
+``SYNC.skip`` is the number of bits from the restart tag on that carry
+samples from before the tagged pair and take no part in the sync-mark search
+(specification, section 7.2). Firmware sets it to the larger of the main
+tap's index in the previous read and in the new read. It was added in release 1.1. In release 1.0 bits 19 to 16 of ``SYNC``
 read as zero and writes to them have no effect.
 
 ``STATUS``, ``FREQ`` and ``PAIRS`` are core-clock registers, reset by

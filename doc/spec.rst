@@ -35,7 +35,7 @@ SRAM bank        ``rcd_ram``     wrapper of one ``fakeram_32x46``
 Clock gate       ``rcd_cg``      wrapper of the ASAP7 integrated clock gate
 ===============  ==============  ===============================================
 
-The equalizer length is the parameter ``EQ_TAPS`` of ``rcd``. It is 12, and
+The equalizer length is the parameter ``EQ_TAPS`` of ``rcd``. It is 14, and
 any value from 10 to 14 gives the same throughput and latencies.
 
 2. Numbers and Notation
@@ -107,10 +107,10 @@ of every bit. The NRZ bound of 144 clocks holds for main taps up to index 8,
 and the phase bound of 12 clocks for main taps up to index 10.
 
 The tap chain holds through the gap after a read, so the outputs that carry
-the read's last ``h`` pairs are formed only with the next read's first ``h``
-pairs, and leave as that read's first ``2h`` bits. A read must therefore
+the read's last ``m`` samples are formed only with the next read's first
+``h`` pairs, and leave as that read's first ``m`` bits. A read must therefore
 continue for at least ``h`` pairs after its last wanted pair. The bits of
-those trailing pairs are not wanted, and the next read's first ``2h`` bits
+those trailing pairs are not wanted, and the next read's first ``m`` bits
 are not its own.
 
 4. Timing Recovery
@@ -362,10 +362,11 @@ that are still in the path memory when the restart is written are thus
 treated as before it. A restart pulse in the cycle in which a pending restart
 tags a pair leaves a new restart pending, which tags the next accepted pair.
 
-With a main tap at index ``m`` the tagged step carries the bits of the pair
-``ceil(m/2)`` pairs earlier (section 3.3), so its first ``m`` bits are the
-previous read's last bits. The field ``SYNC.skip`` (section 7.2) tells the
-search how many such bits to leave out.
+With a main tap at index ``m``, the first ``m`` bits from the tag on carry
+samples that arrived before the tagged pair (section 3.3). They are the
+previous read's last bits, or bits of the same read after a restart in
+mid-read. The field ``SYNC.skip`` (section 7.2) tells the search how many
+such bits to leave out.
 
 7.2 Sync-mark search
 --------------------
@@ -373,24 +374,29 @@ search how many such bits to leave out.
 From the tagged bits on, the descrambler searches the bit stream for the
 16-bit mark ``SYNC.mark``, whose bit 15 is the mark's first bit. The bits
 from the tag on are numbered from 0, the earlier bit of the tagged step
-being bit 0. The first ``SYNC.skip`` bits (``s``, 0 to 15) are not the
-read's own. They leave unchanged and take no part in a match.
+being bit 0. The first ``skip`` bits (the value of ``SYNC.skip``, 0 to 15)
+are not the read's own. They leave unchanged and take no part in a match.
 
 After bit ``j`` the descrambler compares bits ``j-15`` to ``j`` with the
-mark. A match counts only when ``j >= 15 + s``, so it holds 16 of the
+mark. A match counts only when ``j >= 15 + skip``, so it holds 16 of the
 read's own bits, and it can end on either bit of a pair. The comparison
-after bit ``j`` uses the mark and the value of ``s`` that the copy holds in
-the cycle in which bit ``j`` reaches the descrambler. A write of
-``SYNC.skip`` in mid-read therefore applies from the bits that reach the
-descrambler in the core cycle after the write on, and bits already compared
-are not compared again. Every bit up to and including the one that completes
-the match leaves unchanged. The next bit is the sector's first data bit,
-and the search ends until the next tag. A new tag that arrives while data is
-descrambled starts a new search.
+after bit ``j`` uses the mark and the value of ``skip`` that the copy holds
+in the cycle in which bit ``j`` reaches the descrambler. For a write
+performed at edge ``E`` that is the new value from cycle ``E+1`` on
+(section 8), and bits compared before are not compared again. Every bit up
+to and including the one that completes the match leaves unchanged. The
+next bit is the sector's first data bit, and the search ends until the next
+tag. A new tag that arrives while data is descrambled starts a new search.
 
 ``SYNC.skip`` resets to 0, which gives the search of release 1.0, in which
-a match could hold foreign bits. Firmware sets it to the index of the main
-tap in use, ``m`` (0 to 13), before the restart of a read.
+a match could hold foreign bits. Each product in the tap chain keeps the
+coefficient that was in place when its sample arrived, so after a change of
+the main tap the old tap's products still reach the new read's first bits.
+Firmware therefore sets ``skip`` to the larger of the main tap's index in
+the previous read and in the new read (after a core reset, the new read's
+index). It writes the field after the previous read's mark has passed the
+descrambler and before the restart, because the search of the previous read
+uses the value that the copy holds when its bits arrive.
 
 7.3 Sequence
 ------------
@@ -666,8 +672,9 @@ Each group has its own tie cells, so that a tie net stays short and a
 correction that needs a constant finds both levels in the group. The
 outputs of the spare gates are open.
 
-The groups are shared out among the regions in proportion to their
-registers, rounded, with at least two in each region. A region is the area
+The two regions with the fewest registers get the minimum of two groups
+each. The other 28 groups are shared out among the remaining regions in
+proportion to their registers, by largest remainder. A region is the area
 covered by the placed registers of its units (register copies excluded),
 and its groups are anchored at evenly spaced registers in west-to-east
 order. The shares are given in the table below, with the registers of the
@@ -740,10 +747,10 @@ Descrambler        copy of ``SYNC.skip`` behind the existing gate  4
 With ``n`` pairs received since the tag before the current pair (the tagged
 pair counted), the earlier bit of the current pair is bit ``2n`` and the
 later bit is bit ``2n+1``. The match on the earlier bit is qualified by
-``2n >= 15 + s`` and the one on the later bit by ``2n + 1 >= 15 + s``. At
-``s`` = 15 both need ``n`` = 15, so a 4-bit count that saturates at 15 is
-enough. At ``s`` = 0 the qualifiers reduce to ``n >= 8`` and ``n >= 7``, the
-conditions of release 1.0.
+``2n >= 15 + skip`` and the one on the later bit by
+``2n + 1 >= 15 + skip``. At ``skip`` = 15 both need ``n`` = 15, so a 4-bit
+count that saturates at 15 is enough. At ``skip`` = 0 the qualifiers reduce
+to ``n >= 8`` and ``n >= 7``, the conditions of release 1.0.
 
 Latencies, throughput, the port list, the pin order and the outline are
 those of release 1.0. The upper write data and strobe inputs, which 1.0
