@@ -383,7 +383,9 @@ read's own bits, and it can end on either bit of a pair. The comparison
 after bit ``j`` uses the mark and the value of ``skip`` that the copy holds
 in the cycle in which bit ``j`` reaches the descrambler. For a write
 performed at edge ``E`` that is the new value from cycle ``E+1`` on
-(section 8), and bits compared before are not compared again. Every bit up
+(section 8), and bits compared before are not compared again. A match after
+the field is lowered in mid-search can therefore hold bits that the old value
+left out. Every bit up
 to and including the one that completes the match leaves unchanged. The
 next bit is the sector's first data bit, and the search ends until the next
 tag. A new tag that arrives while data is descrambled starts a new search.
@@ -744,9 +746,10 @@ Descrambler        copy of ``SYNC.skip`` behind the existing gate  4
                    match qualifiers compare it with ``15 + s``
 =================  ==============================================  =====
 
-With ``n`` pairs received since the tag before the current pair (the tagged
-pair counted), the earlier bit of the current pair is bit ``2n`` and the
-later bit is bit ``2n+1``. The match on the earlier bit is qualified by
+Let ``n`` be the number of pairs that reached the descrambler from the
+tagged pair on and before the current pair, so that ``n`` is 0 for the
+tagged pair itself. The earlier bit of the current pair is then bit ``2n``
+and the later bit is bit ``2n+1``. The match on the earlier bit is qualified by
 ``2n >= 15 + skip`` and the one on the later bit by
 ``2n + 1 >= 15 + skip``. At ``skip`` = 15 both need ``n`` = 15, so a 4-bit
 count that saturates at 15 is enough. At ``skip`` = 0 the qualifiers reduce
