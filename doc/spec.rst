@@ -382,13 +382,13 @@ mark. A match counts only when ``j >= 15 + skip``, so it holds 16 of the
 read's own bits, and it can end on either bit of a pair. The comparison
 after bit ``j`` uses the mark and the value of ``skip`` that the copy holds
 in the cycle in which bit ``j`` reaches the descrambler. For a write
-performed at edge ``E`` that is the new value from cycle ``E+1`` on
-(section 8), and bits compared before are not compared again. A match after
-the field is lowered in mid-search can therefore hold bits that the old value
-left out. Every bit up
-to and including the one that completes the match leaves unchanged. The
-next bit is the sector's first data bit, and the search ends until the next
-tag. A new tag that arrives while data is descrambled starts a new search.
+performed at edge ``E`` that is the new value from cycle ``E+1`` on (section
+8), and bits compared before are not compared again. A match after the field
+is lowered in mid-search can therefore hold bits that the old value left
+out. Every bit up to and including the one that completes the match leaves
+unchanged. The next bit is the sector's first data bit, and the search ends
+until the next tag. A new tag that arrives while data is descrambled starts
+a new search.
 
 ``SYNC.skip`` resets to 0, which gives the search of release 1.0, in which
 a match could hold foreign bits. Each product in the tap chain keeps the
