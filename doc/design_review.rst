@@ -225,3 +225,121 @@ specification settles: the loop-filter widths and saturation (section 4.2),
 the AXI same-cycle outcomes (interface section 5), the port-register clock
 skew across the strip (the clock tree stage), and register fanout, which the
 fanout script checks after placement whether or not a path fails timing.
+
+5. Review of the Release 1.1 Change
+===================================
+
+The plan of the ``SYNC.skip`` change (specification, sections 7.1, 7.2, 8,
+10 and 12, and interface section 4) was reviewed before the RTL patch was
+written, against the requirements and the plan alone. The review worked the
+junction cases for main taps at 6, 7 and 13, the field at 0, 14 and 15,
+writes in mid-read and in the cycle of a restart, each reset alone, every
+strobe pattern, the clocking and scan of the new flops, the new paths'
+budgets and what the engineering change can keep of the 1.0 layout. It
+found the faults below. The plan was corrected before the patch, and the
+bench parts named below are in the runs of the patched design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Read A runs with the main tap at 8. In the gap the main tap moves to
+       2, ``skip`` is set to 2 as the plan said (the new main tap), and the
+       read restarts. The tap chain still holds A's last samples with the
+       old coefficient at full weight, so bits 2 to 7 of B are not B's own,
+       and a window over bits 2 to 17 is accepted at bit 17.
+     - medium
+     - ``skip`` is the larger of the main tap's index in the previous read
+       and in the new read (specification section 7.2, interface section 4).
+     - Bench part ``main_tap8/skip_tap_change``.
+   * - E2
+     - Main tap at 7. The first 7 bits after the tag are foreign and bit 7
+       is the read's own, but the plan's section 3.3 and the interface said
+       that the first ``2 ceil(m/2)`` = 8 bits are not the read's own, so a
+       bench built from those sections would take a mark at bits 7 to 22
+       for unreachable.
+     - medium
+     - The first ``m`` bits are foreign, in sections 3.3 and 7.1 and in the
+       interface and integration notes.
+     - Bench part ``sync_skip/skip_junction7``.
+   * - E3
+     - Read A (main tap 6, ``skip`` 6) has its mark at bits 6 to 21. If
+       firmware writes ``skip`` = 13 for the next read 40 cycles after A's
+       tag, the copy holds 13 when A's bit 21 arrives, and A's mark is
+       passed over.
+     - low
+     - The firmware writes the field after the previous read's mark has
+       passed the descrambler and before the restart (specification section
+       7.2, integration notes section 5).
+     - Bench part ``sync_skip/skip_search_write``, which lands writes on
+       each side of a match.
+   * - E4
+     - A write performed at edge 1000 with bit 21 at the descrambler in cycle
+       1000. The plan's "core cycle after the write" read as cycle 1000,
+       while section 8 gives the copy the new value from cycle 1001.
+     - low
+     - Section 7.2 states that the new value applies from cycle ``E+1`` for
+       a write performed at edge ``E``.
+     - Bench part ``sync_skip/skip_search_write``, with writes landing on,
+       one cycle before and one cycle after the compared bit.
+   * - E5
+     - ``s`` named both the descrambler's sequence state (section 7.3) and
+       the field (sections 7.2 and 12.1).
+     - low
+     - The field is ``skip`` in every formula.
+     - None needed (text only).
+   * - E6
+     - The plan listed only removed gates as exceptions of the frozen
+       layout. The change also removes and replaces fill and decap where
+       new cells go, rewires spare cells and the scan inputs of the chain
+       neighbours, and a repair over the whole block could resize 1.0
+       drivers, clock leaves among them. Read as a reachability sweep, the
+       removal of dead gates would also take the spare cells.
+     - low
+     - The frozen table lists each class of exception with its reason.
+       Repair is limited to failing paths and its changes are listed. Dead
+       gates are those of the changed cones that no longer reach a register
+       or an output, and spare cells are never swept.
+     - The change's sign-off configuration (``frozen`` and ``goals``), run
+       records of the change.
+   * - E7
+     - The change alters the base layers anyway (13 new flops), so taking
+       spare gates saves no mask, and the two groups of the descrambler
+       region hold only 18 logic gates for the next correction.
+     - low
+     - None. The change request asks for every gate that a nearby spare can
+       serve to be taken from the spares, which also shows what part of the
+       change a metal-only correction could have made. The record lists the
+       spare gates left in each group.
+     - Run record of the change.
+   * - E8
+     - The plan gave ``m`` as 0 to 13, while the NRZ bound of 144 clocks
+       holds only up to main tap 8 (section 3.3), and section 1 gave
+       ``EQ_TAPS`` as 12 against the 14 of the register map.
+     - low
+     - ``EQ_TAPS`` is 14 in section 1. The field takes 0 to 15, and the
+       latency bounds of section 3.3 are unchanged.
+     - None needed (text only).
+   * - E9
+     - The rule for the spare groups' shares (section 11.7, "in proportion,
+       rounded, at least two") gives 34 groups, not the table's 32.
+     - low
+     - The rule that gave the table is stated: two groups each for the two
+       smallest regions, the other 28 by largest remainder.
+     - None needed (text only).
+
+The review found sound: the qualifiers for main taps 6, 7 and 13 bit by
+bit, the field at 0 against release 1.0 (the qualifiers are monotone, so the
+count's saturation at 15 changes no 1.0 outcome), the field at 14 and 15
+with a 4-bit count, a restart in mid-read, the load timing against a
+restart, every strobe pattern and the read-back, each reset alone with the
+field set, the flop count against the ports (the read data bits 19 to 16
+and the write data pins exist in 1.0), the clocking and scan by domain, and
+the new paths' budgets.
+
