@@ -121,6 +121,27 @@ therefore finds the same mark in every read, at a fixed latency from the
 samples. Register writes take effect in the datapath one core clock after
 they are performed and need no quiet period.
 
+From release 1.1, firmware also sets ``SYNC.skip`` (bits 19 to 16 of
+``SYNC``, written with byte lane 2) before each restart. Its value is the
+larger of the main tap's index in the previous read and in the next read,
+or the next read's index after a core reset. The bits of the previous read
+that the tap chain still holds then take no part in the search, so any mark
+can be used. The field must be written after the previous read's mark has
+passed the descrambler, which is 140 core clocks after the mark's last pair
+at the ADC port, because that read's search also uses the new value. At its
+reset value of 0 the block searches as release 1.0 does. The sequence is
+listed below.
+
+=====  ==================================================================
+Step   Action
+=====  ==================================================================
+1      Wait until the previous read's mark has left on ``nrz_data``
+2      Write the coefficients of the next read, if they change
+3      Write ``SYNC`` with ``skip`` = larger of the two main taps' indices
+4      Write ``CTRL.restart``
+5      Start the read at the ADC port
+=====  ==================================================================
+
 6. Scan
 =======
 
