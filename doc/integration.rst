@@ -127,8 +127,8 @@ larger of the main tap's index in the previous read and in the next read,
 or the next read's index after a core reset. The bits of the previous read
 that the tap chain still holds then take no part in the search, so any mark
 can be used. The field must be written after the previous read's mark has
-passed the descrambler, which is 140 core clocks after the mark's last pair
-at the ADC port, because that read's search also uses the new value. At its
+passed the descrambler, that is once the mark has left on ``nrz_data``,
+because that read's search also uses the new value. At its
 reset value of 0 the block searches as release 1.0 does. The sequence is
 listed below.
 
