@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+# ============================================================================
+# mutants.py: mutants of the release 1.1 logic against the bench
+# ============================================================================
+
+import argparse
+import json
+import os
+import shutil
+import subprocess
+import sys
+import tempfile
+
+# Each mutant replaces one text of the patched RTL, which must occur exactly
+# once. They cover every new or changed line of the change.
+MUTANTS = [
+    ("first_end_low", "rtl/rcd_descr.sv",
+     "assign first_end = 5'd15 + {1'b0, skip};", "assign first_end = 5'd14 + {1'b0, skip};"),
+    ("first_end_high", "rtl/rcd_descr.sv",
+     "assign first_end = 5'd15 + {1'b0, skip};", "assign first_end = 5'd16 + {1'b0, skip};"),
+    ("skip_ignored", "rtl/rcd_descr.sv",
+     "assign first_end = 5'd15 + {1'b0, skip};", "assign first_end = 5'd15;"),
+    ("early_as_late", "rtl/rcd_descr.sv",
+     "assign seen_early = {count, 1'b0} >= first_end;", "assign seen_early = {count, 1'b1} >= first_end;"),
+    ("late_as_early", "rtl/rcd_descr.sv",
+     "assign seen_late = {count, 1'b1} >= first_end;", "assign seen_late = {count, 1'b0} >= first_end;"),
+    ("count_stops_at_8", "rtl/rcd_descr.sv",
+     "count + {3'd0, !(&count)}", "count + {3'd0, !count[3]}"),
+    ("count_stops_at_14", "rtl/rcd_descr.sv",
+     "count + {3'd0, !(&count)}", "count + {3'd0, count != 4'd14}"),
+    ("copy_stuck", "rtl/rcd_descr.sv",
+     "skip <= skip_cfg;", "skip <= 4'd0;"),
+    ("copy_bit_swap", "rtl/rcd_descr.sv",
+     "skip <= skip_cfg;", "skip <= {skip_cfg[3:2], skip_cfg[0], skip_cfg[1]};"),
+    ("reset_value", "rtl/rcd_csr.sv",
+     "skip_cfg <= 4'd0;", "skip_cfg <= 4'd1;"),
+    ("write_lane_1", "rtl/rcd_csr.sv",
+     "(wr_word == SYNC_WORD) & wr_strb[2];", "(wr_word == SYNC_WORD) & wr_strb[1];"),
+    ("write_any_word", "rtl/rcd_csr.sv",
+     "assign sync_skip_write = wr_en & (wr_word == SYNC_WORD) & wr_strb[2];",
+     "assign sync_skip_write = wr_en & wr_strb[2];"),
+    ("write_data_shift", "rtl/rcd_csr.sv",
+     "skip_cfg <= wr_data[19:16];", "skip_cfg <= wr_data[18:15];"),
+    ("no_load_strobe", "rtl/rcd_csr.sv",
+     "sync_high_write | sync_skip_write;", "sync_high_write;"),
+    ("read_back_missing", "rtl/rcd_csr.sv",
+     "{12'b0, skip_cfg, sync_cfg}", "{16'b0, sync_cfg}"),
+    ("strobe_2_dropped", "rtl/rcd_axi.sv",
+     "w_strb <= s_axi_wstrb[2:0];", "w_strb <= {1'b0, s_axi_wstrb[1:0]};"),
+    ("lane_2_bit_swap", "rtl/rcd_axi.sv",
+     "w_data <= s_axi_wdata[19:0];", "w_data <= {s_axi_wdata[18], s_axi_wdata[19], s_axi_wdata[17:0]};"),
+]
+
+
+def bench(src, rtl_dir, work, design):
+    files = [os.path.join(rtl_dir, os.path.relpath(path, "rtl")) if path.startswith("rtl/")
+             else os.path.join(src, path) for path in design["files"]]
+    models = sorted(os.path.join(src, "tb/models", name) for name in os.listdir(os.path.join(src, "tb/models")))
+    bench_files = [os.path.join(src, path) for path in design["bench"]["files"]]
+    top = design["bench"]["top"]
+    os.makedirs(os.path.join(work, "obj"), exist_ok=True)
+    build = subprocess.run(
+        ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", "4",
+         "--timescale", design["bench"].get("timescale") or "1ns/1ps", "--top-module", top,
+         "--Mdir", os.path.join(work, "obj"), "-o", top] + files + models + bench_files,
+        stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if build.returncode != 0:
+        return None, "build failed: " + build.stdout.strip().splitlines()[-1]
+    period = design["clocks"][0]["period_ns"]
+    for plusargs in design["bench"]["plusargs"]:
+        run = subprocess.run([os.path.join(work, "obj", top)] + plusargs.split() + [f"+period_ns={period}"],
+                             cwd=src, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
+        lines = [line for line in run.stdout.splitlines() if line.strip() and not line.startswith("- ")]
+        if not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in run.stdout:
+            return False, plusargs
+    return True, ""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--src", required=True, help="patched source tree")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--only", action="append", default=[], help="run only these mutants")
+    args = parser.parse_args()
+
+    src = os.path.abspath(args.src)
+    with open(os.path.join(src, "design.json")) as handle:
+        design = json.load(handle)
+    shutil.rmtree(args.work, ignore_errors=True)
+    os.makedirs(args.work)
+
+    # Unchanged design first
+    passed, detail = bench(src, os.path.join(src, "rtl"), os.path.join(args.work, "original"), design)
+    if not passed:
+        sys.exit(f"mutants: the unchanged design does not pass the bench ({detail})")
+
+    survivors = []
+    chosen = [mutant for mutant in MUTANTS if not args.only or mutant[0] in args.only]
+    if args.only and len(chosen) != len(args.only):
+        sys.exit("mutants: --only names a mutant that does not exist")
+    for name, path, text, replacement in chosen:
+        rtl_dir = tempfile.mkdtemp(dir=args.work, prefix=name + ".")
+        for file_name in os.listdir(os.path.join(src, "rtl")):
+            shutil.copy(os.path.join(src, "rtl", file_name), rtl_dir)
+        target = os.path.join(rtl_dir, os.path.relpath(path, "rtl"))
+        with open(target) as handle:
+            content = handle.read()
+        if content.count(text) != 1:
+            sys.exit(f"mutants: {name}: '{text}' occurs {content.count(text)} times in {path}")
+        with open(target, "w") as handle:
+            handle.write(content.replace(text, replacement))
+        passed, detail = bench(src, rtl_dir, os.path.join(rtl_dir, "work"), design)
+        if passed is None:
+            sys.exit(f"mutants: {name}: {detail}")
+        verdict = "survived" if passed else f"caught by {detail}"
+        print(f"mutants: {name:20s} {verdict}")
+        if passed:
+            survivors.append(name)
+
+    print(f"mutants: {len(chosen) - len(survivors)} of {len(chosen)} caught")
+    if survivors:
+        sys.exit(f"mutants: survivors {' '.join(survivors)}")
+
+
+main()
