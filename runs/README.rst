@@ -32,6 +32,7 @@ r14     917eab6    spares, ECO stage     +0.041     0         +0.010     0      
 r15     32212f7    whole sign-off        +0.066     0         +0.012     0            0     3,179
 r16     c1897bf    release               +0.066     0         +0.012     0            0     3,179
 r17     0bf07c8    release               +0.066     0         +0.012     0            0     3,179
+r18     76da504    whole sign-off, bench +0.066     0         +0.012     0            0     3,179
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -64,3 +65,6 @@ The records are:
   and CI's failure on that candidate.
 * ``r17_release.rst``: the release run of 1.0 on the corrected candidate,
   with the views compared against the sign-off.
+* ``r18_skip_review_and_bench.rst``: release 1.0 rebuilt on a new machine,
+  the review of the ``SYNC.skip`` change, the bench parts written first,
+  their failure on 1.0, and the patched RTL against them.
