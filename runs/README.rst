@@ -32,7 +32,7 @@ r14     917eab6    spares, ECO stage     +0.041     0         +0.010     0      
 r15     32212f7    whole sign-off        +0.066     0         +0.012     0            0     3,179
 r16     c1897bf    release               +0.066     0         +0.012     0            0     3,179
 r17     0bf07c8    release               +0.066     0         +0.012     0            0     3,179
-r18     76da504    whole sign-off, bench +0.066     0         +0.012     0            0     3,179
+r18     76da504    sign-off, bench       +0.066     0         +0.012     0            0     3,179
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
