@@ -731,29 +731,29 @@ sources.
 The field is bits 19 to 16 of ``SYNC``, written with byte lane 2. The
 change touches three units and adds 13 flops.
 
-=================  ==============================================  =====
-Unit               Change                                          Flops
-=================  ==============================================  =====
-AXI slave          write data bits 19 to 16 and strobe 2 held      5
-                   with the two low lanes, behind the same gate
-Register file      ``SYNC.skip`` register, reset to 0, held by a   4
-                   multiplexer on ``axi_clk``; ``load_descr`` also
-                   set by a write of lane 2 of ``SYNC``; read data
-                   bits 19 to 16 of ``SYNC``
-Descrambler        copy of ``SYNC.skip`` behind the existing gate  4
-                   of the seed and mark copy; the count of pairs
-                   since the tag saturates at 15 and not at 8; the
-                   match qualifiers compare it with ``15 + s``
-=================  ==============================================  =====
+=================  ====================================================  =====
+Unit               Change                                                Flops
+=================  ====================================================  =====
+AXI slave          Write data bits 19 to 16 and strobe 2, held with the  5
+                   two low lanes behind the same gate
+Register file      ``SYNC.skip`` register, reset to 0, held by a         4
+                   multiplexer on ``axi_clk``. ``load_descr`` is also
+                   set by a write of lane 2 of ``SYNC``, and reads of
+                   ``SYNC`` return the field in bits 19 to 16
+Descrambler        Copy of ``SYNC.skip`` behind the gate of the seed     4
+                   and mark copy. The count of pairs since the tag
+                   saturates at 15 instead of 8, and the match
+                   qualifiers compare it with ``15 + skip``
+=================  ====================================================  =====
 
 Let ``n`` be the number of pairs that reached the descrambler from the
 tagged pair on and before the current pair, so that ``n`` is 0 for the
 tagged pair itself. The earlier bit of the current pair is then bit ``2n``
-and the later bit is bit ``2n+1``. The match on the earlier bit is qualified by
-``2n >= 15 + skip`` and the one on the later bit by
-``2n + 1 >= 15 + skip``. At ``skip`` = 15 both need ``n`` = 15, so a 4-bit
-count that saturates at 15 is enough. At ``skip`` = 0 the qualifiers reduce
-to ``n >= 8`` and ``n >= 7``, the conditions of release 1.0.
+and the later bit is bit ``2n+1``. The match on the earlier bit is qualified
+by ``2n >= 15 + skip`` and the one on the later bit by ``2n + 1 >= 15 +
+skip``. At ``skip`` = 15 both need ``n`` = 15, so a 4-bit count that
+saturates at 15 is enough. At ``skip`` = 0 the qualifiers reduce to ``n >=
+8`` and ``n >= 7``, the conditions of release 1.0.
 
 Latencies, throughput, the port list, the pin order and the outline are
 those of release 1.0. The upper write data and strobe inputs, which 1.0
