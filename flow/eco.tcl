@@ -26,7 +26,7 @@ set_mode shift
 set_propagated_clock [all_clocks]
 set_mode func
 
-read_spef $results/6_route.spef
+read_spef $results/6_route_rcx.spef
 
 proc report_scenes {title} {
   puts "$title"
@@ -203,8 +203,17 @@ puts "eco: $spares spare cells"
 # Timing on the extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/7_eco.spef
+# Without a change the wires are those of 6_route, and OpenROAD's
+# extraction of them still holds. After a change only the router's own
+# extraction can run here. Its hold figures are then optimistic by about
+# 10% of wire capacitance, and sign-off's extraction decides.
+if {[llength $added] + [llength $resized] + [llength $removed] + [llength $touched] == 0} {
+  file copy -force $results/6_route_rcx.spef $results/7_eco.spef
+} else {
+  puts "eco: timing after repair on the router's extraction"
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $results/7_eco.spef
+}
 read_spef $results/7_eco.spef
 report_scenes "after repair"
 report_design_area

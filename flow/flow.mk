@@ -135,8 +135,27 @@ cts: place
 route: cts
 	$(call run_stage,6_route,route.tcl,$(BUILD)/5_cts.odb $(FUNC_SDC),$(ROUTE_VARS))
 
+# OpenROAD's extraction, the one that sign-off runs. It reads a DEF, because
+# OpenROAD can't read the router's database.
+EXTRACT = openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/extract.tcl
+
+# The repair times on OpenROAD's extraction of the routed layout. The
+# router's own gives about 10% more wire capacitance, which hides hold
+# misses from the repair.
 eco: route
-	$(call run_stage,7_eco,eco.tcl,$(BUILD)/6_route.odb $(BUILD)/6_route.spef $(FUNC_SDC) $(SHIFT_SDC),$(ECO_VARS))
+	@key=$$({ cat $(BUILD)/6_route.odb flow/write_def.tcl flow/extract.tcl; echo "$(call settings,$(COMMON_VARS))"; } | sha1sum | cut -c1-12); \
+	if [ -f $(BUILD)/6_route_rcx.$$key.stamp ] && [ -f $(BUILD)/6_route_rcx.spef ]; then \
+	  echo "6_route_rcx is up to date ($$key)"; \
+	else \
+	  rm -f $(BUILD)/6_route_rcx.*.stamp; \
+	  log=$(BUILD)/6_route_rcx.log; \
+	  DEF_STAGE=6_route $(FLOW_ENV) $(PNR) flow/write_def.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  EXTRACT_DEF=$(BUILD)/6_route.def EXTRACT_SPEF=$(BUILD)/6_route_rcx.spef $(FLOW_ENV) $(EXTRACT) >> $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  echo "6_route_rcx: log in $$log"; \
+	  touch $(BUILD)/6_route_rcx.$$key.stamp; \
+	fi
+	$(call run_stage,7_eco,eco.tcl,$(BUILD)/6_route.odb $(BUILD)/6_route_rcx.spef $(FUNC_SDC) $(SHIFT_SDC),$(ECO_VARS))
 
 # The GDS merge keeps each cell as an instance of its own layout
 CELL_GDS = $(foreach flavor,$(FILL_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)

@@ -6,7 +6,7 @@ VIEWS_DIR     = $(BUILD)/views
 VIEWS_WORK    = $(BUILD)/views_work
 VIEWS_CORNERS = ss ff
 VIEWS_ENV     = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
-VIEWS_SCRIPTS = flow/setup.tcl flow/views.tcl flow/views_spef.tcl flow/views_model.tcl flow/views_lef.tcl flow/views_lib.tcl
+VIEWS_SCRIPTS = flow/setup.tcl flow/views.tcl flow/extract.tcl flow/views_model.tcl flow/views_lef.tcl flow/views_lib.tcl
 
 .PHONY: views
 
@@ -29,7 +29,8 @@ views: final
 	  cp $(SHIFT_SDC) $(VIEWS_DIR)/rcd_shift.sdc; \
 	  $(VIEWS_ENV) $(PNR) flow/views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }; \
-	  $(VIEWS_ENV) openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/views_spef.tcl > $(VIEWS_WORK)/spef.log 2>&1 \
+	  EXTRACT_DEF=$(BUILD)/final/rcd.def EXTRACT_SPEF=$(VIEWS_DIR)/rcd.spef \
+	    $(VIEWS_ENV) $(EXTRACT) > $(VIEWS_WORK)/spef.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/spef.log; exit 1; }; \
 	  for corner in $(VIEWS_CORNERS); do \
 	    VIEW_CORNER=$$corner $(VIEWS_ENV) $(PNR) flow/views_model.tcl > $(VIEWS_WORK)/model_$$corner.log 2>&1 \

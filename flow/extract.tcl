@@ -1,5 +1,5 @@
 # ============================================================================
-# views_spef.tcl: parasitics of the final layout
+# extract.tcl: parasitics of a routed layout
 # ============================================================================
 
 read_liberty [lindex $::env(LIB_SS) 0]
@@ -8,7 +8,7 @@ foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
 read_lef $::env(MACRO_LEF)
-read_def $::env(RESULTS_DIR)/final/rcd.def
+read_def $::env(EXTRACT_DEF)
 
 # The technology LEF gives no via resistance, so the platform's figures are
 # set on the cut layers before extraction.
@@ -17,4 +17,4 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # The kit has one set of extraction rules, so one file serves every corner
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(VIEWS_DIR)/rcd.spef
+write_spef $::env(EXTRACT_SPEF)
