@@ -145,13 +145,15 @@ signoff: final views
 # Every result from the checkout: the testbench in both simulators, the
 # layout and its views, the whole sign-off with the release bars, the own
 # checks, the routed netlist against the RTL, the views against the
-# sign-off's timing and the excerpts for the run record.
+# sign-off's timing, the hand-off constraints against the project's own and
+# the excerpts for the run record.
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory test || status=1; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory equiv-route || status=1; \
 	$(MAKE) --no-print-directory compare-views || status=1; \
+	$(MAKE) --no-print-directory check-views-sdc || status=1; \
 	$(MAKE) --no-print-directory timing-excerpt || status=1; \
 	if [ $$status -eq 0 ]; then echo "release: every step passed"; else echo "release: FAIL"; fi; \
 	exit $$status

@@ -136,18 +136,20 @@ The views of the block are written by ``make views`` from the routed
 database into ``build/rcd/views``. They are built from the checkout and are
 never committed. The files are listed below.
 
-=================  ==========================================================
-File               Contents
-=================  ==========================================================
-``rcd.gds``        Layout of the block, top cell ``rcd``
-``rcd.lef``        Abstract with pins, supply pins and obstructions
-``rcd.v``          Netlist without supply connections, fill, decap or taps
-``rcd.spef``       Parasitics extracted from the routed wiring
-``rcd_ss.lib``     Timing model at the slow corner
-``rcd_ff.lib``     Timing model at the fast corner
-``rcd_func.sdc``   Constraints of the functional mode
-``rcd_shift.sdc``  Constraints of the scan shift mode
-=================  ==========================================================
+====================  =======================================================
+File                  Contents
+====================  =======================================================
+``rcd.gds``           Layout of the block, top cell ``rcd``
+``rcd.lef``           Abstract with pins, supply pins and obstructions
+``rcd.v``             Netlist without supply connections, fill, decap or taps
+``rcd.spef``          Parasitics extracted from the routed wiring
+``rcd_ss.lib``        Timing model at the slow corner
+``rcd_ff.lib``        Timing model at the fast corner
+``rcd_func_ss.sdc``   Constraints of the functional mode at SS
+``rcd_func_ff.sdc``   Constraints of the functional mode at FF
+``rcd_shift_ss.sdc``  Constraints of the scan shift mode at SS
+``rcd_shift_ff.sdc``  Constraints of the scan shift mode at FF
+====================  =======================================================
 
 7.1 Layout and Abstract
 -----------------------
@@ -222,11 +224,25 @@ Interface                 Figure           SS (ps)         FF (ps)         Budge
 
 The SPEF is extracted by OpenROAD from the final DEF with the PDK's rules,
 as sign-off extracts it, and equals sign-off's own parasitics. The ASAP7
-PDK has one set of extraction rules, so one SPEF serves both corners. The
-constraint files are the ones that sign-off reads. They set
-the port budgets against the mean clock arrival at the block's registers by
-a procedure file of the sign-off command (``/opt/signoff/sdc.tcl``), which the SoC's
-timing setup must also provide.
+PDK has one set of extraction rules, so one SPEF serves both corners.
+
+The constraint files are plain SDC and need nothing but the netlist, the
+SPEF and the cell libraries. Each port budget is set against the clock
+arrival at one register, given as ``-reference_pin``. The project's own
+constraints pick that register during timing, as the one nearest the mean
+arrival of its clock's registers, with the SRAMs left out. The register
+differs between SS and FF, so each mode has a file for each corner, written
+by ``make views`` from a timing session set up as sign-off's. The clocks are
+propagated in every file.
+
+The registers picked for the layout of release 1.0 are listed below.
+
+====  ======  =========================================  =======================================
+Mode  Corner  ``clk``                                    ``axi_clk``
+====  ======  =========================================  =======================================
+both  SS      ``u_tr.slice_a1[1]$_DFF_P_``               ``u_csr.g_ref[20].level[0]$_SDFF_PP0_``
+both  FF      ``u_acs.g_group[1].cand_q[1]$_SDFF_PP0_``  ``u_csr.g_ref[10].level[7]$_SDFF_PP0_``
+====  ======  =========================================  =======================================
 
 7.4 Checks
 ----------
@@ -246,6 +262,13 @@ Timing models          Read back in OpenSTA, with the arcs of ``clk`` and
                        ``s_axi_rvalid`` is shorter in ``rcd_ff`` than in
                        ``rcd_ss``.
 =====================  ======================================================
+
+``make check-views-sdc`` reads each constraint file in OpenSTA with the
+views' netlist and SPEF and nothing else, and fails on any error or warning
+once the file is read. It compares the worst setup and hold slack of the
+paths from every input and to every output with those that the project's
+own constraints give on the same netlist and SPEF, in both modes at SS and
+FF, and fails on a difference above 0.01 ps.
 
 ``make compare-views`` then reads the views back as the SoC would and
 compares them with the sign-off of the same layout: the setup, hold and

@@ -298,7 +298,8 @@ def main():
     root = Path.cwd()
     work.mkdir(parents=True, exist_ok=True)
 
-    needed = [views / name for name in ("rcd.v", "rcd.spef", "rcd.lef", "rcd_ss.lib", "rcd_ff.lib", "rcd_func.sdc")]
+    needed = [views / name for name in ("rcd.v", "rcd.spef", "rcd.lef", "rcd_ss.lib", "rcd_ff.lib",
+                                        "rcd_func_ss.sdc", "rcd_func_ff.sdc")]
     needed += [signoff / "report.json", Path(arguments.netlist), Path(arguments.layout_def), Path(arguments.sdc)]
     needed += [signoff / "parasitics" / f"{corner}.spef" for corner in CORNERS]
     needed += [work / f"rcd_func_{corner.lower()}.sdc" for corner in CORNERS]
@@ -332,7 +333,7 @@ def main():
                           SDC=str(work / f"rcd_func_{corner.lower()}.sdc"))))
         jobs.append((f"views_{corner}", BLOCK_TCL + FIGURES_TCL + "worst_slacks views\n",
                      dict(base, NETLIST=str(views / "rcd.v"), SPEF=str(views / "rcd.spef"),
-                          SDC=str(views / "rcd_func.sdc"))))
+                          SDC=str(views / f"rcd_func_{corner.lower()}.sdc"))))
         jobs.append((f"model_{corner}", MODEL_TCL + interfaces + FIGURES_TCL + "interface_figures model\n",
                      dict(base, MODEL=str(views / f"rcd_{corner.lower()}.lib"), HARNESS=str(work / "compare_harness.v"),
                           SDC=str(work / f"rcd_func_{corner.lower()}.sdc"))))

@@ -103,10 +103,11 @@ Verilator and in the four-state simulator. The other targets are:
 | `make place`, `make final` | the layout flow to placement (with the spare cells), or through routing and the ECO stage to GDS |
 | `make views` | GDS, LEF, netlist, SPEF, SS and FF Liberty and SDC in `build/rcd/views` |
 | `make compare-views` | the views read back and compared with the sign-off of the same layout |
+| `make check-views-sdc` | the hand-off SDC read alone and its port slacks compared with those of the project's constraints |
 | `make picture` | the layout picture `doc/rcd_layout.png` from the final layout |
 | `make signoff` | the layout from a clean checkout, the views, the whole sign-off and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make timing-excerpt` | worst paths, path groups and clock trees of the last whole sign-off, for its run record |
-| `make release` | every result from a clean checkout: the testbench, the sign-off with the release bars, the own checks, the proof of the routed netlist, the views comparison and the timing excerpt |
+| `make release` | every result from a clean checkout: the testbench, the sign-off with the release bars, the own checks, the proof of the routed netlist, the views comparison, the hand-off SDC check and the timing excerpt |
 | `make checks check-floorplan` | the project's own checks on the current layout |
 | `make equiv-synth`, `make equiv-gpl` | the synthesized netlist, or the one at the end of global placement, against the RTL |
 | `make equiv-place`, `make equiv-route` | the placed or routed netlist, with its register copies, against the netlist before the copies, after that netlist against the RTL |
