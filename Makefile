@@ -164,3 +164,4 @@ clean:
 -include scripts/checks.mk
 -include scripts/records.mk
 -include flow/views.mk
+-include flow/eco_layout.mk

@@ -281,6 +281,12 @@ above 5 ps. The release record (r17) holds its table.
 The following are not checked: pin access by a router at the SoC, and the
 GDS against the abstract.
 
+The views of the release 1.1 layout (Specification, section 12) are written
+by ``make eco-views`` into ``build/rcd_eco/views``, with the same checks.
+``make eco-compare-lef`` fails unless its abstract equals the 1.0 one in
+outline, in every signal pin's direction and shapes, and in the supply pins,
+so that the SoC's placement and routing around the block stay valid.
+
 8. Spare Cells
 ==============
 

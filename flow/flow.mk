@@ -186,12 +186,14 @@ picture: final
 # Checks
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_DEF ?= $(BUILD)/4_place.def
+FLOORPLAN_DEF  ?= $(BUILD)/4_place.def
+FLOORPLAN_FILL ?=
 
 # The chains are counted against the specification's number, not against
 # SCAN_CHAINS, so that a wrong flow setting is caught.
 
 check-floorplan: place
+check-floorplan eco-check-floorplan:
 	python3 scripts/check_floorplan.py \
 	  --def $(FLOORPLAN_DEF) \
 	  --netlist $(NETLIST) \
@@ -204,7 +206,7 @@ check-floorplan: place
 	  --spacing $(MACRO_SPACING) \
 	  --channel $(MACRO_CHANNEL) \
 	  --max-layer $(MAX_ROUTING_LAYER) \
-	  --chains $(CHAIN_COUNT)
+	  --chains $(CHAIN_COUNT)$(if $(FLOORPLAN_FILL), --fill $(FLOORPLAN_FILL))
 
 # Synthesis through placement, failing on unconstrained endpoints, names in
 # the constraints that match nothing, illegal macros and open supplies.

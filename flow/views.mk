@@ -21,6 +21,7 @@ VIEWS_SCRIPTS = flow/setup.tcl flow/views.tcl flow/extract.tcl flow/views_model.
 # The views are made again only when the layout, the constraints, the
 # scripts or the settings change.
 views: final
+views eco-views:
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	@key=$$({ cat $(BUILD)/7_eco.odb $(BUILD)/final/rcd.gds $(BUILD)/final/rcd.def $(BUILD)/final/rcd.v $(FUNC_SDC) $(SHIFT_SDC) \
 	  $(VIEWS_SCRIPTS); echo "$(call settings,$(COMMON_VARS) VIEWS_CORNERS)"; } | sha1sum | cut -c1-12); \
@@ -68,6 +69,7 @@ SIGNOFF_OUT ?= build/signoff/rcd
 .PHONY: compare-views check-views-sdc
 
 compare-views: views
+compare-views eco-compare-views:
 	python3 scripts/compare_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --signoff $(SIGNOFF_OUT) \
 	  --netlist $(BUILD)/final/rcd.v --def $(BUILD)/final/rcd.def --sdc $(FUNC_SDC) \
 	  --libs-ss '$(strip $(LIB_SS))' --libs-ff '$(strip $(LIB_FF))'
@@ -77,6 +79,7 @@ compare-views: views
 # ----------------------------------------------------------------------------
 
 check-views-sdc: views
+check-views-sdc eco-check-views-sdc:
 	python3 scripts/check_views_sdc.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) \
 	  --sdc-func $(FUNC_SDC) --sdc-shift $(SHIFT_SDC) \
 	  --libs-ss '$(strip $(LIB_SS))' --libs-ff '$(strip $(LIB_FF))' \

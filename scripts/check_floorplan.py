@@ -241,9 +241,11 @@ def check_outline(design, cells, rows, synthesized, args, failures):
     if not args.utilization - row_share - 0.05 <= start <= args.utilization + 0.05:
         failures.append(f"starting utilization {start:.2f}%, target {args.utilization}%")
 
-    # Placed utilization: every placed cell, tap and macro over the core
+    # Placed utilization: every placed cell, tap and macro over the core. On
+    # a routed layout the fill and decaps are left out.
     placed_area = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1]
-                      for c in design["components"].values() if c["master"] in cells)
+                      for c in design["components"].values()
+                      if c["master"] in cells and c["master"] not in args.fill)
     placed = 100 * placed_area / core_area
     if placed > args.placed_utilization:
         failures.append(f"placed utilization {placed:.2f}%, above {args.placed_utilization}%")
@@ -505,6 +507,7 @@ def main():
     parser.add_argument("--channel", type=float, required=True)
     parser.add_argument("--max-layer", required=True)
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--fill", nargs="+", default=[], help="fill and decap cells of a routed layout")
     args = parser.parse_args()
 
     cells, layers, sites = read_lefs(args.lef)

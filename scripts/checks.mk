@@ -30,7 +30,7 @@ checks: scan-shift xcheck fanout stage-balance slvt-share
 # Scan shift
 # ----------------------------------------------------------------------------
 
-scan-shift:
+scan-shift eco-scan-shift:
 	@mkdir -p $(CHECK_DIR)/scan_shift
 	@rm -f $(CHECK_DIR)/scan_shift/files.f $(CHECK_DIR)/scan_shift/sim.log
 	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --models $(CELL_MODELS) \
@@ -48,7 +48,7 @@ scan-shift:
 
 # The testbench on the RTL checks that no output is unknown from cycle 4 on.
 # The netlist starts with every register and SRAM word unknown.
-xcheck:
+xcheck eco-xcheck:
 	@mkdir -p $(CHECK_DIR)/xcheck
 	@rm -f $(CHECK_DIR)/xcheck/*.log
 	@failures=0; \
@@ -81,7 +81,7 @@ xcheck:
 # Register fanout
 # ----------------------------------------------------------------------------
 
-fanout:
+fanout eco-fanout:
 	@mkdir -p $(CHECK_DIR)
 	@log=$(CHECK_DIR)/fanout.log; \
 	FANOUT_DB=$(FANOUT_DB) FANOUT_LIMIT=$(FANOUT_LIMIT) FANOUT_TABLE=$(CHECK_DIR)/fanout.tsv \
@@ -96,7 +96,7 @@ fanout:
 # Stage balance
 # ----------------------------------------------------------------------------
 
-stage-balance:
+stage-balance eco-stage-balance:
 	@mkdir -p $(CHECK_DIR)
 	@log=$(CHECK_DIR)/stage_balance.log; \
 	LIB_SS='$(strip $(LIB_SS))' FUNC_SDC=$(STAGE_SDC) STAGE_DB=$(STAGE_DB) STAGE_SPEF='$(STAGE_SPEF)' PLATFORM_DIR=$(ASAP7) \
@@ -111,5 +111,5 @@ stage-balance:
 # Threshold voltage mix
 # ----------------------------------------------------------------------------
 
-slvt-share:
+slvt-share eco-slvt-share:
 	@python3 scripts/slvt_share.py $(SLVT_DESIGN) --limit $(SLVT_LIMIT)

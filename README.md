@@ -109,6 +109,8 @@ Verilator and in the four-state simulator. The other targets are:
 | `make timing-excerpt` | worst paths, path groups and clock trees of the last whole sign-off, for its run record |
 | `make release` | every result from a clean checkout: the testbench, the sign-off with the release bars, the own checks, the proof of the routed netlist, the views comparison, the hand-off SDC check and the timing excerpt |
 | `make checks check-floorplan` | the project's own checks on the current layout |
+| `make eco-views`, `make eco-compare-views`, `make eco-check-views-sdc`, `make eco-checks` | the views, their comparisons and the own checks of the ECO layout in `build/rcd_eco`, which they only read |
+| `make eco-compare-lef` | the ECO layout's abstract against the 1.0 one, in outline, pins and supply pins |
 | `make equiv-synth`, `make equiv-gpl` | the synthesized netlist, or the one at the end of global placement, against the RTL |
 | `make equiv-place`, `make equiv-route` | the placed or routed netlist, with its register copies, against the netlist before the copies, after that netlist against the RTL |
 
