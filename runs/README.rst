@@ -32,6 +32,7 @@ r14     917eab6    spares, ECO stage     +0.041     0         +0.010     0      
 r15     32212f7    whole sign-off        +0.066     0         +0.012     0            0     3,179
 r16     c1897bf    release               +0.066     0         +0.012     0            0     3,179
 r17     0bf07c8    release               +0.066     0         +0.012     0            0     3,179
+r18     7438561    ECO stage, views      +0.066     0         +0.018     n/a          0     3,179
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -64,3 +65,6 @@ The records are:
   and CI's failure on that candidate.
 * ``r17_release.rst``: the release run of 1.0 on the corrected candidate,
   with the views compared against the sign-off.
+* ``r18_repair_parasitics_and_handoff.rst``: the repair stage on OpenROAD's
+  extraction with the layout unchanged, the stand-alone hand-off SDC and
+  its check, and the ECO layout's targets on a stand-in.
