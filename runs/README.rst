@@ -33,6 +33,7 @@ r15     32212f7    whole sign-off        +0.066     0         +0.012     0      
 r16     c1897bf    release               +0.066     0         +0.012     0            0     3,179
 r17     0bf07c8    release               +0.066     0         +0.012     0            0     3,179
 r18     76da504    sign-off, bench       +0.066     0         +0.012     0            0     3,179
+r19     7438561    ECO stage, views      +0.066     0         +0.018     n/a          0     3,179
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -68,3 +69,6 @@ The records are:
 * ``r18_skip_review_and_bench.rst``: release 1.0 rebuilt on a new machine,
   the review of the ``SYNC.skip`` change, the bench parts written first,
   their failure on 1.0, and the patched RTL against them.
+* ``r19_repair_parasitics_and_handoff.rst``: the repair stage on OpenROAD's
+  extraction with the layout unchanged, the stand-alone hand-off SDC and
+  its check, and the ECO layout's targets on a stand-in.
