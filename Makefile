@@ -165,3 +165,4 @@ clean:
 -include scripts/records.mk
 -include flow/views.mk
 -include flow/eco_layout.mk
+-include eco/eco.mk

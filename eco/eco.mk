@@ -1,0 +1,166 @@
+# ============================================================================
+# eco.mk: release 1.1 change on the routed 1.0 layout
+# ============================================================================
+
+ECO_DIR     = build/rcd_eco
+ECO_SRC     = $(ECO_DIR)/src
+ECO_PATCH   = eco/rcd_1_1.patch
+ECO_SOURCES = rtl tb model tests constraints design.json
+
+# The 1.0 layout that the change starts from
+ECO_BASE_DB      = $(BUILD)/7_eco.odb
+ECO_BASE_NETLIST = $(BUILD)/final/rcd.v
+ECO_BASE_DEF     = $(BUILD)/final/rcd.def
+
+# A spare serves a new gate when its group lies within this Manhattan
+# distance of the gate's place, about two thirds of the block's height.
+ECO_SPARE_DISTANCE = 20
+
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_ENV = $(FLOW_ENV) RESULTS_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_BASE_DB=$(ECO_BASE_DB)
+
+.PHONY: eco-src eco-synth eco-changes eco-layout eco-final eco-equiv eco-selftest
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# The copy is made anew when a source or the patch changes. A patch that
+# does not apply exactly stops the build, and so does a patch with no hunk
+# that is not empty.
+eco-src:
+	@mkdir -p $(ECO_DIR)
+	@key=$$({ find $(ECO_SOURCES) -type f | sort | xargs sha1sum; cat $(ECO_PATCH) eco/design.py; } | sha1sum | cut -c1-12); \
+	if [ -f $(ECO_DIR)/src.$$key.stamp ] && [ -d $(ECO_SRC) ]; then \
+	  echo "eco-src is up to date ($$key)"; \
+	else \
+	  rm -rf $(ECO_SRC) $(ECO_DIR)/src.*.stamp; \
+	  mkdir -p $(ECO_SRC); \
+	  cp -r $(ECO_SOURCES) $(ECO_SRC)/; \
+	  if [ -s $(ECO_PATCH) ]; then \
+	    grep -q '^@@' $(ECO_PATCH) || { echo "eco-src: $(ECO_PATCH) holds no hunk"; exit 1; }; \
+	    patch -p1 -F0 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$(ECO_PATCH) \
+	      > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; echo "eco-src: $(ECO_PATCH) does not apply"; exit 1; }; \
+	    ! grep -q -i -E 'offset|fuzz|reject' $(ECO_DIR)/patch.log || { cat $(ECO_DIR)/patch.log; echo "eco-src: $(ECO_PATCH) does not apply exactly"; exit 1; }; \
+	    cat $(ECO_DIR)/patch.log; \
+	  else \
+	    echo "eco-src: $(ECO_PATCH) is empty, the copy is release 1.0"; \
+	  fi; \
+	  python3 eco/design.py --design $(ECO_SRC)/design.json --root $(ECO_SRC) --out $(ECO_DIR)/design.json || exit 1; \
+	  touch $(ECO_DIR)/src.$$key.stamp; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Synthesis of the copy
+# ----------------------------------------------------------------------------
+
+eco-synth: FUNC_SDC = $(ECO_SRC)/constraints/rcd_func.sdc
+eco-synth: eco-src
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@key=$$(cat $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk | sha1sum | cut -c1-12); \
+	if [ -f $(ECO_SYNTH_DIR)/inputs.$$key ] && [ -f $(ECO_SYNTH_DIR)/rcd.v ]; then \
+	  echo "eco-synth is up to date ($$key)"; \
+	else \
+	  rm -rf $(ECO_SYNTH_DIR)/inputs.* $(ECO_SYNTH_DIR)/rcd.v $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/hints; \
+	  $(SYNTH) $(ECO_SYNTH_DIR) $(ECO_RTL) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }; \
+	  [ -s $(ECO_SYNTH_DIR)/rcd.v ] || { echo "eco-synth: no netlist written"; exit 1; }; \
+	  cat $(ECO_SYNTH_DIR)/area.txt; \
+	  touch $(ECO_SYNTH_DIR)/inputs.$$key; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Change list
+# ----------------------------------------------------------------------------
+
+ECO_CONES = python3 eco/cones.py --liberty $(LIB_SS) --constant scan_en=0 --ignore-output scan_out \
+  --chains $(SCAN_CHAINS) --spare-distance $(ECO_SPARE_DISTANCE)
+
+eco-changes: eco-synth final
+	@key=$$({ cat $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(ECO_SYNTH_DIR)/rcd.v eco/cones.py; \
+	  echo '$(ECO_CONES)'; } | sha1sum | cut -c1-12); \
+	if [ -f $(ECO_DIR)/changes.$$key.stamp ] && [ -f $(ECO_DIR)/changes.tcl ]; then \
+	  echo "eco-changes is up to date ($$key)"; \
+	else \
+	  rm -f $(ECO_DIR)/changes.*; \
+	  $(ECO_CONES) --old $(ECO_BASE_NETLIST) --old-def $(ECO_BASE_DEF) --new $(ECO_SYNTH_DIR)/rcd.v \
+	    --json $(ECO_DIR)/changes.json --tcl $(ECO_DIR)/changes.tcl | tee $(ECO_DIR)/changes.txt || exit 1; \
+	  touch $(ECO_DIR)/changes.$$key.stamp; \
+	fi
+
+# With the 1.0 synthesized netlist in place of the new one, nothing may
+# differ from the layout.
+eco-selftest: final
+	@mkdir -p $(ECO_DIR)/selftest
+	$(ECO_CONES) --old $(ECO_BASE_NETLIST) --old-def $(ECO_BASE_DEF) --new $(SYNTH_NETLIST) \
+	  --json $(ECO_DIR)/selftest/changes.json --tcl $(ECO_DIR)/selftest/changes.tcl --expect-none
+
+# ----------------------------------------------------------------------------
+# Layout change
+# ----------------------------------------------------------------------------
+
+# Timing is taken on OpenROAD's own extraction of the DEF, the one that
+# sign-off runs. The first timing session repairs only what fails there and
+# routes its own edits; the second times the result on a new extraction.
+ECO_LAYOUT_SCRIPTS = eco/layout.tcl eco/timing.tcl eco/incremental.tcl eco/extract.tcl flow/setup.tcl
+
+# Run as: $(call eco_extract,DEF,SPEF,LOG)
+eco_extract = $(ECO_ENV) ECO_DEF=$(1) ECO_SPEF=$(2) openroad -no_init -no_splash -threads $(PNR_THREADS) \
+  -exit eco/extract.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+eco-layout: eco-changes
+	@key=$$({ cat $(ECO_BASE_DB) $(ECO_DIR)/changes.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ECO_LAYOUT_SCRIPTS); \
+	  echo "$(call settings,$(COMMON_VARS) $(ECO_VARS))"; } | sha1sum | cut -c1-12); \
+	if [ -f $(ECO_DIR)/7_eco.$$key.stamp ] && [ -f $(ECO_DIR)/7_eco.odb ]; then \
+	  echo "eco-layout is up to date ($$key)"; \
+	else \
+	  rm -f $(ECO_DIR)/7_eco.* $(ECO_DIR)/eco_*; \
+	  start=$$(date +%s); \
+	  $(ECO_ENV) ECO_CHANGES=$(ECO_DIR)/changes.tcl $(PNR) eco/layout.tcl > $(ECO_DIR)/eco_layout.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco_layout.log; exit 1; }; \
+	  $(call eco_extract,$(ECO_DIR)/eco_layout.def,$(ECO_DIR)/eco_layout.spef,$(ECO_DIR)/eco_extract.log); \
+	  $(ECO_ENV) ECO_STAGE=eco_layout ECO_REPAIR=1 ECO_OUT=7_eco $(PNR) eco/timing.tcl > $(ECO_DIR)/eco_repair.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco_repair.log; exit 1; }; \
+	  $(call eco_extract,$(ECO_DIR)/7_eco.def,$(ECO_DIR)/7_eco.spef,$(ECO_DIR)/7_eco_extract.log); \
+	  $(ECO_ENV) ECO_STAGE=7_eco ECO_REPAIR=0 $(PNR) eco/timing.tcl > $(ECO_DIR)/eco_timing.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco_timing.log; exit 1; }; \
+	  cat $(ECO_DIR)/changes.txt $(ECO_DIR)/eco_layout.txt $(ECO_DIR)/eco_repair.txt $(ECO_DIR)/eco_timing.txt \
+	    > $(ECO_DIR)/eco_report.txt; \
+	  grep -E '^(summary|timing)' $(ECO_DIR)/eco_report.txt; \
+	  echo "eco-layout: $$(( $$(date +%s) - start )) s, report in $(ECO_DIR)/eco_report.txt"; \
+	  touch $(ECO_DIR)/7_eco.$$key.stamp; \
+	fi
+
+# The 1.0 final stage and GDS merge, unchanged, on the changed database
+eco-final: eco-layout
+	@mkdir -p $(ECO_DIR)/final
+	@key=$$({ cat $(ECO_DIR)/7_eco.odb $(ECO_DIR)/7_eco.spef flow/setup.tcl flow/final.tcl flow/merge_gds.py; \
+	  echo "$(call settings,$(COMMON_VARS) $(FINAL_VARS))"; } | sha1sum | cut -c1-12); \
+	if [ -f $(ECO_DIR)/final/rcd.$$key.stamp ] && [ -f $(ECO_DIR)/final/rcd.gds ]; then \
+	  echo "eco-final is up to date ($$key)"; \
+	else \
+	  rm -f $(ECO_DIR)/final/rcd.*; \
+	  $(ECO_ENV) $(PNR) flow/final.tcl > $(ECO_DIR)/final/final.log 2>&1 || { tail -20 $(ECO_DIR)/final/final.log; exit 1; }; \
+	  $(PYTHON_EXE) flow/merge_gds.py --def $(ECO_DIR)/final/rcd.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --gds $(CELL_GDS) --allow-empty 'fakeram_.*' \
+	    --output $(ECO_DIR)/final/rcd.gds 2>&1 | tee $(ECO_DIR)/final/merge.log || exit 1; \
+	  touch $(ECO_DIR)/final/rcd.$$key.stamp; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Equivalence with the patched RTL
+# ----------------------------------------------------------------------------
+
+# The changed layout keeps the 1.0 register copies, so it is proved through
+# the synthesized netlist of the copy, as the 1.0 layout is through the
+# netlist before its copies.
+eco-equiv: eco-final
+	@key=$$(cat $(ECO_DIR)/final/rcd.v $(ECO_SYNTH_DIR)/rcd.v $(ECO_RTL) $(EQUIV_FILES) | sha1sum | cut -c1-12); \
+	if [ -f $(ECO_DIR)/equiv.$$key.pass ]; then \
+	  echo "$(ECO_DIR)/final/rcd.v was proved equal to the patched RTL before ($$key)"; \
+	else \
+	  rm -f $(ECO_DIR)/equiv.*.pass; \
+	  $(EQUIV) --before-copies $(ECO_SYNTH_DIR)/rcd.v --netlist $(ECO_DIR)/final/rcd.v --work $(ECO_DIR)/equiv \
+	    --hints $(ECO_SYNTH_DIR)/hints $(ECO_RTL) && touch $(ECO_DIR)/equiv.$$key.pass; \
+	fi
