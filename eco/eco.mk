@@ -40,7 +40,7 @@ eco-src:
 	  cp -r $(ECO_SOURCES) $(ECO_SRC)/; \
 	  if [ -s $(ECO_PATCH) ]; then \
 	    grep -q '^@@' $(ECO_PATCH) || { echo "eco-src: $(ECO_PATCH) holds no hunk"; exit 1; }; \
-	    patch -p1 -F0 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$(ECO_PATCH) \
+	    patch -p1 -F0 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) -i $(abspath $(ECO_PATCH)) \
 	      > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; echo "eco-src: $(ECO_PATCH) does not apply"; exit 1; }; \
 	    ! grep -q -i -E 'offset|fuzz|reject' $(ECO_DIR)/patch.log || { cat $(ECO_DIR)/patch.log; echo "eco-src: $(ECO_PATCH) does not apply exactly"; exit 1; }; \
 	    cat $(ECO_DIR)/patch.log; \
@@ -85,7 +85,7 @@ eco-changes: eco-synth final
 	else \
 	  rm -f $(ECO_DIR)/changes.*; \
 	  $(ECO_CONES) --old $(ECO_BASE_NETLIST) --old-def $(ECO_BASE_DEF) --new $(ECO_SYNTH_DIR)/rcd.v \
-	    --json $(ECO_DIR)/changes.json --tcl $(ECO_DIR)/changes.tcl | tee $(ECO_DIR)/changes.txt || exit 1; \
+	    --work $(ECO_DIR)/cones --json $(ECO_DIR)/changes.json --tcl $(ECO_DIR)/changes.tcl | tee $(ECO_DIR)/changes.txt || exit 1; \
 	  touch $(ECO_DIR)/changes.$$key.stamp; \
 	fi
 
@@ -94,7 +94,7 @@ eco-changes: eco-synth final
 eco-selftest: final
 	@mkdir -p $(ECO_DIR)/selftest
 	$(ECO_CONES) --old $(ECO_BASE_NETLIST) --old-def $(ECO_BASE_DEF) --new $(SYNTH_NETLIST) \
-	  --json $(ECO_DIR)/selftest/changes.json --tcl $(ECO_DIR)/selftest/changes.tcl --expect-none
+	  --work $(ECO_DIR)/selftest --json $(ECO_DIR)/selftest/changes.json --tcl $(ECO_DIR)/selftest/changes.tcl --expect-none
 
 # ----------------------------------------------------------------------------
 # Layout change
@@ -153,14 +153,20 @@ eco-final: eco-layout
 # ----------------------------------------------------------------------------
 
 # The changed layout keeps the 1.0 register copies, so it is proved through
-# the synthesized netlist of the copy, as the 1.0 layout is through the
-# netlist before its copies.
+# the same netlist with every copy folded into its original, as the 1.0
+# layout is through the netlist before its copies. The synthesized netlist
+# of the copy can't take that place: with no structure in common with the
+# layout, the proof finds no relation between the registers.
+ECO_UNCOPIED = $(ECO_DIR)/rcd_uncopied.v
+
 eco-equiv: eco-final
-	@key=$$(cat $(ECO_DIR)/final/rcd.v $(ECO_SYNTH_DIR)/rcd.v $(ECO_RTL) $(EQUIV_FILES) | sha1sum | cut -c1-12); \
+	@key=$$(cat $(ECO_DIR)/final/rcd.v $(ECO_RTL) $(ECO_SYNTH_DIR)/hints/* eco/uncopied.py eco/cones.py $(EQUIV_FILES) \
+	  | sha1sum | cut -c1-12); \
 	if [ -f $(ECO_DIR)/equiv.$$key.pass ]; then \
 	  echo "$(ECO_DIR)/final/rcd.v was proved equal to the patched RTL before ($$key)"; \
 	else \
 	  rm -f $(ECO_DIR)/equiv.*.pass; \
-	  $(EQUIV) --before-copies $(ECO_SYNTH_DIR)/rcd.v --netlist $(ECO_DIR)/final/rcd.v --work $(ECO_DIR)/equiv \
+	  python3 eco/uncopied.py --netlist $(ECO_DIR)/final/rcd.v --liberty $(LIB_SS) --out $(ECO_UNCOPIED) || exit 1; \
+	  $(EQUIV) --before-copies $(ECO_UNCOPIED) --netlist $(ECO_DIR)/final/rcd.v --work $(ECO_DIR)/equiv \
 	    --hints $(ECO_SYNTH_DIR)/hints $(ECO_RTL) && touch $(ECO_DIR)/equiv.$$key.pass; \
 	fi
