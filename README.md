@@ -113,6 +113,8 @@ Verilator and in the four-state simulator. The other targets are:
 | `make eco-compare-lef` | the ECO layout's abstract against the 1.0 one, in outline, pins and supply pins |
 | `make equiv-synth`, `make equiv-gpl` | the synthesized netlist, or the one at the end of global placement, against the RTL |
 | `make equiv-place`, `make equiv-route` | the placed or routed netlist, with its register copies, against the netlist before the copies, after that netlist against the RTL |
+| `make eco-final`, `make eco-equiv` | release 1.1 on the routed 1.0 layout: the patched copy in `build/rcd_eco/src`, its synthesis, the change list, the changed layout with its report `build/rcd_eco/eco_report.txt`, its DEF, GDS and netlist, and their proof against the patched RTL |
+| `make eco-selftest` | the change list between the 1.0 layout and its own synthesis, which must be empty |
 
 `build/` may be a link to a folder elsewhere. CI runs `.ci/run`.
 
