@@ -16,6 +16,10 @@ ECO_BASE_DEF     = $(BUILD)/final/rcd.def
 # distance of the gate's place, about two thirds of the block's height.
 ECO_SPARE_DISTANCE = 20
 
+# An input port that 1.0 left unread gets this buffer at its pin, as the
+# placement stage gives every port that it finds in use
+ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_ENV = $(FLOW_ENV) RESULTS_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_BASE_DB=$(ECO_BASE_DB)
@@ -75,7 +79,7 @@ eco-synth: eco-src
 # ----------------------------------------------------------------------------
 
 ECO_CONES = python3 eco/cones.py --liberty $(LIB_SS) --constant scan_en=0 --ignore-output scan_out \
-  --chains $(SCAN_CHAINS) --spare-distance $(ECO_SPARE_DISTANCE)
+  --chains $(SCAN_CHAINS) --spare-distance $(ECO_SPARE_DISTANCE) --port-buffer $(ECO_PORT_BUFFER)
 
 eco-changes: eco-synth final
 	@key=$$({ cat $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(ECO_SYNTH_DIR)/rcd.v eco/cones.py; \
