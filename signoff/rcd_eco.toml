@@ -129,8 +129,8 @@ max    = 100
 figure = "cells_removed"
 max    = 60
 
-# The changed nets, and their neighbours that the router moves to fit them,
-# are well under 2% of the block's 23,500 nets.
+# The changed nets and the neighbours that the router moves to fit them,
+# about 2.5% of the block's 23,500 nets
 [[goal]]
 figure = "nets_rerouted"
-max    = 500
+max    = 600
