@@ -107,11 +107,10 @@ eco-selftest: final
 # Timing is taken on OpenROAD's own extraction of the DEF, the one that
 # sign-off runs. The first timing session repairs only what fails there and
 # routes its own edits; the second times the result on a new extraction.
-ECO_LAYOUT_SCRIPTS = eco/layout.tcl eco/timing.tcl eco/incremental.tcl eco/extract.tcl flow/setup.tcl
+ECO_LAYOUT_SCRIPTS = eco/layout.tcl eco/timing.tcl eco/incremental.tcl flow/extract.tcl flow/setup.tcl
 
 # Run as: $(call eco_extract,DEF,SPEF,LOG)
-eco_extract = $(ECO_ENV) ECO_DEF=$(1) ECO_SPEF=$(2) openroad -no_init -no_splash -threads $(PNR_THREADS) \
-  -exit eco/extract.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+eco_extract = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(ECO_ENV) $(EXTRACT) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 
 eco-layout: eco-changes
 	@key=$$({ cat $(ECO_BASE_DB) $(ECO_DIR)/changes.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ECO_LAYOUT_SCRIPTS); \
