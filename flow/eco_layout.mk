@@ -17,19 +17,19 @@ ECO_FILES   = $(ECO_SRC)/design.json $(ECO_BUILD)/synth/rcd.v $(ECO_BUILD)/7_eco
 ECO_CHECKS  = eco-scan-shift eco-xcheck eco-fanout eco-stage-balance eco-slvt-share eco-check-floorplan
 ECO_TARGETS = eco-views eco-compare-views eco-check-views-sdc $(ECO_CHECKS)
 
-.PHONY: eco-layout eco-checks eco-compare-lef $(ECO_TARGETS)
+.PHONY: eco-built eco-checks eco-compare-lef $(ECO_TARGETS)
 
 # ----------------------------------------------------------------------------
 # Layout folder
 # ----------------------------------------------------------------------------
 
 $(ECO_TARGETS): BUILD = $(ECO_BUILD)
-$(ECO_TARGETS): eco-layout
+$(ECO_TARGETS): eco-built
 
-eco-layout:
+eco-built:
 	@missing=""; \
 	for file in $(ECO_FILES); do [ -s $$file ] || missing="$$missing $$file"; done; \
-	if [ -n "$$missing" ]; then echo "eco-layout: missing$$missing"; exit 1; fi
+	if [ -n "$$missing" ]; then echo "eco-built: missing$$missing"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Views
