@@ -27,7 +27,7 @@ include tools/tools.mk
 # never because a file was only touched.
 content_key = $(shell { cat $(1); echo '$(2)'; } | sha1sum | cut -c1-12)
 
-.PHONY: all synth equiv-synth equiv-gpl equiv-place equiv-route test test-verilator test-sim early signoff release clean
+.PHONY: all synth equiv-synth equiv-gpl equiv-place equiv-route test test-verilator test-sim early signoff eco-signoff release clean
 
 all: synth
 
@@ -84,18 +84,19 @@ equiv-route: final
 # Testbench
 # ----------------------------------------------------------------------------
 
-TEST_DIR = $(BUILD)/test
+TEST_DIR     = $(BUILD)/test
+BENCH_DESIGN = design.json
 
 # Run as: $(call run_bench,NAME,COMMAND); one log for each plusargs entry.
 # The simulator's own closing lines start with a dash and are skipped when
 # the last line of the bench is read.
 define run_bench
 	@mkdir -p $(TEST_DIR)/$(1)
-	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > $(TEST_DIR)/$(1)/plusargs.txt
-	@[ -s $(TEST_DIR)/$(1)/plusargs.txt ] || { echo "$(1): design.json lists no bench run"; exit 1; }
+	@python3 -c 'import json; [print(p) for p in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]]' > $(TEST_DIR)/$(1)/plusargs.txt
+	@[ -s $(TEST_DIR)/$(1)/plusargs.txt ] || { echo "$(1): $(BENCH_DESIGN) lists no bench run"; exit 1; }
 	@failed=0; \
 	while read -r plusargs; do \
-	  name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
+	  name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g; s|/|_|g'); \
 	  log=$(TEST_DIR)/$(1)/$$name.log; \
 	  timeout 600 $(2) $$plusargs +period_ns=$(BENCH_CLOCK) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
@@ -136,6 +137,16 @@ signoff: final views
 	@status=0; \
 	signoff run signoff/rcd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-floorplan SCAN_NETLIST=$(BUILD)/final/rcd.v || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+# The release 1.1 change on the 1.0 layout, its own sign-off and the own
+# checks on its layout
+eco-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-final eco-views || exit 1; \
+	signoff run signoff/rcd_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -150,11 +161,18 @@ signoff: final views
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory test || status=1; \
+	$(MAKE) --no-print-directory eco-test || status=1; \
+	$(MAKE) --no-print-directory eco-mutants || status=1; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory equiv-route || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory compare-views || status=1; \
+	$(MAKE) --no-print-directory eco-compare-views || status=1; \
 	$(MAKE) --no-print-directory check-views-sdc || status=1; \
+	$(MAKE) --no-print-directory eco-check-views-sdc || status=1; \
+	$(MAKE) --no-print-directory eco-compare-lef || status=1; \
 	$(MAKE) --no-print-directory timing-excerpt || status=1; \
+	$(MAKE) --no-print-directory eco-timing-excerpt || status=1; \
 	if [ $$status -eq 0 ]; then echo "release: every step passed"; else echo "release: FAIL"; fi; \
 	exit $$status
 

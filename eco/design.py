@@ -31,6 +31,13 @@ design["inc"] = [moved(path) for path in design["inc"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
 design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]
+
+# Sign-off runs the bench from the project's root, whose cases are those of
+# 1.0, so each run names the copy's cases folder
+if len(design["bench"]["data"]) != 1:
+    sys.exit("design.py: the bench must have exactly one data folder, its cases")
+design["bench"]["plusargs"] = [f"{plusargs} +cases={design['bench']['data'][0]}"
+                               for plusargs in design["bench"]["plusargs"]]
 design["model"] = moved(design["model"])
 design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
 

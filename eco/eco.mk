@@ -22,7 +22,8 @@ ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
-ECO_ENV = $(FLOW_ENV) RESULTS_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_BASE_DB=$(ECO_BASE_DB)
+ECO_ENV = $(FLOW_ENV) RESULTS_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_BASE_DB=$(ECO_BASE_DB) \
+  ECO_CROSSING='$(ECO_CROSSING)' ECO_WINDOW=$(ECO_WINDOW)
 
 .PHONY: eco-src eco-synth eco-changes eco-layout eco-final eco-equiv eco-selftest
 
@@ -109,12 +110,19 @@ eco-selftest: final
 # routes its own edits; the second times the result on a new extraction.
 ECO_LAYOUT_SCRIPTS = eco/layout.tcl eco/timing.tcl eco/incremental.tcl flow/extract.tcl flow/setup.tcl
 
+# The change's flops that take data from the other clock (the descrambler's
+# copy of SYNC.skip, loaded from axi_clk registers), and the least hold at FF
+# of the 1.0 paths from axi_clk to clk, which sets the axi_clk window (ps)
+ECO_CROSSING    = u_descr.skip*
+ECO_WINDOW      = 29
+ECO_LAYOUT_VARS = $(ECO_VARS) ECO_CROSSING ECO_WINDOW
+
 # Run as: $(call eco_extract,DEF,SPEF,LOG)
 eco_extract = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(ECO_ENV) $(EXTRACT) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 
 eco-layout: eco-changes
 	@key=$$({ cat $(ECO_BASE_DB) $(ECO_DIR)/changes.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ECO_LAYOUT_SCRIPTS); \
-	  echo "$(call settings,$(COMMON_VARS) $(ECO_VARS))"; } | sha1sum | cut -c1-12); \
+	  echo "$(call settings,$(COMMON_VARS) $(ECO_LAYOUT_VARS))"; } | sha1sum | cut -c1-12); \
 	if [ -f $(ECO_DIR)/7_eco.$$key.stamp ] && [ -f $(ECO_DIR)/7_eco.odb ]; then \
 	  echo "eco-layout is up to date ($$key)"; \
 	else \
@@ -173,3 +181,27 @@ eco-equiv: eco-final
 	  $(EQUIV) --before-copies $(ECO_UNCOPIED) --netlist $(ECO_DIR)/final/rcd.v --work $(ECO_DIR)/equiv \
 	    --hints $(ECO_SYNTH_DIR)/hints $(ECO_RTL) && touch $(ECO_DIR)/equiv.$$key.pass; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Bench, mutants and timing excerpt of the change
+# ----------------------------------------------------------------------------
+
+# The patched bench in both simulators, run from the project's root with the
+# design description that sign-off reads, which names the copy's cases
+eco_root_design = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DIR)/design.json")); print($(1))')
+
+.PHONY: eco-test eco-mutants eco-timing-excerpt
+
+eco-test: eco-src
+	@$(MAKE) --no-print-directory test BENCH_DESIGN=$(ECO_DIR)/design.json TEST_DIR=$(ECO_DIR)/test \
+	  RTL='$(call eco_root_design," ".join(d["files"]))' \
+	  BENCH_FILES='$(call eco_root_design," ".join(d["bench"]["files"]))' \
+	  TB_MODELS='$(filter-out %/rcd_tb.sv,$(wildcard $(ECO_SRC)/tb/models/*.sv))'
+
+# Every new or changed line of the patch, each mutant to be caught
+eco-mutants: eco-src
+	python3 eco/mutants.py --src $(ECO_SRC) --work $(ECO_DIR)/mutants
+
+# Worst paths and clock trees of the change's sign-off
+eco-timing-excerpt:
+	@$(MAKE) --no-print-directory timing-excerpt BUILD=$(ECO_DIR) SIGNOFF_OUT=build/signoff/rcd_eco

@@ -84,7 +84,7 @@ proc legalize {} {
 # Fill
 # ----------------------------------------------------------------------------
 
-# The old fill is put back wherever no new or moved cell covers it, under
+# The old fill is put back wherever no new, moved or resized cell covers it, under
 # its own name, and the gaps left around new cells get new fill.
 proc refill {} {
   global before
@@ -93,7 +93,8 @@ proc refill {} {
   set covered [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before(places) $name] && [dict get $before(places) $name] eq [$inst getLocation]} {
+    if {[dict exists $before(places) $name] && [dict get $before(places) $name] eq [$inst getLocation]
+        && [dict get $before(masters) $name] eq [[$inst getMaster] getName]} {
       continue
     }
     set box [$inst getBBox]

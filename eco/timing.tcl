@@ -17,6 +17,19 @@ read_sdc $::env(FUNC_SDC)
 apply_layer_settings
 define_modes
 
+# The SoC delivers axi_clk within the window of 1.0, which hold at FF sets
+# on the paths between the clocks (Integration notes, section 2). The new
+# flops that take data from the other clock must not narrow it, so their
+# hold is timed and repaired with the window's bound added to the 8 ps of
+# uncertainty at their clock pins.
+set crossing [get_cells -quiet $::env(ECO_CROSSING)]
+if {[llength $crossing] == 0} {
+  error "no cell matches ECO_CROSSING ($::env(ECO_CROSSING))"
+}
+foreach cell $crossing {
+  set_clock_uncertainty -hold [expr {8 + $::env(ECO_WINDOW)}] [get_pins [get_full_name $cell]/CLK]
+}
+
 # Parasitics from OpenROAD's extraction of the stage's DEF
 read_spef $results/$stage.spef
 
@@ -49,9 +62,23 @@ snapshot
 if {$failures > 0} {
   remove_fillers
   global_route -start_incremental
+
+  # Repair may only add buffers. Every cell in place is held, so that no
+  # 1.0 cell changes size and its wires stay valid.
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+
   legalize
   reroute
   refill
