@@ -23,7 +23,8 @@ ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_ENV = $(FLOW_ENV) RESULTS_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_BASE_DB=$(ECO_BASE_DB) \
-  ECO_CROSSING='$(ECO_CROSSING)' ECO_WINDOW=$(ECO_WINDOW)
+  ECO_CROSSING='$(ECO_CROSSING)' ECO_WINDOW=$(ECO_WINDOW) ECO_HOLD_MARGIN_NEW=$(ECO_HOLD_MARGIN_NEW) \
+  ECO_HOLD_ENDPOINTS=$(ECO_DIR)/hold_endpoints.txt
 
 .PHONY: eco-src eco-synth eco-changes eco-layout eco-final eco-equiv eco-selftest
 
@@ -115,7 +116,11 @@ ECO_LAYOUT_SCRIPTS = eco/layout.tcl eco/timing.tcl eco/incremental.tcl flow/extr
 # of the 1.0 paths from axi_clk to clk, which sets the axi_clk window (ps)
 ECO_CROSSING    = u_descr.skip*
 ECO_WINDOW      = 29
-ECO_LAYOUT_VARS = $(ECO_VARS) ECO_CROSSING ECO_WINDOW
+
+# Hold margin of the paths that the change made or rewired (ps), just above
+# the least hold at FF of the 1.0 layout
+ECO_HOLD_MARGIN_NEW = 12
+ECO_LAYOUT_VARS     = $(ECO_VARS) ECO_CROSSING ECO_WINDOW ECO_HOLD_MARGIN_NEW
 
 # Run as: $(call eco_extract,DEF,SPEF,LOG)
 eco_extract = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(ECO_ENV) $(EXTRACT) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
@@ -128,6 +133,11 @@ eco-layout: eco-changes
 	else \
 	  rm -f $(ECO_DIR)/7_eco.* $(ECO_DIR)/eco_*; \
 	  start=$$(date +%s); \
+	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    names = {r["instance"] for r in d["rewires"] if r["pin"] in ("D", "ENA", "SI")}; \
+	    names |= {c["name"] for c in d["cells"] if c["role"] == "flop"}; \
+	    print("\n".join(sorted(names)))' $(ECO_DIR)/changes.json > $(ECO_DIR)/hold_endpoints.txt || exit 1; \
+	  [ -s $(ECO_DIR)/hold_endpoints.txt ] || { echo "eco-layout: the change list names no endpoint"; exit 1; }; \
 	  $(ECO_ENV) ECO_CHANGES=$(ECO_DIR)/changes.tcl $(PNR) eco/layout.tcl > $(ECO_DIR)/eco_layout.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/eco_layout.log; exit 1; }; \
 	  $(call eco_extract,$(ECO_DIR)/eco_layout.def,$(ECO_DIR)/eco_layout.spef,$(ECO_DIR)/eco_extract.log); \
@@ -190,7 +200,7 @@ eco-equiv: eco-final
 # design description that sign-off reads, which names the copy's cases
 eco_root_design = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DIR)/design.json")); print($(1))')
 
-.PHONY: eco-test eco-mutants eco-timing-excerpt
+.PHONY: eco-test eco-mutants eco-timing-excerpt eco-changed-paths
 
 eco-test: eco-src
 	@$(MAKE) --no-print-directory test BENCH_DESIGN=$(ECO_DIR)/design.json TEST_DIR=$(ECO_DIR)/test \
@@ -205,3 +215,30 @@ eco-mutants: eco-src
 # Worst paths and clock trees of the change's sign-off
 eco-timing-excerpt:
 	@$(MAKE) --no-print-directory timing-excerpt BUILD=$(ECO_DIR) SIGNOFF_OUT=build/signoff/rcd_eco
+
+# Worst setup and hold at the endpoints of the changed logic, in the 1.0
+# sign-off and in the change's, on each one's own parasitics and
+# constraints. The 1.0 layout has only the changed endpoints, the change
+# also its new flops.
+ECO_PATHS_DIR = $(ECO_DIR)/records
+
+eco-changed-paths:
+	@mkdir -p $(ECO_PATHS_DIR)
+	@sed -n 's/^changed *[a-z]*://p' $(ECO_DIR)/changes.txt > $(ECO_PATHS_DIR)/changed.txt
+	@sed -n 's/^\(changed\|added\) *[a-z]*://p' $(ECO_DIR)/changes.txt > $(ECO_PATHS_DIR)/all.txt
+	@[ -s $(ECO_PATHS_DIR)/changed.txt ] && [ -s $(ECO_PATHS_DIR)/all.txt ] || { echo "eco-changed-paths: no endpoint in $(ECO_DIR)/changes.txt"; exit 1; }
+	@tables=""; \
+	for layout in 1.0 1.1; do \
+	  if [ $$layout = 1.0 ]; then out=build/signoff/rcd; netlist=$(BUILD)/final/rcd.v; list=changed; \
+	  else out=build/signoff/rcd_eco; netlist=$(ECO_DIR)/final/rcd.v; list=all; fi; \
+	  for mode in func shift; do for corner in SS FF; do \
+	    table=$(ECO_PATHS_DIR)/paths_$${layout}_$${mode}_$$corner.tsv; \
+	    if [ $$corner = SS ]; then libs='$(strip $(LIB_SS))'; else libs='$(strip $(LIB_FF))'; fi; \
+	    CORNER_LIBS="$$libs" NETLIST=$$netlist ENDPOINTS=$(ECO_PATHS_DIR)/$$list.txt TABLE=$$table \
+	      CORNER_SDC=$$out/timing/$$mode/$$corner/effective.sdc CORNER_SPEF=$$out/parasitics/$$corner.spef \
+	      timeout 900 sta -no_init -no_splash -exit eco/changed_paths.tcl > $$table.log 2>&1 \
+	      || { tail -5 $$table.log; echo "eco-changed-paths: $$layout $$mode $$corner failed"; exit 1; }; \
+	    tables="$$tables --table $$layout:$$mode:$$corner:$$table"; \
+	  done; done; \
+	done; \
+	python3 eco/changed_paths.py $$tables --out $(ECO_PATHS_DIR)/changed_paths.rst

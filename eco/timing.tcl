@@ -17,17 +17,48 @@ read_sdc $::env(FUNC_SDC)
 apply_layer_settings
 define_modes
 
-# The SoC delivers axi_clk within the window of 1.0, which hold at FF sets
-# on the paths between the clocks (Integration notes, section 2). The new
-# flops that take data from the other clock must not narrow it, so their
-# hold is timed and repaired with the window's bound added to the 8 ps of
-# uncertainty at their clock pins.
-set crossing [get_cells -quiet $::env(ECO_CROSSING)]
-if {[llength $crossing] == 0} {
-  error "no cell matches ECO_CROSSING ($::env(ECO_CROSSING))"
+# Paths that the change made or rewired are held to the hold margin of the
+# 1.0 layout, whose least hold at FF is 11.6 ps, so that the change leaves
+# the block's hold figures as they were. The margin is added to the 8 ps of
+# uncertainty at the clock pins of the endpoints that the change list
+# names. The new flops that take data from axi_clk also keep the axi_clk
+# window of 1.0 (Integration notes, section 2), the least hold at FF of the
+# 1.0 paths from axi_clk to clk.
+set endpoints [dict create]
+set list [open $::env(ECO_HOLD_ENDPOINTS)]
+foreach line [split [read $list] "\n"] {
+  if {[string trim $line] ne ""} {
+    dict set endpoints [string map {"\\" ""} [string trim $line]] 0
+  }
 }
-foreach cell $crossing {
-  set_clock_uncertainty -hold [expr {8 + $::env(ECO_WINDOW)}] [get_pins [get_full_name $cell]/CLK]
+close $list
+set crossing 0
+foreach cell [get_cells *] {
+  set name [string map {"\\" ""} [get_full_name $cell]]
+  set margin -1
+  if {[string match $::env(ECO_CROSSING) $name]} {
+    set margin $::env(ECO_WINDOW)
+    incr crossing
+  } elseif {[dict exists $endpoints $name]} {
+    set margin $::env(ECO_HOLD_MARGIN_NEW)
+  }
+  if {$margin < 0} {
+    continue
+  }
+  dict set endpoints $name 1
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      set_clock_uncertainty -hold [expr {8 + $margin}] $pin
+    }
+  }
+}
+dict for {name seen} $endpoints {
+  if {!$seen} {
+    error "the change list names $name, which the layout does not have"
+  }
+}
+if {$crossing == 0} {
+  error "no cell matches ECO_CROSSING ($::env(ECO_CROSSING))"
 }
 
 # Parasitics from OpenROAD's extraction of the stage's DEF
