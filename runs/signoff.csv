@@ -15,3 +15,19 @@ rcd,setup_slack_ns,0.066194
 rcd,synth_cells,17689
 rcd,timed_endpoints,17575
 rcd,wire_length_um,118450
+rcd_eco,bench_bit_latency_cycles,140
+rcd_eco,bench_bit_latency_spread_cycles,0
+rcd_eco,bench_bits_per_clock,2
+rcd_eco,bench_phase_latency_cycles,7
+rcd_eco,cell_area_um2,3187.44
+rcd_eco,core_area_um2,5262.58
+rcd_eco,die_area_um2,5695.31
+rcd_eco,excepted_endpoints,0
+rcd_eco,exceptions,1
+rcd_eco,hold_slack_ns,0.010548
+rcd_eco,period_ns,1.176
+rcd_eco,power_mw,21.7043
+rcd_eco,setup_slack_ns,0.066193
+rcd_eco,synth_cells,17740
+rcd_eco,timed_endpoints,17640
+rcd_eco,wire_length_um,121521
