@@ -173,6 +173,7 @@ release:
 	$(MAKE) --no-print-directory eco-compare-lef || status=1; \
 	$(MAKE) --no-print-directory timing-excerpt || status=1; \
 	$(MAKE) --no-print-directory eco-timing-excerpt || status=1; \
+	$(MAKE) --no-print-directory eco-changed-paths || status=1; \
 	if [ $$status -eq 0 ]; then echo "release: every step passed"; else echo "release: FAIL"; fi; \
 	exit $$status
 

@@ -13,7 +13,7 @@ args = parser.parse_args()
 
 
 def worst(rows, column):
-    timed = [row for row in rows if abs(row[column]) < 1000]
+    timed = [row for row in rows if abs(row[column]) < 1e6]
     if not timed:
         return None
     return min(timed, key=lambda row: row[column])

@@ -37,9 +37,9 @@ set out [open $::env(TABLE) w]
 puts $out [join {endpoint pin max_ns min_ns} \t]
 set found [dict create]
 foreach cell [get_cells *] {
-  set full [get_full_name $cell]
+  set full [string map {"\\" ""} [get_full_name $cell]]
   foreach name $names {
-    if {$full ne $name && ![string match "$name\$*" $full] && ![string match "$name.*" $full]} {
+    if {$full ne $name && [string first "$name\$" $full] != 0 && [string first "$name." $full] != 0} {
       continue
     }
     dict set found $name 1

@@ -84,6 +84,7 @@ def main():
     args = parser.parse_args()
 
     src = os.path.abspath(args.src)
+    args.work = os.path.abspath(args.work)
     with open(os.path.join(src, "design.json")) as handle:
         design = json.load(handle)
     shutil.rmtree(args.work, ignore_errors=True)

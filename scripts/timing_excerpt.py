@@ -312,7 +312,10 @@ def main():
         raise ExcerptError(f"{args.signoff / 'report.json'}: unreadable ({error})")
     if report.get("not_run"):
         raise ExcerptError(f"the sign-off in {args.signoff} was not whole: {report['not_run']} not run")
-    layout_key = [key for key in inputs if key.endswith("/" + args.layout.name)]
+    # A change's sign-off also reads the layout that it started from, so the
+    # layout's own path is taken first
+    layout_key = [key for key in inputs if key == str(args.layout)] or \
+        [key for key in inputs if key.endswith("/" + args.layout.name)]
     digest = hashlib.sha256(args.layout.read_bytes()).hexdigest()
     if len(layout_key) != 1 or inputs[layout_key[0]] != digest:
         raise ExcerptError(f"{args.layout} is not the layout that the sign-off in {args.signoff} read")
