@@ -36,16 +36,18 @@ that is not edge-aligned with ``clk`` is outside the design. The clock trees
 inside the block start at the clock ports. Their insertion delays, as the
 mean, smallest and largest arrival at the registers (and for ``clk`` at the
 SRAM clock pins, which set its largest arrival), are given below for the
-layout of r15.
+layouts of release 1.0 (r15) and release 1.1 (r20). The change of 1.1 added
+13 flops to existing leaf nets and no clock buffer.
 
-===========  ======  ==========  ==========  ==========
-Clock        Corner  Mean (ps)   Smallest    Largest
-===========  ======  ==========  ==========  ==========
-``clk``      SS      276.8       268.9       312.4
-``axi_clk``  SS      231.9       220.0       244.2
-``clk``      FF      149.6       142.4       164.9
-``axi_clk``  FF      127.5       121.0       132.3
-===========  ======  ==========  ==========  ==========
+===========  ======  ================  ================  ================
+Clock        Corner  Mean (ps)         Smallest (ps)     Largest (ps)
+                     1.0, 1.1          1.0, 1.1          1.0, 1.1
+===========  ======  ================  ================  ================
+``clk``      SS      276.8, 277.0      268.9, 269.0      312.4, 312.6
+``axi_clk``  SS      231.9, 233.0      220.0, 220.7      244.2, 248.6
+``clk``      FF      149.6, 149.7      142.4, 142.4      164.9, 165.0
+``axi_clk``  FF      127.5, 128.1      121.0, 121.2      132.3, 136.1
+===========  ======  ================  ================  ================
 
 The ``axi_clk`` tree thus reaches its registers 44.9 ps before the ``clk``
 tree at SS and 22.1 ps before it at FF. An ``axi_clk`` edge that reaches its
@@ -65,8 +67,24 @@ FF            767.9, 41.9             816.2, 29.1             -29.1 to +41.9
 Every corner                                                  -29.1 to +41.9
 ============  ======================  ======================  ================
 
+In release 1.1 the new paths from ``axi_clk`` to ``clk`` (the descrambler's
+copy of ``SYNC.skip``) were repaired to at least the 1.0 bound. The worst
+hold slacks between the clocks in the sign-off of r20 give the window below.
+Its late bound is 0.3 ps tighter than in 1.0, because the ``axi_clk`` leaf
+nets that took the new flops arrive up to 4.4 ps later.
+
+============  ======================  ======================  ================
+Corner        ``clk`` to ``axi_clk``  ``axi_clk`` to ``clk``  Window for ``d``
+              hold (ps)               hold (ps)               (ps)
+============  ======================  ======================  ================
+SS            101.4                   69.3                    -69.3 to +101.4
+FF            41.6                    29.5                    -29.5 to +41.6
+Every corner                                                  -29.5 to +41.6
+============  ======================  ======================  ================
+
 The slacks include the block's 5% OCV derate and clock uncertainty. The
-SoC's own variation in delivering the two clocks must fit inside the window.
+SoC's own variation in delivering the two clocks must fit inside the window,
+which is -29.1 to +41.6 ps for a floorplan that takes either release.
 
 3. Resets
 =========
@@ -148,7 +166,19 @@ Step   Action
 The block has 8 scan chains from ``scan_in`` (west) to ``scan_out`` (east).
 Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``axi_clk`` flops. Scan
 shift runs at 100 MHz with ``scan_en`` high. In functional mode ``scan_en``
-must be held low.
+must be held low. The chain lengths of both releases are listed below.
+
+=======  ==========  ==========
+Chain    1.0         1.1
+=======  ==========  ==========
+0, 2, 4  406         407
+1, 3, 5  407         407
+6        407         408
+7        500         509
+=======  ==========  ==========
+
+The 13 flops of release 1.1 joined the shortest chain of their clock beside
+that chain's nearest flop, so the pattern files of 1.0 do not apply to 1.1.
 
 7. Hand-off Views
 =================
