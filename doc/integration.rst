@@ -184,7 +184,9 @@ that chain's nearest flop, so the pattern files of 1.0 do not apply to 1.1.
 =================
 
 The views of the block are written by ``make views`` from the routed
-database into ``build/rcd/views``. They are built from the checkout and are
+database of release 1.0 into ``build/rcd/views``, and by ``make eco-views``
+from that of release 1.1 into ``build/rcd_eco/views``. The abstracts of the
+two releases are equal in outline, pins and supply pins. They are built from the checkout and are
 never committed. The files are listed below.
 
 ====================  =======================================================
@@ -238,7 +240,8 @@ on 57 outputs, and the insertion delay of each clock tree. The following
 ports have no arcs: ``scan_en``, the AXI inputs that reach no register
 (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_wdata[31:15]`` and
 ``s_axi_wstrb[3:2]``), and the constant outputs ``s_axi_bresp[0]`` and
-``s_axi_rresp[0]``.
+``s_axi_rresp[0]``. In release 1.1 the write data bits 19 to 16 and
+strobe 2 reach registers, so its models have checks on 70 inputs.
 
 The models are written from the functional constraints without the driving
 cells and the timing derates. A driving cell on a clock port would be
@@ -270,6 +273,20 @@ Interface                 Figure           SS (ps)         FF (ps)         Budge
 ``scan_out``              clock to output  384.0 to 450.7  199.2 to 232.6  470 out
 ========================  ===============  ==============  ==============  ===========
 
+The port timing of the release 1.1 models (r20) differs from that of 1.0
+where the table below gives it, by more than 1 ps. The NRZ outputs are
+later because three cells of the change load the buffered core reset that
+gates them. The AXI figures moved with the ``axi_clk`` leaf nets that took
+the new flops. Every other interface is within 1 ps of 1.0.
+
+========================  ===============  ==============  ==============
+Interface                 Figure           SS (ps)         FF (ps)
+========================  ===============  ==============  ==============
+``nrz_*``                 clock to output  479.3 to 644.8  249.7 to 343.0
+``s_axi_*`` inputs        setup, hold      42.2, 172.5     18.1, 89.0
+``s_axi_*`` outputs       clock to output  342.2 to 500.5  185.0 to 261.9
+========================  ===============  ==============  ==============
+
 7.3 Parasitics and Constraints
 ------------------------------
 
@@ -286,14 +303,17 @@ differs between SS and FF, so each mode has a file for each corner, written
 by ``make views`` from a timing session set up as sign-off's. The clocks are
 propagated in every file.
 
-The registers picked for the layout of release 1.0 are listed below.
+The registers picked for the layouts of releases 1.0 and 1.1 are listed
+below.
 
-====  ======  =========================================  =======================================
-Mode  Corner  ``clk``                                    ``axi_clk``
-====  ======  =========================================  =======================================
-both  SS      ``u_tr.slice_a1[1]$_DFF_P_``               ``u_csr.g_ref[20].level[0]$_SDFF_PP0_``
-both  FF      ``u_acs.g_group[1].cand_q[1]$_SDFF_PP0_``  ``u_csr.g_ref[10].level[7]$_SDFF_PP0_``
-====  ======  =========================================  =======================================
+=======  ====  ======  =========================================  =======================================
+Release  Mode  Corner  ``clk``                                    ``axi_clk``
+=======  ====  ======  =========================================  =======================================
+1.0      both  SS      ``u_tr.slice_a1[1]$_DFF_P_``               ``u_csr.g_ref[20].level[0]$_SDFF_PP0_``
+1.0      both  FF      ``u_acs.g_group[1].cand_q[1]$_SDFF_PP0_``  ``u_csr.g_ref[10].level[7]$_SDFF_PP0_``
+1.1      both  SS      ``u_acs.g_group[1].cand_q[1]$_SDFF_PP0_``  ``u_csr.g_ref[10].level[2]$_SDFF_PP0_``
+1.1      both  FF      ``u_bmu.q0[74]$_DFF_P_``                   ``u_csr.g_ref[14].level[5]$_SDFF_PP0_``
+=======  ====  ======  =========================================  =======================================
 
 7.4 Checks
 ----------
@@ -387,23 +407,24 @@ netlist proved equal to the corrected RTL.
 
 The block draws the power below on the testbench's workload run (two bits
 per clock without a gap) at SS, 0.63 V and 100 C, with the wires extracted
-from the routed layout of r15. The SRAMs have a typical-only timing and power
-model, and sign-off adds the specification's 1.2 mW to each, so their share
-and the total are estimates.
+from the routed layouts of r15 (release 1.0) and r20 (release 1.1). The
+SRAMs have a typical-only timing and power model, and sign-off adds the
+specification's 1.2 mW to each, so their share and the total are estimates.
 
-=====================  ==========
-Part                   Power (mW)
-=====================  ==========
-SRAMs (4)              14.50
-Clock trees            1.17
-Registers              2.70
-Combinational logic    3.32
-Total                  21.69
-Of the total, leakage  0.57
-=====================  ==========
+=====================  ===========  ===========
+Part                   1.0 (mW)     1.1 (mW)
+=====================  ===========  ===========
+SRAMs (4)              14.50        14.50
+Clock trees            1.17         1.17
+Registers              2.70         2.71
+Combinational logic    3.32         3.33
+Total                  21.69        21.70
+Of the total, leakage  0.57         0.57
+=====================  ===========  ===========
 
 The static drop inside the block on the same run is given below for each
-rail, with the supply fed at the block's M9 pins. The drop of the SoC's grid
+rail of release 1.0, with the supply fed at the block's M9 pins. Release
+1.1 gave the same worst drop (8.8 mV on ``VSS``). The drop of the SoC's grid
 and package up to those pins must stay within what is left of the 3%.
 
 =======  =========  =====  =====  ========================

@@ -77,3 +77,15 @@ eco-slvt-share: SLVT_DESIGN = $(ECO_BUILD)/final/rcd.def
 eco-check-floorplan: FLOORPLAN_DEF  = $(ECO_BUILD)/final/rcd.def
 eco-check-floorplan: FLOORPLAN_FILL = $(FILL_CELLS)
 eco-check-floorplan: NETLIST       = $(BASE_BUILD)/synth/rcd.v
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The documents show the layout of the latest release
+.PHONY: eco-picture
+
+eco-picture: eco-built
+	$(call draw,$(ECO_BUILD)/final/rcd.def,$(LAYOUT_PICTURE)) > $(ECO_BUILD)/final/picture.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/final/picture.log; exit 1; }
+	@[ -s $(LAYOUT_PICTURE) ] || { echo "no picture in $(LAYOUT_PICTURE)"; exit 1; }
