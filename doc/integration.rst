@@ -241,7 +241,7 @@ ports have no arcs: ``scan_en``, the AXI inputs that reach no register
 (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_wdata[31:15]`` and
 ``s_axi_wstrb[3:2]``), and the constant outputs ``s_axi_bresp[0]`` and
 ``s_axi_rresp[0]``. In release 1.1 the write data bits 19 to 16 and
-strobe 2 reach registers, so its models have checks on 70 inputs.
+strobe 2 reach registers, so its models have checks on five more inputs.
 
 The models are written from the functional constraints without the driving
 cells and the timing derates. A driving cell on a clock port would be
