@@ -777,10 +777,19 @@ Each new combinational gate whose function a spare cell of a nearby group
 are new cells. The new flops are scan flops in free sites beside the logic
 that they feed. Each is clocked from the leaf net of its group's clock (the
 write data gate, the ``axi_clk`` leaf of the load strobes, the seed and mark
-copy's gate) and joins the scan chain of its clock domain beside its nearest
-chain neighbour. New cells are legalized with every 1.0 cell locked, the
-changed nets are routed again incrementally, and the fill is replaced.
-Timing and repair use parasitics extracted by OpenROAD, as sign-off does.
+copy's gate) and joins the shortest scan chain of its clock domain beside
+that chain's nearest flop, which keeps chains 0 to 6 balanced. Every chain
+crosses the block from west to east, so each passes near the changed logic.
+New cells are legalized with every 1.0 cell locked, the changed nets are
+routed again incrementally, and the fill is replaced. Timing and repair use
+parasitics extracted by OpenROAD, as sign-off does.
+
+Repair after the change may only insert buffers. It holds the paths that
+the change made or rewired to a hold margin of 12 ps at their endpoints,
+just above the least hold at FF of the 1.0 layout (11.6 ps), and the new
+paths from ``axi_clk`` to ``clk`` to 29 ps, the least hold at FF of the 1.0
+paths between the clocks, so that the ``axi_clk`` window of the Integration
+notes, section 2, is kept.
 
 The change is signed off by its own configuration with the locked limits
 and a frozen table against the 1.0 database. Ports, pins, pin order,
