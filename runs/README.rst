@@ -34,6 +34,7 @@ r16     c1897bf    release               +0.066     0         +0.012     0      
 r17     0bf07c8    release               +0.066     0         +0.012     0            0     3,179
 r18     76da504    sign-off, bench       +0.066     0         +0.012     0            0     3,179
 r19     7438561    ECO stage, views      +0.066     0         +0.018     n/a          0     3,179
+r20     37f3bdd    1.1 change, sign-off  +0.066     0         +0.013     n/a          0     3,187
 r20     3420416    1.1 ECO, --only       +0.066     0         +0.001     0            0     3,186
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
@@ -73,5 +74,9 @@ The records are:
 * ``r19_repair_parasitics_and_handoff.rst``: the repair stage on OpenROAD's
   extraction with the layout unchanged, the stand-alone hand-off SDC and
   its check, and the ECO layout's targets on a stand-in.
+* ``r20_eco_1_1.rst``: release 1.1 made on the routed 1.0 layout, with the
+  change list, the hold of the new paths, the goals, the sign-off of the
+  change, the worst slacks of the changed logic and every cell reused,
+  added and removed.
 * ``r20_eco_1_1.rst``: release 1.1 made on the routed 1.0 layout, every
   cell reused, added and removed, and the change's sign-off groups.
