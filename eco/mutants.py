@@ -94,6 +94,7 @@ def main():
     passed, detail = bench(src, os.path.join(src, "rtl"), os.path.join(args.work, "original"), design)
     if not passed:
         sys.exit(f"mutants: the unchanged design does not pass the bench ({detail})")
+    shutil.rmtree(os.path.join(args.work, "original"))
 
     survivors = []
     chosen = [mutant for mutant in MUTANTS if not args.only or mutant[0] in args.only]
@@ -115,6 +116,9 @@ def main():
             sys.exit(f"mutants: {name}: {detail}")
         verdict = "survived" if passed else f"caught by {detail}"
         print(f"mutants: {name:20s} {verdict}")
+
+        # A build takes 150 MB, so only the verdict is kept
+        shutil.rmtree(rtl_dir)
         if passed:
             survivors.append(name)
 

@@ -86,22 +86,36 @@ reason = "no writable field lies above bit 15 (SYNC is the widest), so the upper
 # ----------------------------------------------------------------------------
 
 # Damage to built files goes through tests/faults/faults.mk, which takes the
-# file names from the checks' own make variables.
+# file names from the checks' own make variables. The copy of a build over
+# 3 GB holds large files only where they are named, so each fault names the
+# layout's stages, which its build and command read or hold up to date.
 
 [[fault]]
 name    = "scan_link_cut"
+needs   = ["build/rcd/synth/rcd.v", "build/rcd/1_floorplan.odb", "build/rcd/2_pdn.odb", "build/rcd/3_scan.odb",
+           "build/rcd/4_place.odb", "build/rcd/4_place.def", "build/rcd/5_cts.odb", "build/rcd/6_route.odb",
+           "build/rcd/6_route.def", "build/rcd/6_route_rcx.spef", "build/rcd/7_eco.odb", "build/rcd/7_eco.spef",
+           "build/rcd/final/rcd.v", "build/rcd/final/rcd.def"]
 build   = "make -s -f Makefile -f tests/faults/faults.mk cut-scan-link SCAN_NETLIST=build/rcd/final/rcd.v"
 command = "make scan-shift SCAN_NETLIST=build/rcd/final/rcd.v"
 says    = "reaches nothing, not exactly one SI pin or scan_out"
 
 [[fault]]
 name    = "scan_enable_tied"
+needs   = ["build/rcd/synth/rcd.v", "build/rcd/1_floorplan.odb", "build/rcd/2_pdn.odb", "build/rcd/3_scan.odb",
+           "build/rcd/4_place.odb", "build/rcd/4_place.def", "build/rcd/5_cts.odb", "build/rcd/6_route.odb",
+           "build/rcd/6_route.def", "build/rcd/6_route_rcx.spef", "build/rcd/7_eco.odb", "build/rcd/7_eco.spef",
+           "build/rcd/final/rcd.v", "build/rcd/final/rcd.def"]
 build   = "make -s -f Makefile -f tests/faults/faults.mk tie-scan-enable SCAN_NETLIST=build/rcd/final/rcd.v"
 command = "make scan-shift SCAN_NETLIST=build/rcd/final/rcd.v"
 says    = "1 of 8 chains failed"
 
 [[fault]]
 name    = "axi_reset_removed"
+needs   = ["build/rcd/synth/rcd.v", "build/rcd/1_floorplan.odb", "build/rcd/2_pdn.odb", "build/rcd/3_scan.odb",
+           "build/rcd/4_place.odb", "build/rcd/4_place.def", "build/rcd/5_cts.odb", "build/rcd/6_route.odb",
+           "build/rcd/6_route.def", "build/rcd/6_route_rcx.spef", "build/rcd/7_eco.odb", "build/rcd/7_eco.spef",
+           "build/rcd/final/rcd.v", "build/rcd/final/rcd.def"]
 patch   = "tests/faults/axi_reset.patch"
 build   = "make synth SYNTH_THREADS=4"
 command = "make xcheck"
@@ -109,6 +123,10 @@ says    = "s_axi_awready unknown"
 
 [[fault]]
 name    = "clone_limit_raised"
+needs   = ["build/rcd/synth/rcd.v", "build/rcd/1_floorplan.odb", "build/rcd/2_pdn.odb", "build/rcd/3_scan.odb",
+           "build/rcd/4_place.odb", "build/rcd/4_place.def", "build/rcd/5_cts.odb", "build/rcd/6_route.odb",
+           "build/rcd/6_route.def", "build/rcd/6_route_rcx.spef", "build/rcd/7_eco.odb", "build/rcd/7_eco.spef",
+           "build/rcd/final/rcd.v", "build/rcd/final/rcd.def"]
 patch   = "tests/faults/clone_limit.patch"
 build   = "make place PNR_THREADS=4"
 command = "make fanout PNR_THREADS=4"
@@ -116,24 +134,40 @@ says    = "sinks, more than 16"
 
 [[fault]]
 name    = "stage_downsized"
+needs   = ["build/rcd/synth/rcd.v", "build/rcd/1_floorplan.odb", "build/rcd/2_pdn.odb", "build/rcd/3_scan.odb",
+           "build/rcd/4_place.odb", "build/rcd/4_place.def", "build/rcd/5_cts.odb", "build/rcd/6_route.odb",
+           "build/rcd/6_route.def", "build/rcd/6_route_rcx.spef", "build/rcd/7_eco.odb", "build/rcd/7_eco.spef",
+           "build/rcd/final/rcd.v", "build/rcd/final/rcd.def"]
 build   = "make -s -f Makefile -f tests/faults/faults.mk slow-stage PNR_THREADS=4"
 command = "make stage-balance PNR_THREADS=4"
 says    = "faster than the slowest stage, more than 150 ps"
 
 [[fault]]
 name    = "slvt_swap"
+needs   = ["build/rcd/synth/rcd.v", "build/rcd/1_floorplan.odb", "build/rcd/2_pdn.odb", "build/rcd/3_scan.odb",
+           "build/rcd/4_place.odb", "build/rcd/4_place.def", "build/rcd/5_cts.odb", "build/rcd/6_route.odb",
+           "build/rcd/6_route.def", "build/rcd/6_route_rcx.spef", "build/rcd/7_eco.odb", "build/rcd/7_eco.spef",
+           "build/rcd/final/rcd.v", "build/rcd/final/rcd.def"]
 build   = "make -s -f Makefile -f tests/faults/faults.mk slvt-swap"
 command = "make slvt-share"
 says    = "of the cells are SLVT, above 25%"
 
 [[fault]]
 name    = "macro_in_channel"
+needs   = ["build/rcd/synth/rcd.v", "build/rcd/1_floorplan.odb", "build/rcd/2_pdn.odb", "build/rcd/3_scan.odb",
+           "build/rcd/4_place.odb", "build/rcd/4_place.def", "build/rcd/5_cts.odb", "build/rcd/6_route.odb",
+           "build/rcd/6_route.def", "build/rcd/6_route_rcx.spef", "build/rcd/7_eco.odb", "build/rcd/7_eco.spef",
+           "build/rcd/final/rcd.v", "build/rcd/final/rcd.def"]
 build   = "make -s -f Makefile -f tests/faults/faults.mk move-macros"
 command = "make check-floorplan PNR_THREADS=4"
 says    = "um wide, at least 14.0 um needed"
 
 [[fault]]
 name    = "scan_chain_count"
+needs   = ["build/rcd/synth/rcd.v", "build/rcd/1_floorplan.odb", "build/rcd/2_pdn.odb", "build/rcd/3_scan.odb",
+           "build/rcd/4_place.odb", "build/rcd/4_place.def", "build/rcd/5_cts.odb", "build/rcd/6_route.odb",
+           "build/rcd/6_route.def", "build/rcd/6_route_rcx.spef", "build/rcd/7_eco.odb", "build/rcd/7_eco.spef",
+           "build/rcd/final/rcd.v", "build/rcd/final/rcd.def"]
 patch   = "tests/faults/scan_chains.patch"
 command = "make check-floorplan PNR_THREADS=4"
 says    = "chain 7 branches or ends after 0 flops"
