@@ -78,7 +78,38 @@ File                     Contents
 1.3 Release run
 ---------------
 
-RELEASE_RUN
+``make release`` was run from a clean checkout of the release candidate,
+commit ``e0d5837``, with an empty build folder, at 8 threads (run r21). It
+built release 1.0 and the change on it and passed every step. CI passed on
+the same commit. The steps and their results are listed below.
+
+=======================================  =====================================
+Step                                     Result
+=======================================  =====================================
+Testbenches, Verilator and four-state    12 of 12 runs pass in each, for 1.0
+simulator                                and for the patched 1.1 bench
+Mutants of the change                    17 of 17 caught
+Sign-off of 1.0 with ``--release``       SIGNOFF PASS, 30 checks, none open
+Sign-off of 1.1 with ``--release``       SIGNOFF PASS, 30 checks, none open,
+                                         with the frozen 1.0 layout and goals
+Own checks on both layouts               scan shift, X after reset, fanout,
+                                         stage balance, SLVT share, floorplan
+                                         and scan targets pass
+Faults of the own checks                 8 of 8 caught inside the 1.0 sign-off
+Routed netlists against the RTL          1.0 and 1.1 proved, 1.1 against the
+                                         patched RTL
+Views against the sign-offs              within 0.6 ps for both
+Hand-off SDC against the constraints     every port within 0.01 ps, both
+Abstract of 1.1 against 1.0              equal in outline, pins, supply pins
+Timing excerpts, changed-logic slacks    written
+=======================================  =====================================
+
+The 1.0 layout is the same file as that of r15 and r18, and the 1.1 layout
+the same as that of r20, so the figures of those runs hold for the release.
+A first candidate (``df20c1e``) failed the 1.0 sign-off's faults check,
+because the release's build had passed 3 GB and the faults' copies lacked
+the layout files (r21, section 1). The tag ``v1.1`` is on the commit that
+adds the release's documents to the candidate.
 
 1.4 Known limitations
 ---------------------
@@ -115,7 +146,8 @@ check.
 1.5 Open items
 --------------
 
-OPEN_ITEMS
+None. ``signoff/pending`` has no row, and neither release run's sign-off
+allowed one.
 
 2. Release 1.0
 ==============

@@ -35,6 +35,7 @@ r17     0bf07c8    release               +0.066     0         +0.012     0      
 r18     76da504    sign-off, bench       +0.066     0         +0.012     0            0     3,179
 r19     7438561    ECO stage, views      +0.066     0         +0.018     n/a          0     3,179
 r20     37f3bdd    1.1 change, sign-off  +0.066     0         +0.013     n/a          0     3,187
+r21     e0d5837    release 1.1           +0.066     0         +0.013     0            0     3,187
 r20     3420416    1.1 ECO, --only       +0.066     0         +0.001     0            0     3,186
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
@@ -78,5 +79,7 @@ The records are:
   change list, the hold of the new paths, the goals, the sign-off of the
   change, the worst slacks of the changed logic and every cell reused,
   added and removed.
+* ``r21_release_1_1.rst``: the release run of 1.1 with 1.0 rebuilt beside
+  it, and the first candidate's failed faults check.
 * ``r20_eco_1_1.rst``: release 1.1 made on the routed 1.0 layout, every
   cell reused, added and removed, and the change's sign-off groups.

@@ -27,7 +27,13 @@ constraints and flow scripts are unchanged, `eco/rcd_1_1.patch` holds the
 RTL, model, cases and testbench of 1.1, and `eco/` the scripts that make the
 change in the layout. Both releases are built and signed off side by side.
 
-RELEASE_STATUS
+Release 1.1 (tag `v1.1`) passed `make release` from a clean checkout of
+the release candidate, commit `e0d5837` (run r21): both whole sign-offs
+with `--release` gave `SIGNOFF PASS` with 30 checks and nothing open, and
+every other step passed on both layouts. The 1.0 layout of that run is the
+same file as that of r15, and the 1.1 layout the same as that of r20. CI
+passed on the same commit. Release 1.0 (tag `v1.0`, run r17) is unchanged.
+Nothing is open in `signoff/pending`.
 
 | Item | Release 1.0 (`signoff/rcd.toml`) | Release 1.1 (`signoff/rcd_eco.toml`) |
 |---|---|---|
@@ -70,7 +76,7 @@ come from r20 at `37f3bdd`. Power and drop are at SS.
 | Layers | signals M1 to M7, M8 and M9 power | as required | as required | routing check |
 | Static IR drop | at most 3% per rail | 1.23% VDD, 1.39% VSS | 1.39% (worst rail) | r15, r20 |
 | SLVT share | at most 25% of cells | 0% | 0% | `slvt-share` |
-| Stage balance | within 150 ps of the slowest | 35.3 ps spread | 30.0 ps spread | `stage-balance` |
+| Stage balance | within 150 ps of the slowest | 35.3 ps spread (32.6 ps on the repair stage's new parasitics, r21) | 30.0 ps spread | `stage-balance` |
 | Register fanout after placement | at most 16 sinks | 16 | 16 | `fanout` |
 | Full scan, 8 chains | every flop shifts | 406 to 500 flops a chain | 407 to 509 flops a chain | `scan-shift` |
 | No control output unknown after reset | none | none from cycle 4 | none from cycle 4 | `xcheck` |
