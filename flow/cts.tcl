@@ -165,6 +165,8 @@ unset_case_analysis [get_ports scan_en]
 # repair stopped wherever its last step left the detector loop, +39 or +59 ps
 # at sign-off on trees that clock that loop alike (r13).
 repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN) + 30}]
+source [file dirname [info script]]/vt.tcl
+vt_speed_up cts
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

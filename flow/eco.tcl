@@ -71,7 +71,21 @@ foreach net [$block getNets] {
 
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+source [file dirname [info script]]/vt.tcl
+vt_speed_up eco
+
+# Paths between the clocks may be held to their own margins (triples of
+# launch clock, capture clock and margin), which set the axi_clk window of
+# the integration notes. The extra margin is hold uncertainty while repair
+# runs.
+foreach {launch capture margin} $::env(ECO_CROSSING_HOLD) {
+  set_clock_uncertainty -hold [expr {8 + $margin - $::env(ECO_HOLD_MARGIN)}] \
+    -from [get_clocks $launch] -to [get_clocks $capture]
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+foreach {launch capture margin} $::env(ECO_CROSSING_HOLD) {
+  set_clock_uncertainty -hold 8 -from [get_clocks $launch] -to [get_clocks $capture]
+}
 
 # Only new and resized cells are legalized. Every other cell is locked
 # where it is, so that its wires stay valid.
@@ -204,22 +218,19 @@ puts "eco: $spares spare cells"
 # ----------------------------------------------------------------------------
 
 # Without a change the wires are those of 6_route, and OpenROAD's
-# extraction of them still holds. After a change only the router's own
-# extraction can run here. Its hold figures are then optimistic by about
-# 10% of wire capacitance, and sign-off's extraction decides.
-if {[llength $added] + [llength $resized] + [llength $removed] + [llength $touched] == 0} {
-  file copy -force $results/6_route_rcx.spef $results/7_eco.spef
-} else {
-  puts "eco: timing after repair on the router's extraction"
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $results/7_eco.spef
-}
-read_spef $results/7_eco.spef
-report_scenes "after repair"
-report_design_area
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $results/7_eco_paths.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 >> $results/7_eco_paths.rpt
-
+# extraction of them still holds. After a change the stage ends here, and
+# the flow extracts the new wires and times them (eco_timing.tcl).
 save_stage 7_eco
+if {[llength $added] + [llength $resized] + [llength $removed] + [llength $touched] > 0} {
+  file delete -force $results/7_eco.spef
+  puts "eco: timing after repair follows on the new extraction"
+} else {
+  file copy -force $results/6_route_rcx.spef $results/7_eco.spef
+  read_spef $results/7_eco.spef
+  report_scenes "after repair"
+  report_design_area
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 > $results/7_eco_paths.rpt
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 >> $results/7_eco_paths.rpt
+}

@@ -45,6 +45,7 @@ SPARE_GROUPS          = equalizer 8 branch_metrics 6 detector 9 path_memory 2 de
 SPARE_LOGIC           = INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 \
   OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1
 SPARE_FLOPS           =
+SPARE_EXTRA           =
 SPARE_TIES            = TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
 
 # Clock trees and hold. Options that only one tool knows come in by
@@ -60,11 +61,21 @@ FILL_FLAVORS          = R L
 FILL_CELLS            = $(foreach flavor,$(FILL_FLAVORS),$(addsuffix _ASAP7_75t_$(flavor), \
   DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5))
 
+# Threshold voltage: a grade may move the cells of paths below VT_TARGET
+# (ps) to faster flavours after each stage's setup repair (vt.tcl). Off in
+# the 850 MHz grade.
+VT_STEPS              =
+VT_TARGET             = 0
+VT_GAIN               = 0.2
+VT_SLVT_CAP           = 0
+VT_ROUNDS             = 0
+
 # Repair after routing works on extracted wires and aims at the sign-off
 # limits. The hold margin is just under zero, so that endpoints that already
 # meet hold get no padding.
 ECO_SETUP_MARGIN      = 0
 ECO_HOLD_MARGIN       = -0.01
+ECO_CROSSING_HOLD     =
 
 # Settings that each stage reads. A stage restarts when its own change, or
 # those that every stage reads.
@@ -74,11 +85,12 @@ FLOORPLAN_VARS        = PLACE_SITE CORE_UTILIZATION DIE_ASPECT DIE_HEIGHT CORE_M
   MACRO_CHANNEL TAP_CELL TAP_DISTANCE PIN_LAYERS
 PDN_VARS              = MACRO_HALO
 SCAN_VARS             =
+VT_VARS               = VT_STEPS VT_TARGET VT_GAIN VT_SLVT_CAP VT_ROUNDS
 PLACE_VARS            = PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS TAP_CELL CLONE_FANOUT RESET_PORTS \
-  SPARE_GROUPS SPARE_LOGIC SPARE_FLOPS SPARE_TIES
-CTS_VARS              = CTS_ARGS SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN CLOCK_SLEW SHIFT_SDC
+  SPARE_GROUPS SPARE_LOGIC SPARE_FLOPS SPARE_EXTRA SPARE_TIES $(VT_VARS)
+CTS_VARS              = CTS_ARGS SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN CLOCK_SLEW SHIFT_SDC $(VT_VARS)
 ROUTE_VARS            = FILL_CELLS
-ECO_VARS              = ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS SHIFT_SDC
+ECO_VARS              = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CROSSING_HOLD FILL_CELLS SHIFT_SDC $(VT_VARS)
 FINAL_VARS            = FILL_CELLS TAP_CELL
 
 FLOW_VARS = PNR_THREADS $(sort $(COMMON_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(SCAN_VARS) \
@@ -124,13 +136,13 @@ scan: pdn
 	$(call run_stage,3_scan,scan.tcl,$(BUILD)/2_pdn.odb $(FUNC_SDC),$(SCAN_VARS))
 
 place: scan
-	$(call run_stage,4_place,place.tcl,$(BUILD)/3_scan.odb $(FUNC_SDC) flow/clone.tcl flow/spares.tcl,$(PLACE_VARS))
+	$(call run_stage,4_place,place.tcl,$(BUILD)/3_scan.odb $(FUNC_SDC) flow/clone.tcl flow/spares.tcl flow/vt.tcl,$(PLACE_VARS))
 	@if [ ! -f $(BUILD)/4_place.png ] || [ $(BUILD)/4_place.png -ot $(BUILD)/4_place.def ]; then \
 	  $(call draw,$(BUILD)/4_place.def,$(BUILD)/4_place.png) > $(BUILD)/4_place_picture.log 2>&1; \
 	fi
 
 cts: place
-	$(call run_stage,5_cts,cts.tcl,$(BUILD)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC),$(CTS_VARS))
+	$(call run_stage,5_cts,cts.tcl,$(BUILD)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/vt.tcl,$(CTS_VARS))
 
 route: cts
 	$(call run_stage,6_route,route.tcl,$(BUILD)/5_cts.odb $(FUNC_SDC),$(ROUTE_VARS))
@@ -139,9 +151,9 @@ route: cts
 # OpenROAD can't read the router's database.
 EXTRACT = openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/extract.tcl
 
-# The repair times on OpenROAD's extraction of the routed layout. The
-# router's own gives about 10% more wire capacitance, which hides hold
-# misses from the repair.
+# The repair times on OpenROAD's extraction of the routed layout, before
+# and, when it changed the layout, after repair. The router's own extraction
+# gives about 10% more wire capacitance, which hides hold misses.
 eco: route
 	@key=$$({ cat $(BUILD)/6_route.odb flow/write_def.tcl flow/extract.tcl; echo "$(call settings,$(COMMON_VARS))"; } | sha1sum | cut -c1-12); \
 	if [ -f $(BUILD)/6_route_rcx.$$key.stamp ] && [ -f $(BUILD)/6_route_rcx.spef ]; then \
@@ -155,7 +167,16 @@ eco: route
 	  echo "6_route_rcx: log in $$log"; \
 	  touch $(BUILD)/6_route_rcx.$$key.stamp; \
 	fi
-	$(call run_stage,7_eco,eco.tcl,$(BUILD)/6_route.odb $(BUILD)/6_route_rcx.spef $(FUNC_SDC) $(SHIFT_SDC),$(ECO_VARS))
+	$(call run_stage,7_eco,eco.tcl,$(BUILD)/6_route.odb $(BUILD)/6_route_rcx.spef $(FUNC_SDC) $(SHIFT_SDC) flow/vt.tcl flow/eco_timing.tcl,$(ECO_VARS))
+	@if [ ! -f $(BUILD)/7_eco.spef ]; then \
+	  log=$(BUILD)/7_eco_rcx.log; \
+	  DEF_STAGE=7_eco $(FLOW_ENV) $(PNR) flow/write_def.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  EXTRACT_DEF=$(BUILD)/7_eco.def EXTRACT_SPEF=$(BUILD)/7_eco.spef.new $(FLOW_ENV) $(EXTRACT) >> $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  ECO_SPEF=$(BUILD)/7_eco.spef.new $(FLOW_ENV) $(PNR) flow/eco_timing.tcl > $(BUILD)/7_eco_timing.log 2>&1 || { tail -20 $(BUILD)/7_eco_timing.log; exit 1; }; \
+	  mv $(BUILD)/7_eco.spef.new $(BUILD)/7_eco.spef; \
+	  grep -A 4 '^after repair' $(BUILD)/7_eco_timing.log; \
+	fi
 
 # The GDS merge keeps each cell as an instance of its own layout
 CELL_GDS = $(foreach flavor,$(FILL_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
@@ -186,8 +207,9 @@ picture: final
 # Checks
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_DEF  ?= $(BUILD)/4_place.def
-FLOORPLAN_FILL ?=
+FLOORPLAN_DEF    ?= $(BUILD)/4_place.def
+FLOORPLAN_FILL   ?=
+FLOORPLAN_LIMITS ?= signoff/rcd.limits.toml
 
 # The chains are counted against the specification's number, not against
 # SCAN_CHAINS, so that a wrong flow setting is caught.
@@ -198,7 +220,7 @@ check-floorplan eco-check-floorplan:
 	  --def $(FLOORPLAN_DEF) \
 	  --netlist $(NETLIST) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) \
-	  --limits signoff/rcd.limits.toml \
+	  --limits $(FLOORPLAN_LIMITS) \
 	  --utilization $(CORE_UTILIZATION) \
 	  --placed-utilization $(PLACE_UTILIZATION_MAX) \
 	  --aspect $(DIE_ASPECT) \

@@ -65,6 +65,13 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Spare flops of a grade that has them are made here, before stitching
+if {[llength $::env(SPARE_FLOPS)] > 0} {
+  set spare_stage flops
+  source [file dirname [info script]]/spares.tcl
+  set spare_stage logic
+}
+
 set core_flops {}
 set axi_flops {}
 foreach inst [$block getInsts] {
@@ -176,6 +183,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+source [file dirname [info script]]/vt.tcl
+vt_speed_up place
 detailed_placement
 check_placement
 
