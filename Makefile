@@ -5,11 +5,21 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-BUILD     = build/rcd
-FUNC_SDC  = constraints/rcd_func.sdc
-SHIFT_SDC = constraints/rcd_shift.sdc
+BUILD       = build/rcd
+FUNC_SDC    = constraints/rcd_func.sdc
+SHIFT_SDC   = constraints/rcd_shift.sdc
+DESIGN_JSON = design.json
 
-design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+# The 1.0 GHz grade (make GRADE=1g, or the grade-* targets) builds the release
+# 1.1 sources in a folder of its own, with its own clocks and layout settings.
+GRADE ?=
+ifeq ($(GRADE),1g)
+BUILD       = build/rcd_1g
+FUNC_SDC    = constraints/rcd_1g_func.sdc
+DESIGN_JSON = build/rcd_1g/design.json
+endif
+
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 
 RTL         := $(call design," ".join(d["files"]))
 BENCH_TOP   := $(call design,d["bench"]["top"])
@@ -85,7 +95,7 @@ equiv-route: final
 # ----------------------------------------------------------------------------
 
 TEST_DIR     = $(BUILD)/test
-BENCH_DESIGN = design.json
+BENCH_DESIGN = $(DESIGN_JSON)
 
 # Run as: $(call run_bench,NAME,COMMAND); one log for each plusargs entry.
 # The simulator's own closing lines start with a dash and are skipped when
@@ -138,6 +148,7 @@ signoff: final views
 	signoff run signoff/rcd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-floorplan SCAN_NETLIST=$(BUILD)/final/rcd.v || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
 
 # The release 1.1 change on the 1.0 layout, its own sign-off and the own
@@ -153,11 +164,12 @@ eco-signoff:
 # Release
 # ----------------------------------------------------------------------------
 
-# Every result from the checkout: the testbench in both simulators, the
-# layout and its views, the whole sign-off with the release bars, the own
-# checks, the routed netlist against the RTL, the views against the
-# sign-off's timing, the hand-off constraints against the project's own and
-# the excerpts for the run record.
+# Every result from the checkout, for the 850 MHz layout, its release 1.1
+# change and the 1.0 GHz grade: the testbench in both simulators, the
+# layouts and their views, the whole sign-offs with the release bars, the
+# own checks, the routed netlists against the RTL, the views against the
+# sign-off's timing, the hand-off constraints against the project's own, the
+# abstracts against 1.0's and the excerpts for the run records.
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory test || status=1; \
@@ -174,6 +186,13 @@ release:
 	$(MAKE) --no-print-directory timing-excerpt || status=1; \
 	$(MAKE) --no-print-directory eco-timing-excerpt || status=1; \
 	$(MAKE) --no-print-directory eco-changed-paths || status=1; \
+	$(MAKE) --no-print-directory grade-test || status=1; \
+	$(MAKE) --no-print-directory grade-equiv-route || status=1; \
+	$(MAKE) --no-print-directory grade-compare-views || status=1; \
+	$(MAKE) --no-print-directory grade-check-views-sdc || status=1; \
+	$(MAKE) --no-print-directory grade-compare-lef || status=1; \
+	$(MAKE) --no-print-directory grade-timing-excerpt || status=1; \
+	$(MAKE) --no-print-directory grade-vt-units || status=1; \
 	if [ $$status -eq 0 ]; then echo "release: every step passed"; else echo "release: FAIL"; fi; \
 	exit $$status
 
@@ -185,3 +204,9 @@ clean:
 -include flow/views.mk
 -include flow/eco_layout.mk
 -include eco/eco.mk
+-include flow/grade.mk
+
+# The grade's settings come last, so that they take the place of flow.mk's
+ifeq ($(GRADE),1g)
+include flow/rcd_1g.mk
+endif

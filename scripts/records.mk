@@ -1,5 +1,5 @@
 # ============================================================================
-# records.mk: timing excerpt of a whole sign-off
+# records.mk: timing excerpt and Vt table for the run records
 # ============================================================================
 
 SIGNOFF_OUT  ?= build/signoff/rcd
@@ -34,3 +34,14 @@ $(RECORD_DIR)/clock_tree_%.tsv: scripts/clock_tree.tcl $(SIGNOFF_OUT)/report.jso
 	  grep -v '^Warning' $$log | tail -n 5; echo "timing-excerpt: $*: no table (exit $$status), see $$log"; exit 1; \
 	fi
 	@mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Threshold flavours by unit
+# ----------------------------------------------------------------------------
+
+.PHONY: vt-units
+
+vt-units:
+	@mkdir -p $(RECORD_DIR)
+	python3 scripts/vt_units.py --netlist $(BUILD)/final/rcd.v --models $(CELL_MODELS) --sram $(SRAM_MODEL) \
+	  --out $(RECORD_DIR)/vt_units.rst
