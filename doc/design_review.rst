@@ -343,3 +343,89 @@ field set, the flop count against the ports (the read data bits 19 to 16
 and the write data pins exist in 1.0), the clocking and scan by domain, and
 the new paths' budgets.
 
+
+6. Review of the 1.0 GHz Grade
+==============================
+
+The plan of the 1.0 GHz grade (specification, section 13) was reviewed
+before the grade's layout settings were fixed, against the requirements,
+the grade's locked limits and the plan alone. The review recomputed the
+port budgets at 1.0 ns, the spare area, the SRAM power figure and the power
+limit, and worked the hold of the paths between the clocks, the static drop,
+the spare flops against the release 1.1 change, the derates of the flow's
+timing and the area figures through the plan. It found the faults below,
+all of medium severity. The plan was corrected before the grade's layout
+of r23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The least hold at FF between the clocks in the first grade layout is
+       26.3 ps from ``clk`` to ``axi_clk`` and 23.9 ps the other way, so the
+       release 1.1 ``axi_clk`` window of -29.5 to +41.6 ps shrinks to -23.9
+       to +26.3 ps. An SoC that delivers ``axi_clk`` 25 ps late for 1.1
+       misses hold with the grade.
+     - medium
+     - The routed repair holds paths from ``clk`` to ``axi_clk`` to 42 ps
+       and paths from ``axi_clk`` to ``clk`` to 30 ps at FF (section 13.4).
+     - Hold between the clocks in the grade's sign-off (r23) and the
+       grade's window in the Integration notes.
+   * - G2
+     - The grid is unchanged and the current grows. At the 1.0 layout's
+       1.39% on ``VSS`` for 21.70 mW, the 28.0 mW limit gives 1.79%, so the
+       1.6% that 1.0 left to the levels above would add up to 3.4%.
+     - medium
+     - The grade's measured drop and the share it leaves are given in the
+       Integration notes, which the SoC must allow for (section 13.3). The
+       grid is not strengthened, because the 3% limit of the block holds.
+     - Sign-off's drop check of the grade (r23).
+   * - G3
+     - The plan's one spare flop a group gives the AXI region 5 ``axi_clk``
+       flops and 5 ``AO22x1``, and the descrambler 2 ``clk`` flops. The
+       release 1.1 change needed 9 and 4 registers, each behind a clock gate
+       or holding its value, so each also needs a hold multiplexer.
+     - medium
+     - The descrambler and AXI groups get a second flop and a second
+       ``AO22x1``, and section 13.6 states which corrections fit.
+     - The spare list of the grade's placement (r23). No trial correction
+       was run on the grade.
+   * - G4
+     - The plan did not say that the flow times with the 5% derates. Without
+       them a path that the flow sees at 16 ps of setup would miss sign-off
+       by about 30 ps, and the SLVT rule would not act on it.
+     - medium
+     - Every timing step of the flow reads the grade's constraints, which
+       hold the derates, and section 13.1 says so. The flow's and sign-off's
+       worst setup slacks of the first grade layout are 75.9 and 79.6 ps.
+     - Flow against sign-off slack in r22 and r23.
+   * - G5
+     - Section 11.1 gives the 1.0 netlist as 2,541 um2 and section 13.3 gave
+       release 1.1 as 2,797 um2, 256 um2 more for a 13-flop change, so the
+       projected utilization of the grade could not be checked.
+     - medium
+     - Section 13.3 gives both netlists on one basis (standard cells without
+       the SRAMs, as synthesis reports them, 2,525 and 2,588 um2) and the
+       routed area of both grades as the layout reports it.
+     - Utilization in the runs table.
+   * - G6
+     - The plan gave no power figure, and the 10% allowance of the limit
+       (2.5 mW) is about what 5% more cell area and the LVT leakage would
+       take.
+     - medium
+     - Section 13.2 gives sign-off's power of the first grade layout, 25.64
+       mW with 0.59 mW of leakage. The SLVT rule has no power stop, because
+       sign-off measures power on every layout.
+     - Sign-off's power check on every grade run (r22, r23).
+
+The review found sound: the port budgets at 1.0 ns (495 ps, 530 ps and 375
+ps inside the block for the ADC, phase code and NRZ ports, 785 ps for AXI),
+the skew bound of 50 ps against the port-register window, the spare area
+arithmetic, the SRAM power figure of 1.42 mW and the power limit of 28.0 mW,
+the SRAM hold margin, and the spare flops' scan behaviour and equivalence.

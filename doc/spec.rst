@@ -797,3 +797,216 @@ outline, the placement of every 1.0 cell and the clock tree are kept, with
 the added flops as new sinks of the clock tree and the removed gates listed
 as exceptions.
 
+
+13. 1.0 GHz Grade
+=================
+
+Release 1.2 adds a faster grade of the release 1.1 detector, ``rcd_1g``,
+with a core clock of 1.000 ns (2.0 GS/s) and ``axi_clk`` at 2.000 ns. Its
+function, latencies in clocks, registers, ports, pin order, outline and
+supply pins are those of release 1.1, so that it drops into the same place
+on the SoC floorplan. The port budgets stay the same in picoseconds, because
+the neighbouring blocks are unchanged. The 850 MHz layouts of releases 1.0
+and 1.1 are built and signed off beside it, unchanged.
+
+The grade is laid out anew from the release 1.1 sources by the same stage
+scripts as the 850 MHz grade, with its own settings and its own build folder.
+The table below lists what differs.
+
+=========================  ======================  ======================
+Item                       850 MHz grade           1.0 GHz grade
+=========================  ======================  ======================
+``clk`` period             1.176 ns                1.000 ns
+``axi_clk`` period         2.352 ns                2.000 ns
+Synthesis target           1.176 ns                1.000 ns
+Flavours in layout         RVT, LVT                RVT, LVT, SLVT
+Spare flops                none                    one in each group
+SRAM power for IR drop     1.2 mW                  1.42 mW
+Power limit at SS          none                    28.0 mW
+=========================  ======================  ======================
+
+13.1 Starting point
+-------------------
+
+Two layouts were timed at 1.0 ns to find where the grade starts (r22). The
+first is the routed release 1.1 layout as built for 850 MHz. The second is
+the grade synthesized at 1.0 ns and laid out with the settings of the
+850 MHz grade, with no SLVT cell and no spare flop. Both are timed at SS on
+OpenROAD's extraction with the grade's constraints, which carry the
+specification's 5% derates, as every timing step of the flow does. The worst setup slack
+of each group of paths is given below, with hold at FF of the second
+layout. A path belongs to the group of the register that ends it, the SRAM
+pins or the ports that start or end it, or the pair of clocks that it
+crosses.
+
+==============================  ==============  ==============  ===========
+Path group                      1.1 layout,     Grade, 850 MHz  Grade hold
+                                setup (ps)      settings,       at FF (ps)
+                                                setup (ps)
+==============================  ==============  ==============  ===========
+Detector loop                   -109.9          84.9            18.7
+Branch metrics                  -7.4            75.9            15.5
+Equalizer                       -26.5           103.8           18.3
+Timing loop                     -72.4           89.0            19.8
+Path memory logic               133.1           181.7           19.6
+SRAM read                       308.3           321.3           n/a
+SRAM write                      487.3           418.1           3.4
+ADC and core reset inputs       214.2           185.5           20.4
+Phase code outputs              43.5            134.8           98.0
+NRZ outputs                     -51.1           106.4           52.8
+AXI inputs                      486.0           549.3           20.6
+AXI outputs                     475.6           427.0           41.1
+``clk`` to ``axi_clk``          223.5           518.7           26.3
+``axi_clk`` to ``clk``          143.7           237.5           23.9
+==============================  ==============  ==============  ===========
+
+The 1.1 layout misses by up to 110 ps, in the detector loop, the timing
+loop, the equalizer and the NRZ outputs. Its cells were sized for 1.176 ns
+and are 89% RVT. The grade meets every group by at least 76 ps, with no
+SLVT cell. Synthesis at the 1.0 ns target and the repair steps, which may
+choose either RVT or LVT when they resize a cell, take the critical paths
+to LVT, so that 22% of the cells are LVT against 10% in the 1.1 layout.
+The NRZ outputs recover because the grade has no engineering change
+loading the reset copy that gates them (section 12.2).
+
+The least hold at FF is at the SRAM data inputs, 3.4 ps, because the SRAM
+clock pins are clocked about 35 ps after the registers' mean arrival
+(section 13.4). Sign-off's timing and power checks on the second layout
+gave a worst setup slack of 79.6 ps at SS against the flow's 75.9 ps, the
+same hold of 3.4 ps at FF, and 25.64 mW at SS on the workload, of which
+0.59 mW is leakage.
+
+13.2 Threshold voltages
+-----------------------
+
+Synthesis maps to RVT and LVT cells, as for the 850 MHz grade. The
+placement, clock tree and routed repair steps may swap a cell between RVT
+and LVT when they size it. SLVT cells are barred from synthesis and from
+every repair step, and come only from a rule applied after each stage's
+setup repair, on that stage's timing: placement estimates after placement,
+propagated clocks and placement estimates after the tree, and extracted
+wires after routing.
+
+The rule takes the paths whose setup slack is below a target of 15 ps, the
+worst first. On each path it moves the cells with the longest delays to the
+next faster flavour until their expected gain, taken as 20% of each cell's
+delay, covers what the path lacks. A path moves RVT cells to LVT first and
+gets SLVT cells only when it has no RVT cell left. Cells of the clock
+network, the SRAMs and the spare cells never change. The timing is read
+again after each round, for at most six rounds. SLVT stops at 20% of the
+cells, below the specification's 25%, so that a later change keeps some
+room. A cell has the same footprint and pins in every flavour, so a swap
+moves nothing and needs no new wire.
+
+With the figures of section 13.1 no path is below the target at any stage,
+so the grade is planned with no SLVT cell and about 22% LVT cells. The
+power limit at SS is 28.0 mW, the 1.1 figure of 21.70 mW scaled by the
+clock to 25.5 mW with 10% for the faster cells. The layout of section 13.1
+takes 25.64 mW, 2.4 mW below the limit, with 0.59 mW of leakage. The rule
+has no power stop of its own, because each SLVT cell adds only leakage, and
+sign-off measures the power of every layout against the limit.
+
+13.3 Size, placement and floorplan
+----------------------------------
+
+The synthesized netlist at 1.0 ns has 18,313 cells. Its standard cells take
+2,588 um2 without the SRAMs, 2.5% more than the release 1.1 netlist
+synthesized at 1.176 ns (2,525 um2), both as synthesis reports them. The
+outline, the SRAM cluster, the pin placement and the power grid of sections
+11.2, 11.3, 11.5 and 11.6 are kept unchanged, and so are the placement
+density, the register copies at 16 sinks and the scan chains. After routing
+the cells and SRAMs of the layout of section 13.1 cover 3,549 um2, 67% of
+the core, against 3,480 um2 (66%) for the routed release 1.0 layout.
+
+The grid is unchanged, so the static drop grows with the current. At the
+1.0 layout's 1.39% on ``VSS`` for 21.70 mW, the grade's 25.6 mW gives about
+1.6%, and the limit of 28.0 mW about 1.8%, which leaves 1.2% of the 3%
+budget to the levels above. The Integration notes give the measured drop of
+the grade, which the SoC must allow for.
+
+13.4 Clock tree
+---------------
+
+The tree builder runs with the settings of the 850 MHz grade. Its skew bound
+of 5% of the period becomes 50 ps. The SRAM clock pins are taken off the
+tree before it is built and hung on a copy of the nearest register leaf's
+feed buffer afterwards, as in the 850 MHz grade, which clocks them about 35 ps after the
+registers' mean. At 1.0 ns the SRAM write paths keep more than 400 ps of
+setup slack and the read paths more than 300 ps, so the late SRAM clock
+costs no setup. It narrows hold into the SRAM data inputs, which the routed
+repair of the grade therefore holds to a margin of 8 ps at FF instead of
+0 ps.
+
+The paths between the two clocks set the ``axi_clk`` window of the
+Integration notes. In the layout of section 13.1 their least hold at FF is
+26.3 ps from ``clk`` to ``axi_clk`` and 23.9 ps the other way, which would
+narrow the release 1.1 window of -29.5 to +41.6 ps to -23.9 to +26.3 ps,
+so that an SoC built for 1.1 could miss hold with the grade. The routed
+repair therefore holds paths from ``clk`` to ``axi_clk`` to 42 ps and
+paths from ``axi_clk`` to ``clk`` to 30 ps at FF, which keeps the 1.1
+window. Their setup slacks of 519 ps and 238 ps leave room for the buffers.
+
+13.5 Hold at FF
+---------------
+
+LVT and SLVT cells are faster at FF too, so short paths lose hold margin
+where a repair step sped them up. Hold is repaired after the tree at both
+corners with a 20 ps margin, as for the 850 MHz grade, and again after
+routing on extracted wires, with buffers that may be RVT or LVT but never
+SLVT. The routed repair pads every endpoint below 8 ps at FF, and the paths
+between the clocks to the margins of section 13.4.
+
+13.6 Spare cells
+----------------
+
+The grade has the 32 spare groups of section 11.7, and each group now holds
+one scan flop (``SDFHx1``), because the release 1.1 change needed 13 new
+flops in the base layers: 5 write data flops and 4 ``SYNC.skip`` flops on
+``axi_clk`` in the AXI region and 4 copy flops on ``clk`` in the
+descrambler. To keep the spare area near 1% of the placed cell area, each
+group has one ``INVx2`` and one ``NOR2x1`` fewer, so a group holds 11 cells
+in 1.24 um2. The two descrambler groups and the five AXI groups each get a
+second flop and a second ``AO22x1``, 0.50 um2 more. The 32 groups then hold
+43.2 um2, about 1.3% of the placed cell area.
+
+A spare flop is made after global placement and before the chains are
+stitched, at its group's anchor. Its clock pin is joined to the root clock
+net of its region's registers (``clk``, or ``axi_clk`` for the AXI
+groups), so that the tree builder gives it a leaf like any register. Its
+``SE`` pin is on ``scan_en``, its ``D`` pin is tied low by the group's tie
+cell, and its ``QN`` output drives only the next link of its chain. The
+spare flops are stitched into the chains by location like every other flop,
+so chains 0 to 6 stay balanced, the scan shift check passes through them,
+and a defect in a spare flop is found by the scan test. A correction that
+uses one rewires only its ``D`` pin and adds loads to its ``QN`` output, in
+metal. The flops are not marked ``dont_touch``, because the tree builder
+stops on a ``dont_touch`` flop. Section 11.7 explains why a spare flop
+outside the chains was rejected.
+
+A spare flop runs on the free-running clock of its domain, so a correction
+that needs a register behind a clock gate, or one that holds its value,
+makes the hold multiplexer from an ``AO22x1`` and an ``INVx2`` of the same
+group. A ``clk`` spare cannot serve an ``axi_clk`` register. A correction
+of the size of the release 1.1 change would find 10 ``axi_clk`` flops and
+10 ``AO22x1`` in the 5 AXI groups, and 4 ``clk`` flops and 4 ``AO22x1`` in
+the 2 descrambler groups, enough for its 9 and 4 registers and their
+multiplexers. No such correction has been tried on the grade.
+
+13.7 Repair stage
+-----------------
+
+The routed repair times the layout on OpenROAD's extraction before it
+repairs. When it changes the layout, the flow extracts the new wires with
+OpenROAD and times them again, so that the figures after repair are on the
+same extraction as sign-off's.
+
+13.8 Verification
+-----------------
+
+The grade runs the release 1.1 bench at 1.0 ns, and sign-off's function,
+logic, layout, timing and project checks with its own configuration. The
+equivalence checker proves the grade's routed netlist equal to the release
+1.1 RTL, and the project's own checks (scan shift through every chain, the
+four-state reset simulation, register fanout, stage balance, SLVT share and
+the floorplan and scan targets) run on the grade's layout. The grade's LEF
+is compared with the release 1.1 LEF in outline, pins and supply pins.
