@@ -22,6 +22,10 @@ CTS_TOOL_ARGS = -max_skew 5%
 # Four-state simulation, compiled and run at once: $(SIM) TOP FILES.. +PLUSARGS
 SIM = poppy sim --threads 4 --timescale $(TIMESCALE) --top
 
+# Registers and unknown values start at zero, for the netlist's workload run
+# that gives the power table its activity
+SIM_KNOWN_START = --x-initial 0 -initreg 0
+
 # Equivalence with the RTL in functional mode, scan outputs left out:
 # $(EQUIV) --netlist NETLIST --work FOLDER --hints FOLDER RTL_FILES..
 EQUIV_BUDGET ?= 3600
