@@ -207,9 +207,10 @@ picture: final
 # Checks
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_DEF    ?= $(BUILD)/4_place.def
-FLOORPLAN_FILL   ?=
-FLOORPLAN_LIMITS ?= signoff/rcd.limits.toml
+FLOORPLAN_DEF     ?= $(BUILD)/4_place.def
+FLOORPLAN_FILL    ?=
+FLOORPLAN_LIMITS  ?= signoff/rcd.limits.toml
+FLOORPLAN_OUTLINE ?=
 
 # The chains are counted against the specification's number, not against
 # SCAN_CHAINS, so that a wrong flow setting is caught.
@@ -228,7 +229,7 @@ check-floorplan eco-check-floorplan:
 	  --spacing $(MACRO_SPACING) \
 	  --channel $(MACRO_CHANNEL) \
 	  --max-layer $(MAX_ROUTING_LAYER) \
-	  --chains $(CHAIN_COUNT)$(if $(FLOORPLAN_FILL), --fill $(FLOORPLAN_FILL))
+	  --chains $(CHAIN_COUNT)$(if $(FLOORPLAN_FILL), --fill $(FLOORPLAN_FILL))$(if $(FLOORPLAN_OUTLINE), --outline $(FLOORPLAN_OUTLINE))
 
 # Synthesis through placement, failing on unconstrained endpoints, names in
 # the constraints that match nothing, illegal macros and open supplies.

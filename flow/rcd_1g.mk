@@ -67,4 +67,9 @@ ECO_CROSSING_HOLD = clk axi_clk 42 axi_clk clk 30
 # ----------------------------------------------------------------------------
 
 FLOORPLAN_LIMITS = signoff/rcd_1g.limits.toml
+
+# The grade keeps the outline of the 850 MHz grade, so the floorplan check
+# holds it to that outline and not to the starting utilization of 54%
+FLOORPLAN_OUTLINE = 168.75x33.75
 SIGNOFF_OUT      = build/signoff/rcd_1g
+LAYOUT_PICTURE   = doc/rcd_1g_layout.png

@@ -234,11 +234,16 @@ def check_outline(design, cells, rows, synthesized, args, failures):
 
     # Starting utilization: the synthesized cells and the macros over the core.
     # The core height is rounded up to a whole row, so it may fall short of the
-    # target by the area of one row of the core width.
+    # target by the area of one row of the core width. A layout that must keep
+    # an outline fixed earlier (--outline) is held to that outline instead.
     start_area = sum(cells[m]["size"][0] * cells[m]["size"][1] for m in synthesized if m in cells)
     start = 100 * start_area / core_area
     row_share = 100 * (core[2] - core[0]) * (rows[0][3] - rows[0][1]) / core_area
-    if not args.utilization - row_share - 0.05 <= start <= args.utilization + 0.05:
+    if args.outline:
+        width, height = (float(value) for value in args.outline.split("x"))
+        if abs(die_width - width) > 0.001 or abs(die_height - height) > 0.001:
+            failures.append(f"die {die_width:.3f} x {die_height:.3f} um, the fixed outline is {width} x {height} um")
+    elif not args.utilization - row_share - 0.05 <= start <= args.utilization + 0.05:
         failures.append(f"starting utilization {start:.2f}%, target {args.utilization}%")
 
     # Placed utilization: every placed cell, tap and macro over the core. On
@@ -501,6 +506,7 @@ def main():
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--placed-utilization", type=float, required=True)
+    parser.add_argument("--outline", help="fixed die size WIDTHxHEIGHT in um, in place of the starting utilization")
     parser.add_argument("--aspect", type=float, required=True)
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--spacing", type=float, required=True)
