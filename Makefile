@@ -193,6 +193,8 @@ release:
 	$(MAKE) --no-print-directory grade-compare-lef || status=1; \
 	$(MAKE) --no-print-directory grade-timing-excerpt || status=1; \
 	$(MAKE) --no-print-directory grade-vt-units || status=1; \
+	$(MAKE) --no-print-directory eco-power-table || status=1; \
+	$(MAKE) --no-print-directory grade-power-table || status=1; \
 	if [ $$status -eq 0 ]; then echo "release: every step passed"; else echo "release: FAIL"; fi; \
 	exit $$status
 

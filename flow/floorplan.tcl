@@ -207,8 +207,39 @@ foreach {edge buses} [list left $west_buses right $east_buses] {
   set_io_pin_constraint -region $edge:* -pin_names $names
 }
 
-place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers M5 \
-  -exclude top:* -exclude bottom:* \
-  -corner_avoidance 2
+# A layout that must drop into the place of an earlier one takes that
+# layout's pin shapes (PIN_PLACEMENT), since the placer's choice follows the
+# netlist
+if {$::env(PIN_PLACEMENT) ne ""} {
+  set pin_file [open $::env(PIN_PLACEMENT)]
+  set placed 0
+  foreach line [split [read $pin_file] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "no port $name for its pin"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  close $pin_file
+  set signals [llength [lmap bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set bterm
+  }]]
+  if {$placed != $signals} {
+    error "$::env(PIN_PLACEMENT) places $placed pins, the block has $signals signal ports"
+  }
+} else {
+  place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers M5 \
+    -exclude top:* -exclude bottom:* \
+    -corner_avoidance 2
+}
 
 save_stage 1_floorplan

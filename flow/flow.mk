@@ -24,6 +24,7 @@ MACRO_CHANNEL         = 14
 TAP_CELL              = TAPCELL_ASAP7_75t_R
 TAP_DISTANCE          = 25
 PIN_LAYERS            = M4 M6
+PIN_PLACEMENT         =
 
 # Routing layers, for signals and for clock trunks
 MIN_ROUTING_LAYER     = M2
@@ -82,7 +83,7 @@ ECO_CROSSING_HOLD     =
 COMMON_VARS           = PLATFORM_DIR RESULTS_DIR NETLIST FUNC_SDC LIB_SS LIB_FF TECH_LEF CELL_LEFS \
   MACRO_LEF MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 FLOORPLAN_VARS        = PLACE_SITE CORE_UTILIZATION DIE_ASPECT DIE_HEIGHT CORE_MARGIN MACRO_HALO MACRO_SPACING \
-  MACRO_CHANNEL TAP_CELL TAP_DISTANCE PIN_LAYERS
+  MACRO_CHANNEL TAP_CELL TAP_DISTANCE PIN_LAYERS PIN_PLACEMENT
 PDN_VARS              = MACRO_HALO
 SCAN_VARS             =
 VT_VARS               = VT_STEPS VT_TARGET VT_GAIN VT_SLVT_CAP VT_ROUNDS
@@ -127,7 +128,7 @@ define run_stage
 endef
 
 floorplan: $(NETLIST)
-	$(call run_stage,1_floorplan,floorplan.tcl,$(NETLIST) $(FUNC_SDC),$(FLOORPLAN_VARS))
+	$(call run_stage,1_floorplan,floorplan.tcl,$(NETLIST) $(FUNC_SDC) $(PIN_PLACEMENT),$(FLOORPLAN_VARS))
 
 pdn: floorplan
 	$(call run_stage,2_pdn,pdn.tcl,$(BUILD)/1_floorplan.odb $(FUNC_SDC),$(PDN_VARS))

@@ -8,7 +8,7 @@
 GRADE_DESIGN = build/rcd_1g/design.json
 GRADE_BUILD  = build/rcd_1g
 
-.PHONY: grade-design grade-signoff grade-compare-lef
+.PHONY: grade-design grade-signoff grade-compare-lef pin-placement
 
 grade-design: eco-src
 	@mkdir -p $(dir $(GRADE_DESIGN))
@@ -34,3 +34,7 @@ grade-compare-lef: grade-design
 	@$(MAKE) --no-print-directory eco-views
 	@$(MAKE) --no-print-directory GRADE=1g views
 	python3 scripts/compare_lef.py $(ECO_BUILD)/views/rcd.lef $(GRADE_BUILD)/views/rcd.lef
+
+# The grade's pin file, written from the routed 850 MHz layout
+pin-placement: final
+	python3 scripts/pin_placement.py --def $(BUILD)/final/rcd.def --out flow/rcd_pins.txt

@@ -21,6 +21,14 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_SL
 FILL_FLAVORS = R L SL
 
 # ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The signal pins of the 850 MHz layout, so that the grade's abstract equals
+# that of release 1.1 (make pin-placement writes the file from that layout)
+PIN_PLACEMENT = flow/rcd_pins.txt
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
