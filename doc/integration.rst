@@ -433,3 +433,134 @@ Rail     Drop (mV)  Drop   Limit  Left to the levels above
 ``VDD``  7.8        1.23%  3%     1.77%
 ``VSS``  8.8        1.39%  3%     1.61%
 =======  =========  =====  =====  ========================
+
+10. The 1.0 GHz Grade
+=====================
+
+The 1.0 GHz grade ``rcd_1g`` (Specification, section 13) has the function,
+ports, registers and latencies in clocks of release 1.1, and runs ``clk``
+at 1,000 ps and ``axi_clk`` at 2,000 ps. It is a layout of its own, built
+by ``make grade-final`` into ``build/rcd_1g``. Its views are written by
+``make grade-views`` into ``build/rcd_1g/views``, with the files and checks
+of section 7. This section gives what differs from release 1.1 for the SoC.
+The figures come from the sign-off of r23 and the grade's views.
+
+10.1 Placement and abstract
+---------------------------
+
+The grade's abstract equals that of release 1.1 in outline, in every
+signal pin's direction and shape, and in the supply pins (``make
+grade-compare-lef``), so it takes the place of a 1.1 block on the SoC
+floorplan without a change to the SoC's placement or routing. Its
+obstructions cover the same layers.
+
+10.2 Clocks
+-----------
+
+The port budgets in picoseconds are those of release 1.1 (Interface,
+section 1). The insertion delays of the grade's trees are listed below, as
+the mean, smallest and largest arrival at the registers in ps. The
+largest ``clk`` arrival is at the SRAM clock pins. Unlike release 1.1, the
+``axi_clk`` tree of the grade reaches its registers after the ``clk`` tree,
+by 31.7 ps at SS and 16.4 ps at FF.
+
+===========  ======  =====  ========  =======
+Clock        Corner  Mean   Smallest  Largest
+===========  ======  =====  ========  =======
+``clk``      SS      265.3  254.7     306.6
+``axi_clk``  SS      297.0  287.8     304.6
+``clk``      FF      144.3  137.7     161.0
+``axi_clk``  FF      160.7  156.7     164.8
+===========  ======  =====  ========  =======
+
+The worst slacks of the paths between the clocks give the window within
+which the SoC must deliver ``axi_clk`` relative to ``clk`` at the ports,
+as in section 2. The grade's window contains that of release 1.1 (-29.5 to
++41.6 ps), so an SoC built for 1.1 meets it.
+
+============  ======================  ======================  ================
+Corner        ``clk`` to ``axi_clk``  ``axi_clk`` to ``clk``  Window for ``d``
+              setup, hold (ps)        setup, hold (ps)        (ps)
+============  ======================  ======================  ================
+SS            442.7, 126.6            235.1, 86.4             -86.4 to +126.6
+FF            706.3, 53.0             600.4, 37.0             -37.0 to +53.0
+Every corner                                                  -37.0 to +53.0
+============  ======================  ======================  ================
+
+10.3 Port timing
+----------------
+
+The port timing of the grade's models is given below in the form of
+section 7.2. The models agree with the grade's sign-off timing within
+0.6 ps (``make grade-compare-views``).
+
+========================  ===============  ==============  ==============  ===========
+Interface                 Figure           SS (ps)         FF (ps)         Budget (ps)
+========================  ===============  ==============  ==============  ===========
+``adc_*``                 setup, hold      44.1, 166.2     12.5, 99.5      470 in
+``rst_n``                 setup, hold      -9.7, 179.6     -10.1, 96.3     470 in
+``phase_code``            clock to output  513.5 to 585.2  277.3 to 319.1  470 out
+``nrz_*``                 clock to output  416.3 to 507.2  219.3 to 272.8  590 out
+``s_axi_*`` inputs        setup, hold      -68.6, 188.8    -43.3, 109.6    1,180 in
+``axi_rst_n``             setup, hold      -119.7, 167.3   -78.4, 101.8    1,180 in
+``s_axi_*`` outputs       clock to output  428.4 to 499.5  224.2 to 257.0  1,180 out
+``scan_in``               setup, hold      -106.3, 179.1   -69.0, 107.9    470 in
+``scan_out``              clock to output  402.2 to 478.6  209.2 to 247.3  470 out
+========================  ===============  ==============  ==============  ===========
+
+The AXI figures differ from those of 1.1 by up to 110 ps, because the
+grade's ``axi_clk`` tree is later. The hand-off constraints of the grade
+name their own reference registers, and ``make grade-check-views-sdc``
+gives every port's worst setup and hold slack equal to the project's
+constraints within 0.01 ps.
+
+10.4 Scan and spare cells
+-------------------------
+
+The grade's chains are 411 flops long for chains 0 to 5, 412 for chain 6
+and 519 for chain 7. They include the 39 spare flops (section 10.5), so
+the pattern files of releases 1.0 and 1.1 do not apply to the grade.
+
+10.5 Spare cells
+----------------
+
+The grade has the 32 spare groups of section 8, named the same way, and
+each group also holds a scan flop ``spare_R_N_sdfhx1_0``. The descrambler
+and AXI groups hold a second flop (``_sdfhx1_1``) and a second ``AO22x1``.
+Each group has one ``INVx2`` and one ``NOR2x1``. A spare flop is clocked by
+the tree from the root clock of its region (``axi_clk`` for the AXI groups,
+``clk`` for the others), its ``SE`` is on ``scan_en`` and its ``D`` on the
+group's tie-low net, and it sits in a scan chain. A correction that uses
+one rewires its ``D`` pin and adds loads to its ``QN`` output, which also
+drives the next flop of its chain. The rules of section 8 apply
+otherwise.
+
+10.6 Power and drop
+-------------------
+
+The grade draws the power below on the workload at SS, 0.63 V and 100 C
+(sign-off of r23). The SRAMs are counted at their typical-only model plus
+the specification's 1.42 mW each, so their share and the total are
+estimates. The power table of release 1.2 gives the grade at TT and FF too.
+
+=====================  ===========
+Part                   Grade (mW)
+=====================  ===========
+SRAMs (4)              16.99
+Clock trees            1.35
+Registers              3.25
+Combinational logic    4.09
+Total                  25.67
+Of the total, leakage  0.59
+=====================  ===========
+
+The static drop inside the block on the same run is given below. It is
+larger than that of release 1.0 (1.23% and 1.39%), so the SoC's grid and
+package have less of the 3% left for a grade block.
+
+=======  =========  =====  =====  ========================
+Rail     Drop (mV)  Drop   Limit  Left to the levels above
+=======  =========  =====  =====  ========================
+``VDD``  9.26       1.47%  3%     1.53%
+``VSS``  10.0       1.59%  3%     1.41%
+=======  =========  =====  =====  ========================

@@ -912,9 +912,19 @@ sign-off measures the power of every layout against the limit.
 The synthesized netlist at 1.0 ns has 18,313 cells. Its standard cells take
 2,588 um2 without the SRAMs, 2.5% more than the release 1.1 netlist
 synthesized at 1.176 ns (2,525 um2), both as synthesis reports them. The
-outline, the SRAM cluster, the pin placement and the power grid of sections
-11.2, 11.3, 11.5 and 11.6 are kept unchanged, and so are the placement
-density, the register copies at 16 sinks and the scan chains. After routing
+outline, the SRAM cluster, the pins and the power grid of sections 11.2,
+11.3, 11.5 and 11.6 are kept unchanged, and so are the placement density,
+the register copies at 16 sinks and the scan chains. The pin placer's
+choice follows the netlist, so the grade takes the shape of every signal
+pin from the routed 850 MHz layout instead, through a pin file written from
+that layout's DEF.
+
+The units are placed without regions, as in the 850 MHz grade. In the
+grade's layout of r23 the timing-driven placement put the timing loop at
+the east end beside the AXI slave, where the 850 MHz layouts have it beside
+the equalizer output (section 11.3). Its paths meet timing there, and the
+phase code outputs, which then cross the block, keep 156 ps of setup at SS.
+A region for the timing loop was not tried. After routing
 the cells and SRAMs of the layout of section 13.1 cover 3,549 um2, 67% of
 the core, against 3,480 um2 (66%) for the routed release 1.0 layout.
 

@@ -37,6 +37,8 @@ r19     7438561    ECO stage, views      +0.066     0         +0.018     n/a    
 r20     37f3bdd    1.1 change, sign-off  +0.066     0         +0.013     n/a          0     3,187
 r21     e0d5837    release 1.1           +0.066     0         +0.013     0            0     3,187
 r20     3420416    1.1 ECO, --only       +0.066     0         +0.001     0            0     3,186
+r22     0b3723c    1.0 GHz, --only       +0.080     0         +0.003     0            n/a   2,588
+r23     2acbe6b    1.0 GHz sign-off      +0.059     0         +0.012     0            0     3,210
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -83,3 +85,7 @@ The records are:
   it, and the first candidate's failed faults check.
 * ``r20_eco_1_1.rst``: release 1.1 made on the routed 1.0 layout, every
   cell reused, added and removed, and the change's sign-off groups.
+* ``r22_grade_baseline_and_review.rst``: the 1.1 layout and a first grade
+  layout timed at 1.0 ns by path group, and the review of the grade's plan.
+* ``r23_grade_closure.rst``: the 1.0 GHz grade's closure steps, its whole
+  sign-off, worst paths, clock trees and threshold flavours by unit.

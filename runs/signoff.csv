@@ -15,6 +15,22 @@ rcd,setup_slack_ns,0.066194
 rcd,synth_cells,17689
 rcd,timed_endpoints,17575
 rcd,wire_length_um,118450
+rcd_1g,bench_bit_latency_cycles,140
+rcd_1g,bench_bit_latency_spread_cycles,0
+rcd_1g,bench_bits_per_clock,2
+rcd_1g,bench_phase_latency_cycles,7
+rcd_1g,cell_area_um2,3210.36
+rcd_1g,core_area_um2,5262.58
+rcd_1g,die_area_um2,5695.31
+rcd_1g,excepted_endpoints,0
+rcd_1g,exceptions,1
+rcd_1g,hold_slack_ns,0.01199
+rcd_1g,period_ns,1
+rcd_1g,power_mw,25.6745
+rcd_1g,setup_slack_ns,0.058783
+rcd_1g,synth_cells,18309
+rcd_1g,timed_endpoints,17752
+rcd_1g,wire_length_um,114731
 rcd_eco,bench_bit_latency_cycles,140
 rcd_eco,bench_bit_latency_spread_cycles,0
 rcd_eco,bench_bits_per_clock,2
