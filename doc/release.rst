@@ -1,12 +1,180 @@
 .. ==========================================================================
-.. release.rst: release notes of rcd 1.1 and 1.0
+.. release.rst: release notes of rcd 1.2, 1.1 and 1.0
 .. ==========================================================================
 
 ==========================================
 rcd Read-Channel Detector: Release Notes
 ==========================================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 adds a 1.0 GHz speed grade of the release 1.1 detector, the
+level ``rcd_1g`` (Specification, section 13). Its function, ports,
+registers and latencies in clocks are those of release 1.1, with ``clk`` at
+1,000 ps (2.0 GS/s) and ``axi_clk`` at 2,000 ps. It is a layout of its own
+in the outline, pins and supply pins of release 1.1, so its abstract takes
+the place of the 1.1 block on the SoC floorplan. The 850 MHz grade of
+releases 1.0 and 1.1 is built and signed off beside it, unchanged.
+
+The grade is built from the release 1.1 sources (``make eco-src``) by the
+same stage scripts as the 850 MHz grade, with the settings of
+``flow/rcd_1g.mk``, into ``build/rcd_1g``. Every ``grade-`` target runs the
+target of the same name for the grade. Its sign-off configuration is
+``signoff/rcd_1g.toml``.
+
+1.1 What the grade is
+---------------------
+
+The grade is compared with release 1.1 below.
+
+===========================  ======================  =========================
+Item                         Release 1.1 (r20)       1.0 GHz grade (r23)
+===========================  ======================  =========================
+``clk``, ``axi_clk``         1,176 ps, 2,352 ps      1,000 ps, 2,000 ps
+Worst setup at SS            +66.2 ps                +58.8 ps
+Worst hold at FF             +10.5 ps                +12.0 ps
+Power at SS on the workload  21.70 mW                25.67 mW (limit 28.0)
+Static drop, worst rail      1.39%                   1.59%
+Synthesized cells            17,740                  18,309
+Placed cell area             3,187 um2               3,210 um2
+LVT and SLVT cells           10%, 0%                 19.1%, 0%
+Scan chains                  407 to 408, 509 flops   411 to 412, 519 flops
+Spare cells                  384 gates and ties      394 with 39 scan flops
+``axi_clk`` window at ports  -29.5 to +41.6 ps       -37.0 to +53.0 ps
+Abstract                     that of 1.0             equal to 1.1's
+===========================  ======================  =========================
+
+The grade closes with no SLVT cell. Synthesis at the 1.0 ns target and the
+repair steps take the critical paths to LVT, 40% of the detector's cells.
+The SLVT rule (Specification, section 13.2) found no path below its
+target. The paths between the clocks are held to the release 1.1 window,
+the SRAM data inputs to 8 ps of hold, and the spare groups hold scan flops
+(Integration notes, section 10).
+
+1.2 Power table
+---------------
+
+The power of both grades on the testbench's workload is given below at the
+three installed corners, from ``make eco-power-table`` on the 1.1 layout
+of r21 and ``make grade-power-table`` on the grade's layout of r23. The
+activity comes from a simulation of each routed netlist without cell
+delays, over the whole workload run as sign-off takes it, so glitch power
+is left out. The SRAMs have a typical-only model, and each is counted at
+that model's power plus the specification's allowance (1.2 mW at 850 MHz,
+1.42 mW at 1.0 GHz), as sign-off counts it, so the SRAM column and the
+totals are estimates. Logic is every other cell, and leakage is that of the
+logic cells by threshold flavour. SS is the hottest installed corner, so it
+gives the worst-case leakage.
+
+=======  ======  ======  =====  ======  =============  ======  =========  =========
+Grade    Corner  Supply  Temp.  Total   SRAMs          Logic   RVT leak.  LVT leak.
+                 (V)     (C)    (mW)    (mW)           (mW)    (uW)       (uW)
+=======  ======  ======  =====  ======  =============  ======  =========  =========
+850 MHz  SS      0.63    100    21.71   14.50          7.21    31.02      24.00
+850 MHz  TT      0.70    25     23.56   14.50          9.07    2.28       2.42
+850 MHz  FF      0.77    0      26.31   14.50          11.81   1.80       1.30
+1.0 GHz  SS      0.63    100    25.68   16.99          8.69    27.14      45.49
+1.0 GHz  TT      0.70    25     27.85   16.99          10.86   2.00       4.61
+1.0 GHz  FF      0.77    0      31.15   16.99          14.16   1.60       2.48
+=======  ======  ======  =====  ======  =============  ======  =========  =========
+
+Neither grade has an SLVT cell. The SS totals agree with sign-off's power
+figures (21.70 and 25.67 mW) within 0.01 mW. Sign-off's leakage figure
+(0.59 mW for the grade) also counts the SRAMs' leakage. The power limit of
+28.0 mW is judged at SS, where the grade draws 25.67 mW.
+
+1.3 Hand-off views
+------------------
+
+``make grade-views`` writes the grade's views into ``build/rcd_1g/views``,
+with the files of section 2.2. They agree with the grade's sign-off within
+0.6 ps (``make grade-compare-views``), the hand-off constraints give every
+port's worst slack within 0.01 ps of the project's constraints (``make
+grade-check-views-sdc``), and the abstract equals that of release 1.1 in
+outline, pins and supply pins (``make grade-compare-lef``). The Integration
+notes, section 10, give the grade's clocks, ``axi_clk`` window, port
+timing, chains, spare cells, power and drop.
+
+1.4 Release run
+---------------
+
+``make release`` was run from a clean checkout of the release candidate,
+commit ``be855a1``, with an empty build folder, at 8 threads, and passed
+every step in 89 minutes (run r24). It built release 1.0, the 1.1 change on
+it and the 1.0 GHz grade, and ran the three whole sign-offs with
+``--release``. CI passed on the same commit. The steps and their results
+are listed below.
+
+=======================================  =====================================
+Step                                     Result
+=======================================  =====================================
+Testbenches, Verilator and four-state    12 of 12 runs pass in each, for the
+simulator                                1.0, the 1.1 and the 1.0 GHz bench
+Mutants of the 1.1 change                17 of 17 caught
+Sign-off of 1.0 with ``--release``       SIGNOFF PASS, 30 checks, none open
+Sign-off of 1.1 with ``--release``       SIGNOFF PASS, 30 checks, none open
+Sign-off of the grade, ``--release``     SIGNOFF PASS, 29 checks, none open
+Own checks on the three layouts          scan shift, X after reset, fanout,
+                                         stage balance, SLVT share, floorplan
+                                         and scan targets pass
+Faults of the own checks                 8 of 8 caught inside the 1.0 sign-off
+Routed netlists against the RTL          1.0, 1.1 and the grade proved, 1.1
+                                         and the grade against the 1.1 RTL
+Views against the sign-offs              within 0.6 ps for each
+Hand-off SDC against the constraints     every port within 0.01 ps, each
+Abstracts                                1.1 equal to 1.0, the grade to 1.1
+Timing excerpts, changed-logic slacks,   written
+Vt by unit, power tables
+=======================================  =====================================
+
+The routed DEFs of 1.0, 1.1 and the grade are the files of r18, r20 and
+r23, byte for byte, so the figures of those runs hold for the release. The
+1.0 layout is unchanged although its floorplan, placement, tree and repair
+scripts gained the grade's settings, which are off at 850 MHz. The tag
+``v1.2`` is on the commit that adds the release's documents to the
+candidate.
+
+1.5 Known limitations
+---------------------
+
+The limitations below are known at release 1.2. None of them is a failing
+check.
+
+* The grade's layout places the timing loop at the east end beside the AXI
+  slave, not beside the equalizer output as the 850 MHz layouts do
+  (Specification, section 13.3). Its paths meet timing, and the phase code
+  outputs keep 156 ps of setup at SS. No placement region was tried.
+* The grade's ``axi_clk`` tree reaches its registers after the ``clk``
+  tree, where that of 1.1 is 44 ps ahead, so the AXI port timing of the
+  grade's models differs from 1.1's by up to 111 ps (Integration notes,
+  section 10.3). The ``axi_clk`` window contains that of 1.1.
+* The grade's drop (1.59% on ``VSS``) leaves 1.41% of the 3% to the SoC's
+  grid and package, against 1.61% for release 1.0.
+* The repair after routing added 359 hold buffers for the 8 ps margin and
+  the margins between the clocks, against 16 repair buffers in the 1.1
+  change.
+* The SLVT rule never changed a cell in the grade's build. It was
+  exercised only in a trial with a raised target (r23), in which the setup
+  repair after the tree put most of the placement's SLVT cells back to RVT
+  or LVT, because SLVT is barred from repair, so the rule runs again after
+  each repair.
+* A spare flop runs on the free-running clock of its domain, so a
+  correction that needs a gated or holding register also uses an
+  ``AO22x1`` of the group as its hold multiplexer. No correction was tried
+  on the grade. Spare flops are not ``dont_touch``, and the repair steps
+  made four of them LVT.
+* The grade's chains are longer than those of 1.1, so scan patterns of 1.1
+  do not apply to it.
+* The grade's sign-off configuration plants no faults of the own checks.
+  The checks are the scripts that the 1.0 configuration's faults exercise.
+
+1.6 Open items
+--------------
+
+None. ``signoff/pending`` has no row.
+
+2. Release 1.1
 ==============
 
 Release 1.1 adds the register field ``SYNC.skip`` (bits 19 to 16), which
@@ -22,7 +190,7 @@ change. The sources of 1.1 are those of 1.0 with ``eco/rcd_1_1.patch``
 applied, which ``make eco-src`` does in a copy. The layout of 1.1 is the
 1.0 layout with the changed logic, in ``build/rcd_eco``.
 
-1.1 What changed
+2.1 What changed
 ----------------
 
 The changes against release 1.0 are listed below.
@@ -51,7 +219,7 @@ Repair stage of 1.0         timed on OpenROAD's extraction; the 1.0 layout
 Latencies, throughput, the ports, the pin order, the outline and the
 abstract's pins and supply pins are those of release 1.0.
 
-1.2 Hand-off views
+2.2 Hand-off views
 ------------------
 
 ``make eco-views`` writes the views of release 1.1 into
@@ -75,7 +243,7 @@ File                     Contents
 ``rcd_shift_ff.sdc``
 =======================  ======================================================
 
-1.3 Release run
+2.3 Release run
 ---------------
 
 ``make release`` was run from a clean checkout of the release candidate,
@@ -111,7 +279,7 @@ because the release's build had passed 3 GB and the faults' copies lacked
 the layout files (r21, section 1). The tag ``v1.1`` is on the commit that
 adds the release's documents to the candidate.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
 The limitations below are known at release 1.1. None of them is a failing
@@ -143,13 +311,13 @@ check.
   before repair. When it repairs something, its timing after repair comes
   from the router's own extraction, and sign-off decides.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 None. ``signoff/pending`` has no row, and neither release run's sign-off
 allowed one.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is the block as first hardened for the SoC: the RTL of the
@@ -172,19 +340,22 @@ candidate only in documents. In release 1.0 the sync-mark search started
 with the tagged step, so a mark that matched across the end of the previous
 read was found early, which release 1.1 corrects.
 
-3. Estimates
+4. Estimates
 ============
 
 The platform's ``fakeram_32x46`` has a typical-only Liberty model and no
-layout. The figures below rest on that model, or on the 1.2 mW for each
-SRAM that the specification sets, and are estimates in both releases:
+layout. The figures below rest on that model, or on the allowance for each
+SRAM that the specification sets (1.2 mW at 850 MHz, 1.42 mW at 1.0 GHz),
+and are estimates in every release:
 
 * every timing path to or from an SRAM pin, at SS and FF, among them the
-  worst hold endpoints at FF (the SRAM write data, +11.6 ps),
-* the workload power (14.5 of the 21.7 mW at SS are the SRAMs),
+  worst hold endpoints at FF (the SRAM write data, +11.6 ps in 1.0 and
+  +12.1 ps in the 1.0 GHz grade),
+* the workload power (14.5 of the 21.7 mW at SS are the SRAMs in 1.0, and
+  17.0 of the 25.7 mW in the 1.0 GHz grade) and the power table,
 * the static IR drop (worst at an SRAM's supply pins).
 
 The SRAMs are empty cells in the GDS, so DRC and LVS see them only as their
-LEF pins and obstructions. Not run for either release were SoC-level
-timing with the views, a router's pin access at the SoC and ATPG. Scan is
-checked by the shift simulation through every chain.
+LEF pins and obstructions. Not run for any release were SoC-level timing
+with the views, a router's pin access at the SoC and ATPG. Scan is checked
+by the shift simulation through every chain.

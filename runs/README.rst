@@ -39,6 +39,7 @@ r21     e0d5837    release 1.1           +0.066     0         +0.013     0      
 r20     3420416    1.1 ECO, --only       +0.066     0         +0.001     0            0     3,186
 r22     0b3723c    1.0 GHz, --only       +0.080     0         +0.003     0            n/a   2,588
 r23     2acbe6b    1.0 GHz sign-off      +0.059     0         +0.012     0            0     3,210
+r24     be855a1    release 1.2           +0.059     0         +0.012     0            0     3,210
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -89,3 +90,5 @@ The records are:
   layout timed at 1.0 ns by path group, and the review of the grade's plan.
 * ``r23_grade_closure.rst``: the 1.0 GHz grade's closure steps, its whole
   sign-off, worst paths, clock trees and threshold flavours by unit.
+* ``r24_release_1_2.rst``: the release run of 1.2, with the three layouts
+  rebuilt byte for byte and signed off with the release bars.

@@ -53,9 +53,8 @@ extracted the changed wires with OpenROAD and timed them again
 outside of a proc", which the stage now avoids.
 
 Step 3 took the review's findings G1 and G3 (Design Review, section 6).
-Holding the paths between the clocks to 42 and 30 ps took 511 hold
-buffers, most of them on the 547 endpoints from ``axi_clk`` to ``clk``, and
-cost 2.4 ps of setup. The area after routing rose from 3,549 to 3,604 um2,
+Holding the paths between the clocks to 42 and 30 ps raised the hold
+buffers of the routed repair from 141 to 511 and cost 2.4 ps of setup. The area after routing rose from 3,549 to 3,604 um2,
 68% of the core. This layout passed the whole sign-off (28 checks, setup
 +61.1 ps, hold +15.8 ps at FF, 25.75 mW), but ``make grade-compare-lef``
 failed on it: 106 of the 150 signal pins had other shapes than in release
