@@ -820,7 +820,7 @@ Item                       850 MHz grade           1.0 GHz grade
 ``axi_clk`` period         2.352 ns                2.000 ns
 Synthesis target           1.176 ns                1.000 ns
 Flavours in layout         RVT, LVT                RVT, LVT, SLVT
-Spare flops                none                    one in each group
+Spare flops                none                    1 a group, 2 in 7 groups
 SRAM power for IR drop     1.2 mW                  1.42 mW
 Power limit at SS          none                    28.0 mW
 =========================  ======================  ======================
@@ -977,7 +977,7 @@ descrambler. To keep the spare area near 1% of the placed cell area, each
 group has one ``INVx2`` and one ``NOR2x1`` fewer, so a group holds 11 cells
 in 1.24 um2. The two descrambler groups and the five AXI groups each get a
 second flop and a second ``AO22x1``, 0.50 um2 more. The 32 groups then hold
-43.2 um2, about 1.3% of the placed cell area.
+43.1 um2, about 1.3% of the placed cell area.
 
 A spare flop is made after global placement and before the chains are
 stitched, at its group's anchor. Its clock pin is joined to the root clock
