@@ -23,6 +23,8 @@ parser.add_argument("--remove-port", action="append", default=[])
 parser.add_argument("--tie-open", action="append", default=[],
                     help="PIN=VALUE for scan flops whose PIN is left open")
 parser.add_argument("--budget", type=int, default=3600, help="wall-clock seconds")
+parser.add_argument("--rename", action="append", default=[], metavar="CELL=REGISTER",
+                    help="a spare flop that implements an RTL register, named as synthesis names it")
 parser.add_argument("--before-copies",
                     help="the same netlist before the register copies of the layout")
 parser.add_argument("--threads", type=int, default=4)
@@ -76,6 +78,14 @@ def prepared(path, name):
             return f"{match[1]}.{pin}(1'b{value}),\n    {match[2]}"
 
         netlist = re.sub(r"(\bSDF\w+\s+\S+\s*\()([^;]*?\);)", tied, netlist)
+
+    # A spare flop taken into use keeps its layout name, so the copy gives it
+    # the register's name, which is the one the proof pairs by.
+    for pair in args.rename:
+        cell, register = pair.split("=")
+        netlist, count = re.subn(rf"(\bSDF\w+\s+){re.escape(cell)}(\s*\()", rf"\1\\{register} \2", netlist)
+        if count != 1:
+            sys.exit(f"equivalence: {cell} found {count} times in {path}")
     with open(os.path.join(inputs, name), "w") as copy:
         copy.write(netlist)
     return f"in/{name}"
