@@ -207,6 +207,7 @@ clean:
 -include flow/views.mk
 -include flow/eco_layout.mk
 -include eco/eco.mk
+-include eco/metal.mk
 -include flow/grade.mk
 
 # The grade's settings come last, so that they take the place of flow.mk's

@@ -128,7 +128,9 @@ no field covers read as zero.
 =========  ===================  ======  ===================================================  ==============
 Offset     Register             Access  Fields                                               Reset
 =========  ===================  ======  ===================================================  ==============
-``0x000``  ``ID``               RO      ``[31:16]`` 0x5243, ``[15:8]`` EQ_TAPS, ``[7:0]`` 2  ``0x52430E02``
+``0x000``  ``ID``               RO      ``[31:16]`` 0x5243, ``[15:8]`` EQ_TAPS,              ``0x52430E02``,
+                                        ``[7:0]`` revision (see below)                       ``0x52430E03``
+                                                                                             in release 1.3
 ``0x004``  ``CTRL``             RW      ``[0]`` restart (write 1, reads 0),                  ``0x00000000``
                                         ``[1]`` loop_enable,
                                         ``[2]`` clear_status (write 1, reads 0)
@@ -137,7 +139,8 @@ Offset     Register             Access  Fields                                  
 ``0x010``  ``SEED``             RW      ``[14:0]`` descrambler seed                          ``0x00007FFF``
 ``0x014``  ``SYNC``             RW      ``[15:0]`` mark, first bit in bit 15,                ``0x00000000``
                                         ``[19:16]`` skip (release 1.1 on)
-``0x020``  ``STATUS``           RO      ``[0]`` eq_saturated, ``[1]`` freq_saturated         ``0x00000000``
+``0x020``  ``STATUS``           RO      ``[0]`` eq_saturated, ``[1]`` freq_saturated,        ``0x00000000``
+                                        ``[2]`` sync_found (release 1.3 on)
 ``0x024``  ``FREQ``             RO      ``[31:0]`` frequency register, sign-extended         ``0x00000000``
 ``0x028``  ``PAIRS``            RO      ``[31:0]`` accepted pairs, wrapping                  ``0x00000000``
 ``0x040``  ``COEF0`` ..         RW      ``[7:0]`` coefficient ``i`` at ``0x040 + 4i``,       ``COEF0``
@@ -156,6 +159,24 @@ read as zero and writes to them have no effect.
 ``rst_n``. The sticky flags of ``STATUS`` are set by the events that the
 specification names and cleared by a write of ``CTRL.clear_status``. A flag
 set and cleared in the same cycle stays set.
+
+``STATUS.sync_found`` is set when the sync-mark search finds the mark, and
+stays set until it is cleared or the core is reset. A new restart does not
+clear it, so firmware clears the status before each read. It was added in
+release 1.3, which is the 1.0 GHz grade corrected in its metal layers
+(specification, section 14). In releases 1.0 to 1.2, and in the 850 MHz
+grade, the bit reads as zero.
+
+``ID[7:0]`` is the revision of the register map. The table below gives its
+value in each release, so that firmware can tell whether ``sync_found`` is
+there.
+
+============================================  ========  ==============
+Release                                       Revision  ``STATUS[2]``
+============================================  ========  ==============
+1.0 and 1.1 (850 MHz), 1.2 (1.0 GHz grade)    2         reads zero
+1.3 (1.0 GHz grade, corrected)                3         ``sync_found``
+============================================  ========  ==============
 
 5. Requests That Meet
 =====================

@@ -1020,3 +1020,220 @@ equivalence checker proves the grade's routed netlist equal to the release
 four-state reset simulation, register fanout, stage balance, SLVT share and
 the floorplan and scan targets) run on the grade's layout. The grade's LEF
 is compared with the release 1.1 LEF in outline, pins and supply pins.
+
+14. Release 1.3 Correction
+==========================
+
+Release 1.3 adds a status flag that tells firmware whether the sync-mark
+search of the last read found its mark, and a revision that tells the
+corrected grade from earlier releases. Without the flag, a sector whose
+mark was missed, so that its data passed undescrambled, looks like a plain
+read error. The change is made on the routed database of the 1.0 GHz grade
+of release 1.2 (section 13) as a correction of the metal and via layers
+alone, with the spare cells of section 13.6. The 850 MHz layouts of
+releases 1.0 and 1.1 have no spare flops, so the flag would need new base
+layers there. They keep the function of release 1.1.
+
+The sources of release 1.3 are those of release 1.1 with a second patch,
+``eco/rcd_1_3.patch``, applied after the release 1.1 patch. The 1.0 tree
+and the release 1.1 patch are unchanged.
+
+14.1 Function
+-------------
+
+``STATUS[2]`` ``sync_found`` is a sticky flag of the core domain. It is set
+when the sync-mark search completes a match (section 7.2), on either bit of
+a pair. For a match completed by a bit of the pair on the port in cycle
+``c``, which reaches the descrambler in cycle ``c+139``, the flag is set
+from cycle ``c+140``, the cycle in which that pair leaves the NRZ port.
+``CTRL.clear_status`` clears it like the other sticky flags (section 8),
+and a match in the cycle of the clear pulse sets it again. ``rst_n`` resets
+it, and ``STATUS`` reads zero in every core reset cycle (section 9.2). The
+AXI reset leaves it as it is. A new restart tag starts a new search but
+does not clear the flag, so firmware clears it before each read.
+
+``ID[7:0]`` is the revision. It reads 3 in release 1.3 and 2 in releases
+1.0, 1.1 and 1.2, so ``ID`` reads ``0x52430E03`` in release 1.3. Firmware
+that reads a revision of 3 or more can use ``STATUS[2]``. In earlier
+releases that bit reads zero.
+
+The RTL change touches the units below and adds one register. Ports, the
+other registers, throughput and both latencies are unchanged.
+
+=============  ========================================================  =====
+Unit           Change                                                    Flops
+=============  ========================================================  =====
+Descrambler    ``sync_event`` output, high for one cycle when a pair     0
+               with ``bits_valid`` completes a match on either bit
+Register file  ``sync_found`` register with the other sticky flags,      1
+               read in ``STATUS[2]``; ``ID[7:0]`` from 2 to 3
+Top            ``sync_event`` from the descrambler to the register file  0
+=============  ========================================================  =====
+
+14.2 Gate-level correction
+--------------------------
+
+The correction is mapped by hand onto the routed netlist of release 1.2,
+because every gate must come from a spare group and no cell may be added.
+It taps existing nets whose functions are set out below. ``searching``'s
+next state is the ``D`` input of the search register, which is forced to 1
+in core reset and by a restart tag, so a register that searches now and
+not at the next edge has completed a match out of reset. The search
+register is clocked only with ``bits_valid``, so the event is qualified
+with the ``D`` input of the NRZ valid register, which is ``bits_valid``
+out of core reset. With ``QN`` the flag inverted, the next state is
+
+.. code-block:: text
+
+   match = searching & !searching_next
+   held  = !(QN | !core_rst_n)                       = sync_found & core_rst_n
+   next  = match & (bits_valid & core_rst_n) | held & !clear_pulse
+
+``clear_pulse`` is taken from the ``QN`` output of its register, and
+``!core_rst_n`` from a buffer of the registered reset that passes the
+descrambler. The read is an OR into the next value of two read data
+registers, ahead of the hold buffers that the grade's repair put in front
+of them, so the new paths from ``clk`` pass the same buffers as the
+existing ones:
+
+.. code-block:: text
+
+   r_data[2] next = old | held & (STATUS selected & axi_rst_q)
+   r_data[0] next = old | (ID selected & axi_rst_q)
+
+``STATUS selected`` is the inverse of an existing decode net, and ``ID
+selected & axi_rst_q`` exists as one net, used by the ID bits in the upper
+lanes. The spare cells are listed below with the nets they join. The map
+file ``eco/rcd_1_3.map`` holds the same connections and is read by the
+correction script. Inputs not listed stay on their tie nets.
+
+=================================  ==========================  ==============================================  ======================
+Spare cell                         Function                    Inputs                                          Output
+=================================  ==========================  ==============================================  ======================
+``spare_descrambler_1_aoi21x1_0``  ``match``, as a NOR2 with   A1 ``searching`` ``QN``, B ``searching`` ``D``  ``sync_found_match``
+                                   A2 tied high                (``_20481_``)
+``spare_descrambler_1_nor2x1_0``   ``held``                    A flag ``QN``, B ``!core_rst_n`` (``net574``)   ``sync_found_held``
+``spare_descrambler_1_ao22x1_0``   next state                  A1 ``match``, A2 NRZ valid ``D``                ``sync_found_next``
+                                                               (``_10839_``), B1 ``held``, B2 ``clear_pulse``
+                                                               ``QN``
+``spare_descrambler_1_sdfhx1_0``   ``sync_found`` register     D ``sync_found_next``                           ``QN``, also its scan
+                                                                                                               link
+``spare_axi_3_nor2x1_0``           ``STATUS`` selected out of  A ``!STATUS selected`` (``_13406_``), B         ``status_read_enable``
+                                   AXI reset                   ``axi_rst_q`` ``QN``
+``spare_descrambler_1_ao22x1_1``   ``STATUS[2]`` OR            A1 old next value, A2 tied high, B1 ``held``,   ``_13630_`` into the
+                                                               B2 ``status_read_enable``                       hold buffers
+``spare_axi_4_ao22x1_0``           ``ID[0]`` OR                A1 old next value, A2 and B2 tied high, B1      ``_13550_`` into the
+                                                               ``ID selected & axi_rst_q`` (``_13754_``)       hold buffers
+=================================  ==========================  ==============================================  ======================
+
+Two cells of the grade change their output net. The read data multiplexer
+output of bit 2 (``_29731_``) moves to the new net ``status2_base`` and
+that of bit 0 (``_29651_``) to ``id0_base``, each feeding its OR, which
+takes over the net into the hold buffers. The other 1.2 cells keep every
+connection apart from the new loads on the nets that the spares tap.
+
+The spares were chosen for distance and clock domain. The second
+descrambler group lies within 8 um of the search register, the NRZ valid
+register and the reset buffer's net, and its flop is on the same clock
+leaf (``clknet_leaf_24_clk``) as ``clear_pulse`` and the other sticky flags,
+so the flag's paths see the least skew. Its two ``AO22x1`` also serve the
+read OR, 3 um from the bit 2 multiplexer. The ``STATUS`` decode net runs
+from the west of the block to the status read logic at x = 150 to 153 um,
+so its ``NOR2`` is taken from the AXI group 3 there (149, 13.5). The ID OR
+is taken from the AXI group 4 (164, 25), on the way from the bit 0
+multiplexer to its hold buffers. A 1.2 flop on another leaf or a spare of
+the AXI groups, which are clocked by ``axi_clk``, could not serve the flag.
+
+Before the database is touched, the map is applied to the routed netlist
+of release 1.2 (``eco/map_netlist.py``) and the result is proved equal to
+the release 1.3 RTL by the equivalence checker (``make metal-map-check``).
+
+14.3 Masks and routing
+----------------------
+
+By the rules of the Integration notes, section 8, only M2 to M7 and the
+vias V1 to V6 change. The cells and fill, M1 (apart from the via landings
+of changed pins), the power grid on M8 and M9, and the vias V7 and V8 are
+held. The changed nets are the 6 new nets and the 16 nets that gain or
+lose a pin (the 11 tapped or taken-over nets and 5 tie nets), 22 in all.
+Only they are routed again, on M2 to M7. Every other net is held as
+special wiring during that routing, so that the router can neither move
+it nor use its tracks, and the routing of the changed nets is then spliced
+into the release 1.2 DEF. Sign-off's frozen table compares the result with
+the release 1.2 layout, with zero cells added, removed, moved or resized,
+at most 22 nets rerouted, and the held masks listed.
+
+14.4 Timing
+-----------
+
+The new paths are timed at 1.0 ns on OpenROAD's extraction, setup at SS
+and hold at FF, with the margins of the grade's routed repair: 8 ps within
+a clock, 42 ps from ``clk`` to ``axi_clk`` and 30 ps from ``axi_clk`` to
+``clk`` (section 13.4). No cell may be added, so a hold miss is mended with
+a spare of the same group as delay (a ``BUFx4`` or an unused inverter pair)
+or with a longer wire. The endpoints had the slacks below in the release
+1.2 sign-off (r23).
+
+==========================  =======================  =============  ============
+Endpoint                    New paths from           Setup at SS    Hold at FF
+                                                     (ps, 1.2)      (ps, 1.2)
+==========================  =======================  =============  ============
+Flag register ``D``         search register inputs,  293.5 at the   45.9 at
+                            NRZ valid, reset,        search         ``eq_saturated``
+                            ``clear_pulse``, flag    register
+``u_axi.r_data[2]`` ``D``   flag, reset (``clk``),   507.5          66.7
+                            decode (``axi_clk``)
+``u_axi.r_data[0]`` ``D``   ID decode (``axi_clk``)  491.9          58.5
+==========================  =======================  =============  ============
+
+The flag's next state adds an ``AOI21`` and an ``AO22`` (about 60 ps at SS
+with their wires) behind the search register's ``D`` input, which leaves
+about 230 ps of setup. Its hold paths start at registers on the same clock
+leaf, like the ``eq_saturated`` path, whose ``AO32`` holds 45.9 ps at FF.
+The paths from ``clk`` into ``r_data[2]`` pass a ``NOR2``, the ``AO22`` and
+the three hold buffers that give the existing paths 66.7 ps, so they are
+expected above the margin of 42 ps. The ``r_data[0]`` path is within
+``axi_clk``.
+
+14.5 Scan
+---------
+
+The flag register is flop 381 of the 411 flops of chain 4, between
+``u_descr.nrz_data_q[1]`` and ``spare_descrambler_1_sdfhx1_1``. Its ``SI``,
+``SE`` and ``QN`` links are unchanged, so the chain shifts as before and
+the scan shift check reads the same lengths (411 to 412 in chains 0 to 6,
+519 in chain 7). In capture the flop now takes the flag's next state
+instead of a tied zero.
+
+14.6 Remaining spares
+---------------------
+
+The correction uses 7 of the 394 spare cells. The table below gives what
+is left in the groups that it uses. The other 29 groups are untouched.
+
+==============================  =========================================
+Group                           Cells left
+==============================  =========================================
+``spare_descrambler_1``         1 ``SDFHx1``, 1 ``INVx2``, 2 ``NAND2x1``,
+                                1 ``OAI21x1``, 1 ``BUFx4``
+``spare_axi_3``                 all but the ``NOR2x1``
+``spare_axi_4``                 all but one ``AO22x1``
+==============================  =========================================
+
+A second correction of the size of release 1.1 would find 10 ``axi_clk``
+flops and 9 ``AO22x1`` in the AXI groups, enough for its 9 registers and
+their hold multiplexers. In the descrambler groups it would find 3 ``clk``
+flops and 2 ``AO22x1`` for its 4 copy registers, and would take the fourth
+flop and the other two multiplexers from the two path memory groups,
+which lie 5 to 15 um from the descrambler (153 to 166 um in x).
+
+14.7 Verification
+-----------------
+
+Tests of the flag and the revision join the release 1.3 bench and are seen
+failing on the release 1.1 RTL and passing on the 1.3 RTL in both
+simulators, and mutants of every changed RTL line must be caught. The
+corrected netlist is proved equal to the 1.3 RTL by the equivalence
+checker and by sign-off, which also runs the bench on it. The correction
+is signed off with the grade's limits and the frozen table of section
+14.3, and the own checks run on the corrected layout.

@@ -32,9 +32,9 @@ ECO_ENV = $(FLOW_ENV) RESULTS_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_BASE_DB=$(EC
 # Patched sources
 # ----------------------------------------------------------------------------
 
-# The copy is made anew when a source or the patch changes. A patch that
-# does not apply exactly stops the build, and so does a patch with no hunk
-# that is not empty.
+# The copy is made anew when a source or a patch changes. The patches are
+# applied in the order listed. A patch that does not apply exactly stops the
+# build, and so does a patch with no hunk that is not empty.
 eco-src:
 	@mkdir -p $(ECO_DIR)
 	@key=$$({ find $(ECO_SOURCES) -type f | sort | xargs sha1sum; cat $(ECO_PATCH) eco/design.py; } | sha1sum | cut -c1-12); \
@@ -44,15 +44,17 @@ eco-src:
 	  rm -rf $(ECO_SRC) $(ECO_DIR)/src.*.stamp; \
 	  mkdir -p $(ECO_SRC); \
 	  cp -r $(ECO_SOURCES) $(ECO_SRC)/; \
-	  if [ -s $(ECO_PATCH) ]; then \
-	    grep -q '^@@' $(ECO_PATCH) || { echo "eco-src: $(ECO_PATCH) holds no hunk"; exit 1; }; \
-	    patch -p1 -F0 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) -i $(abspath $(ECO_PATCH)) \
-	      > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; echo "eco-src: $(ECO_PATCH) does not apply"; exit 1; }; \
-	    ! grep -q -i -E 'offset|fuzz|reject' $(ECO_DIR)/patch.log || { cat $(ECO_DIR)/patch.log; echo "eco-src: $(ECO_PATCH) does not apply exactly"; exit 1; }; \
-	    cat $(ECO_DIR)/patch.log; \
-	  else \
-	    echo "eco-src: $(ECO_PATCH) is empty, the copy is release 1.0"; \
-	  fi; \
+	  for patch in $(ECO_PATCH); do \
+	    if [ -s $$patch ]; then \
+	      grep -q '^@@' $$patch || { echo "eco-src: $$patch holds no hunk"; exit 1; }; \
+	      patch -p1 -F0 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch \
+	        > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; echo "eco-src: $$patch does not apply"; exit 1; }; \
+	      ! grep -q -i -E 'offset|fuzz|reject' $(ECO_DIR)/patch.log || { cat $(ECO_DIR)/patch.log; echo "eco-src: $$patch does not apply exactly"; exit 1; }; \
+	      cat $(ECO_DIR)/patch.log; \
+	    else \
+	      echo "eco-src: $$patch is empty, the copy is left as it was"; \
+	    fi; \
+	  done; \
 	  python3 eco/design.py --design $(ECO_SRC)/design.json --root $(ECO_SRC) --out $(ECO_DIR)/design.json || exit 1; \
 	  touch $(ECO_DIR)/src.$$key.stamp; \
 	fi
