@@ -208,6 +208,7 @@ clean:
 -include flow/eco_layout.mk
 -include eco/eco.mk
 -include eco/metal.mk
+-include flow/metal_layout.mk
 -include flow/grade.mk
 
 # The grade's settings come last, so that they take the place of flow.mk's

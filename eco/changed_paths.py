@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# changed_paths.py: worst slacks of the changed logic, 1.0 against 1.1
+# changed_paths.py: worst slacks of the changed logic in two layouts
 # ============================================================================
 
 import argparse

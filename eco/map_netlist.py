@@ -27,7 +27,7 @@ def read_map(path):
         if not line:
             continue
         words = [word.strip("{}") for word in line.split()]
-        if words[0] in ("setting", "register"):
+        if words[0] in ("setting", "register", "endpoint"):
             continue
         if words[0] not in ("spare", "cut") or len(words) != 4:
             sys.exit(f"map_netlist.py: {path}:{number}: cannot read '{line}'")
@@ -62,7 +62,14 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--registers", metavar="SYNTH_NETLIST",
                         help="print each spare flop of the map with its register's synthesized name")
+    parser.add_argument("--endpoints", action="store_true", help="print the map's endpoints, one a line")
     args = parser.parse_args()
+    if args.endpoints:
+        names = [line.split()[1] for line in open(args.map) if line.split()[:1] == ["endpoint"]]
+        if not names:
+            sys.exit(f"map_netlist.py: {args.map} names no endpoint")
+        print("\n".join(names))
+        return
     if args.registers:
         registers(args.map, args.registers)
         return

@@ -2,7 +2,8 @@
 # rcd_1_3.map: spare cells and nets of the release 1.3 correction
 # ============================================================================
 #
-# 'register CELL NAME' names the RTL register that a spare flop implements.
+# 'register CELL NAME' names the RTL register that a spare flop implements,
+# and 'endpoint CELL' a register whose next state changes.
 # One connection a line: 'spare CELL PIN NET' for a pin of a spare cell,
 # 'cut CELL PIN NET' for the pin of a grade cell that leaves its net. NET is
 # 'new:NAME' for a net that the correction makes, 'pin:CELL/PIN' for the net
@@ -22,7 +23,12 @@ setting hold_clk_axi      42
 setting hold_axi_clk      30
 
 # The changed nets and nothing else are routed again
-setting rerouted_max      24
+setting rerouted_max      22
+
+# Registers whose next state the correction changes, for the timing tables
+endpoint spare_descrambler_1_sdfhx1_0
+endpoint u_axi.r_data[2]
+endpoint u_axi.r_data[0]
 
 # ----------------------------------------------------------------------------
 # sync_found register, in the descrambler's second group (clk)
