@@ -149,6 +149,7 @@ signoff: final views
 	$(MAKE) --no-print-directory checks check-floorplan SCAN_NETLIST=$(BUILD)/final/rcd.v || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	exit $$status
 
 # The release 1.1 change on the 1.0 layout, its own sign-off and the own
@@ -165,11 +166,12 @@ eco-signoff:
 # ----------------------------------------------------------------------------
 
 # Every result from the checkout, for the 850 MHz layout, its release 1.1
-# change and the 1.0 GHz grade: the testbench in both simulators, the
-# layouts and their views, the whole sign-offs with the release bars, the
-# own checks, the routed netlists against the RTL, the views against the
-# sign-off's timing, the hand-off constraints against the project's own, the
-# abstracts against 1.0's and the excerpts for the run records.
+# change, the 1.0 GHz grade and its release 1.3 correction: the testbenches
+# in both simulators, the mutants, the layouts and their views, the whole
+# sign-offs with the release bars, the own checks, the routed netlists
+# against the RTL, the views against the sign-off's timing, the hand-off
+# constraints against the project's own, the abstracts against the releases
+# they replace, and the excerpts and tables for the run records.
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory test || status=1; \
@@ -195,6 +197,16 @@ release:
 	$(MAKE) --no-print-directory grade-vt-units || status=1; \
 	$(MAKE) --no-print-directory eco-power-table || status=1; \
 	$(MAKE) --no-print-directory grade-power-table || status=1; \
+	$(MAKE) --no-print-directory metal-test || status=1; \
+	$(MAKE) --no-print-directory metal-mutants || status=1; \
+	$(MAKE) --no-print-directory metal-map-check || status=1; \
+	$(MAKE) --no-print-directory metal-equiv || status=1; \
+	$(MAKE) --no-print-directory metal-compare-views || status=1; \
+	$(MAKE) --no-print-directory metal-check-views-sdc || status=1; \
+	$(MAKE) --no-print-directory metal-compare-lef || status=1; \
+	$(MAKE) --no-print-directory metal-timing-excerpt || status=1; \
+	$(MAKE) --no-print-directory metal-changed-paths || status=1; \
+	$(MAKE) --no-print-directory metal-power-table || status=1; \
 	if [ $$status -eq 0 ]; then echo "release: every step passed"; else echo "release: FAIL"; fi; \
 	exit $$status
 

@@ -429,3 +429,164 @@ ps inside the block for the ADC, phase code and NRZ ports, 785 ps for AXI),
 the skew bound of 50 ps against the port-register window, the spare area
 arithmetic, the SRAM power figure of 1.42 mW and the power limit of 28.0 mW,
 the SRAM hold margin, and the spare flops' scan behaviour and equivalence.
+
+7. Review of the Release 1.3 Correction
+=======================================
+
+The plan of the release 1.3 correction (specification, section 14, with the
+register map of the Interface, section 4, and the spare map
+``eco/rcd_1_3.map``) was reviewed before the grade's database was edited,
+against the requirements, the grade's locked limits and the plan alone.
+The review worked the flag through cycle-by-cycle cases, the gate equations
+through reset, clock gating and the polarity of every tapped net, and
+recounted the changed nets, the spares and the limits. It found the faults
+below. The plan was corrected before the layout edit of r26. The map had
+been proved equal to the 1.3 RTL on the release 1.2 netlist (r25) before
+the review, and the faults it names in the gate-level mapping are
+omissions of the plan's text, not of the map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The map leaves the ``AOI21x1``'s ``A2`` on its tie net and the plan
+       does not say that this net is high. With ``A2`` low the gate gives
+       ``!searching_next``, and the flag is set again on every valid cycle
+       after a found mark.
+     - high
+     - Section 14.2 states the tie level of each spare's inputs from section
+       11.7: the ``AOI21x1`` inputs are tied high, so ``A2`` stays high and
+       the gate is a ``NOR2``.
+     - The map on the 1.2 netlist, proved equal to the 1.3 RTL by
+       ``make metal-map-check`` (r25), which reads the ties from the
+       netlist. Bench case of a clear after a found mark.
+   * - C2
+     - Firmware writes ``restart`` and ``clear_status`` together. The
+       previous read's search, if it has not found its mark, goes on over
+       up to 139 pairs still in the path memory, and a match there sets the
+       flag, which firmware then credits to the new read.
+     - medium
+     - The function is kept, because the flag must survive a new tag.
+       Section 14.1 and the Integration notes, section 11, tell firmware to
+       clear at least 140 core cycles after the previous read's last pair.
+     - Documentation. The bench's restart case shows the flag kept across
+       a tag.
+   * - C3
+     - If ``clear_pulse`` lasted both core cycles of an ``axi_clk`` cycle, a
+       match in the first would be cleared by the second.
+     - medium
+     - Section 14.1 states that the clear is a pulse of one core cycle
+       (section 8), so a match in it wins.
+     - Bench case of a clear and a match in the same cycle; equivalence
+       with the RTL (r25, r26).
+   * - C4
+     - The equation ``match = searching & !searching_next`` holds only if
+       the search register falls on a match alone, and the plan did not say
+       which wins when a tag and a match meet.
+     - medium
+     - Section 14.2 gives the search register's next state, and section
+       14.1 states that a tagged pair cannot complete a match.
+     - Equivalence with the RTL (r25, r26); bench restart cases.
+   * - C5
+     - If the read data register followed the address decode while
+       ``rvalid`` is high, a stalled ID read followed by a ``STATUS``
+       address would change the returned data.
+     - medium
+     - Section 14.2 states that the read data registers load only when a
+       read is accepted and that the decodes come from the address buffer.
+     - Equivalence with the RTL (r25, r26); bench register cases.
+   * - C6
+     - The new ``clk`` paths into ``r_data[2]`` skip the read multiplexer
+       levels of the existing paths through the same hold buffers and may be
+       up to about 25 ps shorter than their 66.7 ps, against a margin of
+       42 ps. The flag's hold paths start on other leaves than the plan
+       said.
+     - medium
+     - Section 14.4 gives the estimate as such, names the leaves, and
+       requires the timing of every new path after the edit. A miss is
+       mended with a spare as delay, written into the map with its nets.
+     - Changed-logic timing of the corrected layout and its sign-off (r26).
+   * - C7
+     - The map's bound on rerouted nets (24) differed from the plan's 22,
+       and a delay mend would add nets beyond either.
+     - medium
+     - One bound, 22, in the map and the sign-off goal, raised only through
+       the map by the nets of a delay mend.
+     - Sign-off's frozen goals (r26).
+   * - C8
+     - The tapped nets are routed again in full with every other net held,
+       so a long one (the ``STATUS`` decode, about 150 um) may take another
+       path and change the timing of its existing loads.
+     - medium
+     - Section 14.3 states that every path through the changed nets is
+       timed again by sign-off, not only the new endpoints.
+     - Whole-block timing of the corrected layout in sign-off (r26).
+   * - C9
+     - The mask rule holds M1 but allows new V1 landings on M1, and the
+       plan did not say whether any changed net has M1 wiring or what fill
+       is held.
+     - medium
+     - Section 14.3 states that release 1.2 has no signal wire on M1 and no
+       metal fill, that M1 carries only V1 landings on pins, and that the
+       held fill is the filler and decap cells.
+     - Sign-off's frozen layers check (r26).
+   * - C10
+     - The used flop and read data bits 0 and 2 capture new values, so test
+       patterns of release 1.2 no longer match.
+     - medium
+     - Section 14.5 and the Integration notes state that the SoC's test
+       patterns must be made again from the 1.3 netlist. The project makes
+       none.
+     - Not covered here; the scan shift check covers the chains only.
+   * - C11
+     - The polarity of ``net574`` and the names of the tapped nets were
+       asserted without the register they come from.
+     - medium
+     - Section 14.2 names the reset register and the buffers of ``net574``.
+       The map names nets by the pins they are found on.
+     - Equivalence of the mapped netlist with the RTL (r25), which fails on
+       a wrong polarity.
+   * - C12
+     - The plan did not list the bench cases, among them the resets alone
+       in mid-traffic and the read in the first cycle after each reset.
+     - medium
+     - Section 14.7 lists the cases.
+     - The release 1.3 bench (r25).
+   * - C13
+     - ``ID[7:0]`` reads 2 in both 1.0 and 1.1, although 1.1 added a field,
+       so it is not a revision of the register map in the usual sense.
+     - low
+     - The Interface calls it the revision and gives its value in each
+       release, and states how firmware finds ``SYNC.skip``.
+     - Documentation.
+   * - C14
+     - The estimate of a second correction counted flops and ``AO22x1``
+       only, but a hold multiplexer on a spare flop also needs inverters.
+     - low
+     - Section 14.6 counts inverters and ``NOR2x1`` too, and says that such
+       a correction reaches into neighbouring groups.
+     - Documentation.
+   * - C15
+     - Register outputs that gain a load could exceed the fanout limit.
+     - low
+     - Section 14.4 gives the new fanouts (at most 8).
+     - The fanout check on the corrected layout (r26).
+   * - C16
+     - The setup estimate of the flag ignores skew and the added load on
+       the search register's input.
+     - low
+     - Section 14.4 calls it an estimate and requires the timing after the
+       edit.
+     - Changed-logic timing (r26).
+
+The review found sound: the gate equations with the stated ties, the flag
+in every core reset cycle and after it, the AXI reset, the latency of
+``c+140``, the ID term, the count of 7 spares and 22 changed nets, the scan
+links and chain lengths, the choice of a ``clk`` flop for the flag, and
+the outline, SRAM power and power limit of the grade's limits.

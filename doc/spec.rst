@@ -1046,16 +1046,30 @@ when the sync-mark search completes a match (section 7.2), on either bit of
 a pair. For a match completed by a bit of the pair on the port in cycle
 ``c``, which reaches the descrambler in cycle ``c+139``, the flag is set
 from cycle ``c+140``, the cycle in which that pair leaves the NRZ port.
-``CTRL.clear_status`` clears it like the other sticky flags (section 8),
-and a match in the cycle of the clear pulse sets it again. ``rst_n`` resets
-it, and ``STATUS`` reads zero in every core reset cycle (section 9.2). The
-AXI reset leaves it as it is. A new restart tag starts a new search but
-does not clear the flag, so firmware clears it before each read.
+``CTRL.clear_status`` clears it like the other sticky flags (section 8).
+The clear is a pulse of one core cycle, and a match in that cycle sets the
+flag again. ``rst_n`` resets it, and ``STATUS`` reads zero in every core
+reset cycle (section 9.2). The AXI reset leaves it as it is. A new restart
+tag starts a new search but does not clear the flag. The search register
+leaves the searching state only on a match, and a pair that carries a tag
+cannot complete one (section 7.2), so the tag wins over a match in the
+same pair.
+
+Bits of the previous read that are still in the path memory when the
+restart is written are searched by the previous read's search (section
+7.1). If that search has not yet found its mark, a match in those bits,
+up to 139 cycles after the restart, sets the flag after a clear written
+with the restart. Firmware that clears the flag for a new read therefore
+writes the clear at least 140 core cycles after the previous read's last
+pair, or reads ``STATUS`` once the new read's data has arrived and relies
+only on a flag that the previous read had not already set.
 
 ``ID[7:0]`` is the revision. It reads 3 in release 1.3 and 2 in releases
 1.0, 1.1 and 1.2, so ``ID`` reads ``0x52430E03`` in release 1.3. Firmware
 that reads a revision of 3 or more can use ``STATUS[2]``. In earlier
-releases that bit reads zero.
+releases that bit reads zero. The revision does not tell releases 1.0 to
+1.2 apart, because they were released with the same value; firmware that
+needs ``SYNC.skip`` finds it by writing the field and reading it back.
 
 The RTL change touches the units below and adds one register. Ports, the
 other registers, throughput and both latencies are unchanged.
@@ -1076,9 +1090,10 @@ Top            ``sync_event`` from the descrambler to the register file  0
 The correction is mapped by hand onto the routed netlist of release 1.2,
 because every gate must come from a spare group and no cell may be added.
 It taps existing nets whose functions are set out below. ``searching``'s
-next state is the ``D`` input of the search register, which is forced to 1
-in core reset and by a restart tag, so a register that searches now and
-not at the next edge has completed a match out of reset. The search
+next state is the ``D`` input of the search register, which is
+``!core_rst_n | tag | searching & !match`` (section 7.2), so a register
+that searches now and not at the next edge has completed a match out of
+reset, in a pair without a tag. The search
 register is clocked only with ``bits_valid``, so the event is qualified
 with the ``D`` input of the NRZ valid register, which is ``bits_valid``
 out of core reset. With ``QN`` the flag inverted, the next state is
@@ -1090,11 +1105,15 @@ out of core reset. With ``QN`` the flag inverted, the next state is
    next  = match & (bits_valid & core_rst_n) | held & !clear_pulse
 
 ``clear_pulse`` is taken from the ``QN`` output of its register, and
-``!core_rst_n`` from a buffer of the registered reset that passes the
-descrambler. The read is an OR into the next value of two read data
-registers, ahead of the hold buffers that the grade's repair put in front
-of them, so the new paths from ``clk`` pass the same buffers as the
-existing ones:
+``!core_rst_n`` from ``net574``, a chain of two buffers from the ``QN``
+output of the registered core reset (``u_adc_in.core_rst_n``), which
+passes the descrambler. The read data registers load only when a read is
+accepted, behind their clock gate, and their ``STATUS`` and ID decodes
+come from the address buffer, which holds the accepted address, so the
+read data never changes while ``rvalid`` is high. The read is an OR into
+the next value of two read data registers, ahead of the hold buffers that
+the grade's repair put in front of them, so the new paths from ``clk``
+pass the same buffers as the existing ones:
 
 .. code-block:: text
 
@@ -1103,7 +1122,12 @@ existing ones:
 
 ``STATUS selected`` is the inverse of an existing decode net, and ``ID
 selected & axi_rst_q`` exists as one net, used by the ID bits in the upper
-lanes. The spare cells are listed below with the nets they join. The map
+lanes. The spare cells are listed below with the nets they join. Their
+unused inputs stay tied as placed (section 11.7): the ``AOI21x1`` inputs
+are tied high, so its ``A2`` left on the high tie net makes it a ``NOR2``,
+and the inputs of the ``NOR2x1`` and ``AO22x1`` are tied low, so the two
+``AO22x1`` inputs that must be high are moved to the group's high tie
+net. The map
 file ``eco/rcd_1_3.map`` holds the same connections and is read by the
 correction script. Inputs not listed stay on their tie nets.
 
@@ -1159,7 +1183,12 @@ lose a pin (the 11 tapped or taken-over nets and 5 tie nets), 22 in all.
 Only they are routed again, on M2 to M7. Every other net is held as
 special wiring during that routing, so that the router can neither move
 it nor use its tracks, and the routing of the changed nets is then spliced
-into the release 1.2 DEF. Sign-off's frozen table compares the result with
+into the release 1.2 DEF. The release 1.2 layout has no signal wire on M1
+and no metal fill. M1 carries only the landings of V1 vias on cell pins,
+and a changed net gets new landings only on the pins it connects. The fill
+that is held is the filler and decap cells. A rerouted tapped net may take
+another path than before, so every path through the changed nets is timed
+again by sign-off, not only those of the new endpoints. Sign-off's frozen table compares the result with
 the release 1.2 layout, with zero cells added, removed, moved or resized,
 at most 22 nets rerouted, and the held masks listed.
 
@@ -1170,8 +1199,10 @@ The new paths are timed at 1.0 ns on OpenROAD's extraction, setup at SS
 and hold at FF, with the margins of the grade's routed repair: 8 ps within
 a clock, 42 ps from ``clk`` to ``axi_clk`` and 30 ps from ``axi_clk`` to
 ``clk`` (section 13.4). No cell may be added, so a hold miss is mended with
-a spare of the same group as delay (a ``BUFx4`` or an unused inverter pair)
-or with a longer wire. The endpoints had the slacks below in the release
+a spare as delay (the ``BUFx4`` of a nearby group, or an inverter pair from
+two groups) or with a longer wire. Each delay cell adds a net to the 22,
+so such a mend raises the bound of section 14.3 by its nets and is written
+into the map first. The endpoints had the slacks below in the release
 1.2 sign-off (r23).
 
 ==========================  =======================  =============  ============
@@ -1188,12 +1219,22 @@ Flag register ``D``         search register inputs,  293.5 at the   45.9 at
 
 The flag's next state adds an ``AOI21`` and an ``AO22`` (about 60 ps at SS
 with their wires) behind the search register's ``D`` input, which leaves
-about 230 ps of setup. Its hold paths start at registers on the same clock
-leaf, like the ``eq_saturated`` path, whose ``AO32`` holds 45.9 ps at FF.
-The paths from ``clk`` into ``r_data[2]`` pass a ``NOR2``, the ``AO22`` and
-the three hold buffers that give the existing paths 66.7 ps, so they are
-expected above the margin of 42 ps. The ``r_data[0]`` path is within
-``axi_clk``.
+about 230 ps of setup before the skew between the gated leaf of the search
+register and the flag's leaf. The flag register is on the leaf of
+``clear_pulse``, ``eq_saturated`` and the path memory's valid register
+(``clknet_leaf_24_clk``). Its hold paths start at the search register's
+inputs and at the reset register, on other leaves, and the shortest of
+them passes two gates. The paths from ``clk`` into ``r_data[2]`` pass a
+``NOR2``, the ``AO22`` and the three hold buffers, but skip the read
+multiplexer levels that the existing paths through those buffers take
+(66.7 ps at FF), so they may come out shorter by up to about 25 ps. These
+estimates are not a sign-off: every new path is timed after the edit on
+OpenROAD's extraction and by sign-off, and a miss is mended as above. The
+``r_data[0]`` path is within ``axi_clk``.
+
+Each register output that the correction taps gains one load: the search
+register's ``QN`` goes from 5 to 6 loads, ``clear_pulse``'s from 3 to 4
+and ``axi_rst_q``'s from 7 to 8, all within the fanout limit of 16.
 
 14.5 Scan
 ---------
@@ -1203,7 +1244,11 @@ The flag register is flop 381 of the 411 flops of chain 4, between
 ``SE`` and ``QN`` links are unchanged, so the chain shifts as before and
 the scan shift check reads the same lengths (411 to 412 in chains 0 to 6,
 519 in chain 7). In capture the flop now takes the flag's next state
-instead of a tied zero.
+instead of a tied zero, and read data bits 0 and 2 take the new terms, so
+the capture responses of test patterns written for release 1.2 differ
+where they reach these registers. The SoC's test patterns must be made
+again from the release 1.3 netlist. The project does not generate test
+patterns.
 
 14.6 Remaining spares
 ---------------------
@@ -1220,19 +1265,32 @@ Group                           Cells left
 ``spare_axi_4``                 all but one ``AO22x1``
 ==============================  =========================================
 
-A second correction of the size of release 1.1 would find 10 ``axi_clk``
-flops and 9 ``AO22x1`` in the AXI groups, enough for its 9 registers and
-their hold multiplexers. In the descrambler groups it would find 3 ``clk``
-flops and 2 ``AO22x1`` for its 4 copy registers, and would take the fourth
-flop and the other two multiplexers from the two path memory groups,
-which lie 5 to 15 um from the descrambler (153 to 166 um in x).
+A spare flop has only a ``QN`` output, so a hold multiplexer is an
+``AO22x1`` whose hold term takes the flop's ``QN`` through an ``INVx2``
+and the load enable through a second inverter or a ``NOR2x1``. A second
+correction of the size of release 1.1 would find 10 ``axi_clk`` flops, 9
+``AO22x1``, 5 ``INVx2`` and 4 ``NOR2x1`` in the AXI groups. Its 9 registers
+then need 9 inverters for their ``QN`` outputs, so 4 of them take an
+``INVx2`` from a nearby group of another region. In the descrambler groups
+it would find 3 ``clk`` flops, 2 ``AO22x1`` and 2 ``INVx2`` for its 4 copy
+registers, and would take the fourth flop, two multiplexers and two
+inverters from the two path memory groups, which lie 5 to 15 um from the
+descrambler (153 to 166 um in x). Such a correction fits, but only by
+reaching into neighbouring groups.
 
 14.7 Verification
 -----------------
 
 Tests of the flag and the revision join the release 1.3 bench and are seen
 failing on the release 1.1 RTL and passing on the 1.3 RTL in both
-simulators, and mutants of every changed RTL line must be caught. The
+simulators: a mark completed on the earlier and on the later bit of a
+pair, no mark, a clear alone, a clear and a match in the same cycle, a
+clear after a found mark with traffic going on, a new restart tag, a core
+reset alone in mid-traffic, an AXI reset alone, a ``STATUS`` read in the
+first cycle after each reset ends, and the revision read back. Mutants of
+every changed RTL line must be caught. The release 1.1 bench, which reads
+2 in ``ID[7:0]`` and zero in ``STATUS[2]``, keeps running on the 850 MHz
+layouts and the grade of release 1.2. The
 corrected netlist is proved equal to the 1.3 RTL by the equivalence
 checker and by sign-off, which also runs the bench on it. The correction
 is signed off with the grade's limits and the frozen table of section
