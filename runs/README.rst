@@ -36,10 +36,10 @@ r18     76da504    sign-off, bench       +0.066     0         +0.012     0      
 r19     7438561    ECO stage, views      +0.066     0         +0.018     n/a          0     3,179
 r20     37f3bdd    1.1 change, sign-off  +0.066     0         +0.013     n/a          0     3,187
 r21     e0d5837    release 1.1           +0.066     0         +0.013     0            0     3,187
-r20     3420416    1.1 ECO, --only       +0.066     0         +0.001     0            0     3,186
 r22     0b3723c    1.0 GHz, --only       +0.080     0         +0.003     0            n/a   2,588
 r23     2acbe6b    1.0 GHz sign-off      +0.059     0         +0.012     0            0     3,210
 r24     be855a1    release 1.2           +0.059     0         +0.012     0            0     3,210
+r25     8c491dd    1.3 map, equivalence  n/a        n/a       n/a        n/a          n/a   2,853
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -84,11 +84,11 @@ The records are:
   added and removed.
 * ``r21_release_1_1.rst``: the release run of 1.1 with 1.0 rebuilt beside
   it, and the first candidate's failed faults check.
-* ``r20_eco_1_1.rst``: release 1.1 made on the routed 1.0 layout, every
-  cell reused, added and removed, and the change's sign-off groups.
 * ``r22_grade_baseline_and_review.rst``: the 1.1 layout and a first grade
   layout timed at 1.0 ns by path group, and the review of the grade's plan.
 * ``r23_grade_closure.rst``: the 1.0 GHz grade's closure steps, its whole
   sign-off, worst paths, clock trees and threshold flavours by unit.
 * ``r24_release_1_2.rst``: the release run of 1.2, with the three layouts
   rebuilt byte for byte and signed off with the release bars.
+* ``r25_correction_plan_and_map.rst``: the spare map of release 1.3 proved
+  on the 1.2 netlist, and the review of the correction's plan.
