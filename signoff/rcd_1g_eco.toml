@@ -77,12 +77,20 @@ reason = "no writable field lies above bit 19 (SYNC.skip is the highest), so the
 
 # A metal-only correction: every cell, fill cell and clock-tree sink stays
 # where release 1.2 placed it, and the masks below are held. The changed
-# nets are routed on M2 to M7 only.
+# nets are routed on M2 to M7 only. Their V1 vias land on the M1 pins of
+# the cells they connect, so each new via counts as a change of M1. The 20
+# changed nets that have new vias are listed, so that M1 is held for every
+# other net. The other two changed nets kept their vias.
 [frozen]
 start  = "build/rcd_1g/final/rcd.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["M1", "V7", "M8", "V8", "M9"]
-reason = "release 1.3 takes spare cells into use by rewiring them in the metal and via layers from M2 to M7"
+except = [
+  "sync_found_next", "sync_found_match", "sync_found_held", "status_read_enable", "status2_base", "id0_base",
+  "_02970_", "_02972_", "_03048_", "_10839_", "_13406_", "_13550_", "_13630_", "_13754_", "_20481_", "net574",
+  "spare_descrambler_1_low", "spare_descrambler_1_high", "spare_axi_3_low", "spare_axi_4_low",
+]
+reason = "release 1.3 takes spare cells into use by rewiring them on M2 to M7, and the V1 vias of its changed nets land on the cells' M1 pins"
 
 # ----------------------------------------------------------------------------
 # goals of the correction
