@@ -564,3 +564,75 @@ Rail     Drop (mV)  Drop   Limit  Left to the levels above
 ``VDD``  9.26       1.47%  3%     1.53%
 ``VSS``  10.0       1.59%  3%     1.41%
 =======  =========  =====  =====  ========================
+
+11. Release 1.3
+===============
+
+Release 1.3 is the 1.0 GHz grade of release 1.2 corrected in its metal and
+via layers (Specification, section 14). It adds ``STATUS[2]``
+``sync_found`` and reads 3 in ``ID[7:0]``, and is otherwise the grade of
+section 10: the same ports, pins, abstract, clocks, registers, latencies
+and spare-cell names. It is built by ``make metal-final`` into
+``build/rcd_1g_eco`` from the grade's routed database, and its views by
+``make metal-views``, with the files and checks of section 7. The 850 MHz
+releases 1.0 and 1.1 and the grade of release 1.2 are unchanged.
+
+11.1 Registers and firmware
+---------------------------
+
+The register map of the Interface, section 4, gives both changes. Firmware
+reads ``ID[7:0]`` once after the AXI reset. With a revision of 3 or more,
+it clears the status before a read and reads ``STATUS[2]`` after it: a 1
+says that the read's search found its mark, so a sector whose data failed
+with the flag at 0 had its mark missed and its data passed undescrambled.
+With a revision of 2 the bit reads zero and must be ignored.
+
+The flag is not cleared by a restart. Bits of the previous read that are
+still in the path memory are searched by the previous read's search, up to
+139 core cycles after the restart, so a clear written with the restart can
+be followed by a match of the previous read if that read's mark was not
+found. Firmware that must tell the reads apart writes the clear at least
+140 core cycles after the previous read's last pair.
+
+11.2 Masks
+----------
+
+The correction changes the routing layers M2 to M7 and the vias V1 to V6
+only. Every cell, filler and decap keeps its master and place, and M8, M9,
+V7 and V8 are unchanged, as are M1 and V1 apart from the V1 landings of the
+changed nets on their cells' pins. Sign-off's frozen table compares the
+layout with release 1.2 and finds no cell added, removed, moved or resized,
+22 nets rerouted, and no change on the held layers beyond those landings.
+An SoC that taped out with release 1.2 therefore needs new masks for M2 to
+M7 and V1 to V6 only.
+
+11.3 Spare cells
+----------------
+
+The correction uses 7 spare cells of three groups, listed below. Every
+other spare of section 10.5 is as delivered with release 1.2.
+
+==================================  ==========================================
+Cell                                Use
+==================================  ==========================================
+``spare_descrambler_1_sdfhx1_0``    ``sync_found`` register
+``spare_descrambler_1_aoi21x1_0``   match completed by the search
+``spare_descrambler_1_nor2x1_0``    flag held out of core reset
+``spare_descrambler_1_ao22x1_0``    flag's next state
+``spare_descrambler_1_ao22x1_1``    ``STATUS[2]`` into the read data
+``spare_axi_3_nor2x1_0``            ``STATUS`` selected out of AXI reset
+``spare_axi_4_ao22x1_0``            ``ID[0]`` into the read data
+==================================  ==========================================
+
+The group ``spare_descrambler_1`` keeps one ``SDFHx1``, one ``INVx2``, two
+``NAND2x1``, one ``OAI21x1`` and one ``BUFx4``. The groups ``spare_axi_3``
+and ``spare_axi_4`` keep every cell but the one used. Specification,
+section 14.6, gives what a further correction would find.
+
+11.4 Scan
+---------
+
+The chains keep their lengths and order, and the used flop stays flop 381
+of chain 4. In capture it now takes the flag's next state, and read data
+bits 0 and 2 take the new terms, so the SoC's test patterns must be
+generated again from the release 1.3 netlist.
