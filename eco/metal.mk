@@ -197,3 +197,14 @@ metal-timing-run:
 	  || { tail -20 $(METAL_BUILD)/metal_timing_1.2.log; exit 1; }
 	python3 eco/metal_timing.py --start $(METAL_BUILD)/metal_timing_1.2.tsv --corrected $(METAL_BUILD)/metal_timing_1.3.tsv \
 	  --hold $(METAL_HOLD) --out $(METAL_BUILD)/metal_timing.txt
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+
+.PHONY: metal-mutants
+
+# Every new or changed RTL line of the correction, each mutant to be caught.
+# The whole bench runs on each, so the log names every run that catches it.
+metal-mutants: metal-src
+	python3 eco/mutants.py --list 1.3 --every-run --src $(METAL_SRC) --work $(METAL_SRC_DIR)/mutants

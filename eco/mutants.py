@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# mutants.py: mutants of the release 1.1 logic against the bench
+# mutants.py: mutants of the changed logic against the bench
 # ============================================================================
 
 import argparse
@@ -11,8 +11,14 @@ import subprocess
 import sys
 import tempfile
 
-# Each mutant replaces one text of the patched RTL, which must occur exactly
-# once. They cover every new or changed line of the change.
+# Each mutant replaces one text of the patched RTL, or several in one file,
+# and each text must occur exactly once. A list covers every new or changed
+# line of its change.
+
+# ----------------------------------------------------------------------------
+# Release 1.1: SYNC.skip
+# ----------------------------------------------------------------------------
+
 MUTANTS = [
     ("first_end_low", "rtl/rcd_descr.sv",
      "assign first_end = 5'd15 + {1'b0, skip};", "assign first_end = 5'd14 + {1'b0, skip};"),
@@ -51,8 +57,72 @@ MUTANTS = [
      "w_data <= s_axi_wdata[19:0];", "w_data <= {s_axi_wdata[18], s_axi_wdata[19], s_axi_wdata[17:0]};"),
 ]
 
+# ----------------------------------------------------------------------------
+# Release 1.3: STATUS.sync_found and ID revision 3
+# ----------------------------------------------------------------------------
 
-def bench(src, rtl_dir, work, design):
+FLAG_NEXT   = "sync_found     <= sync_event | (sync_found & !clear_pulse);"
+FLAG_DECL   = "logic        sync_found;"
+STATUS_READ = "assign status_read = core_rst_n ? {29'b0, sync_found, freq_saturated, eq_saturated} : 32'b0;"
+EVENT       = "assign sync_event = bits_valid && (match_early || match_late);"
+
+MUTANTS_1_3 = [
+    ("id_revision_2", "rtl/rcd_csr.sv",
+     "8'(EQ_TAPS), 8'h03}", "8'(EQ_TAPS), 8'h02}"),
+    ("id_revision_1", "rtl/rcd_csr.sv",
+     "8'(EQ_TAPS), 8'h03}", "8'(EQ_TAPS), 8'h01}"),
+    ("flag_reset_value", "rtl/rcd_csr.sv",
+     "sync_found     <= 1'b0;", "sync_found     <= 1'b1;"),
+    ("flag_reset_lost", "rtl/rcd_csr.sv",
+     "      sync_found     <= 1'b0;\n", ""),
+    ("flag_no_set", "rtl/rcd_csr.sv",
+     FLAG_NEXT, "sync_found     <= sync_found & !clear_pulse;"),
+    ("flag_no_hold", "rtl/rcd_csr.sv",
+     FLAG_NEXT, "sync_found     <= sync_event;"),
+    ("flag_no_clear", "rtl/rcd_csr.sv",
+     FLAG_NEXT, "sync_found     <= sync_event | sync_found;"),
+    ("flag_clear_wins", "rtl/rcd_csr.sv",
+     FLAG_NEXT, "sync_found     <= (sync_event | sync_found) & !clear_pulse;"),
+    ("flag_clear_inverted", "rtl/rcd_csr.sv",
+     FLAG_NEXT, "sync_found     <= sync_event | (sync_found & clear_pulse);"),
+    ("flag_restart_clears", "rtl/rcd_csr.sv",
+     FLAG_NEXT, "sync_found     <= sync_event | (sync_found & !clear_pulse & !restart_pulse);"),
+    ("flag_set_late", "rtl/rcd_csr.sv", [
+        (FLAG_DECL, FLAG_DECL + "\n  logic        sync_late;"),
+        (FLAG_NEXT, "sync_found     <= sync_late | (sync_found & !clear_pulse);\n"
+                    "      sync_late      <= sync_event;")]),
+    ("flag_clear_late", "rtl/rcd_csr.sv", [
+        (FLAG_DECL, FLAG_DECL + "\n  logic        clear_late;"),
+        (FLAG_NEXT, "sync_found     <= sync_event | (sync_found & !clear_late);\n"
+                    "      clear_late     <= clear_pulse;")]),
+    ("status_bit_3", "rtl/rcd_csr.sv",
+     STATUS_READ, "assign status_read = core_rst_n ? {28'b0, sync_found, 1'b0, freq_saturated, eq_saturated} : 32'b0;"),
+    ("status_bit_swap", "rtl/rcd_csr.sv",
+     STATUS_READ, "assign status_read = core_rst_n ? {29'b0, freq_saturated, sync_found, eq_saturated} : 32'b0;"),
+    ("status_ungated", "rtl/rcd_csr.sv",
+     STATUS_READ, "assign status_read = {29'b0, sync_found, 2'b0} | (core_rst_n ? {30'b0, freq_saturated, eq_saturated} : 32'b0);"),
+    ("event_no_valid", "rtl/rcd_descr.sv",
+     EVENT, "assign sync_event = match_early || match_late;"),
+    ("event_no_early", "rtl/rcd_descr.sv",
+     EVENT, "assign sync_event = bits_valid && match_late;"),
+    ("event_no_late", "rtl/rcd_descr.sv",
+     EVENT, "assign sync_event = bits_valid && match_early;"),
+    ("event_after_match", "rtl/rcd_descr.sv",
+     EVENT, "assign sync_event = bits_valid && !searching;"),
+    ("port_descr_open", "rtl/rcd.sv",
+     ".sync_event (sync_event)", ".sync_event ()"),
+    ("port_nrz_valid_open", "rtl/rcd.sv",
+     ".nrz_valid  (nrz_valid),", ".nrz_valid  (),"),
+    ("port_csr_tied", "rtl/rcd.sv",
+     ".sync_event      (sync_event),", ".sync_event      (1'b0),"),
+    ("port_csr_eq_event", "rtl/rcd.sv",
+     ".sync_event      (sync_event),", ".sync_event      (eq_sat_event),"),
+]
+
+LISTS = {"1.1": MUTANTS, "1.3": MUTANTS_1_3}
+
+
+def bench(src, rtl_dir, work, design, every_run=False):
     files = [os.path.join(rtl_dir, os.path.relpath(path, "rtl")) if path.startswith("rtl/")
              else os.path.join(src, path) for path in design["files"]]
     models = sorted(os.path.join(src, "tb/models", name) for name in os.listdir(os.path.join(src, "tb/models")))
@@ -67,12 +137,17 @@ def bench(src, rtl_dir, work, design):
     if build.returncode != 0:
         return None, "build failed: " + build.stdout.strip().splitlines()[-1]
     period = design["clocks"][0]["period_ns"]
+    failed = []
     for plusargs in design["bench"]["plusargs"]:
         run = subprocess.run([os.path.join(work, "obj", top)] + plusargs.split() + [f"+period_ns={period}"],
                              cwd=src, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
         lines = [line for line in run.stdout.splitlines() if line.strip() and not line.startswith("- ")]
         if not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in run.stdout:
-            return False, plusargs
+            if not every_run:
+                return False, plusargs
+            failed.append(plusargs)
+    if failed:
+        return False, ", ".join(failed)
     return True, ""
 
 
@@ -81,6 +156,8 @@ def main():
     parser.add_argument("--src", required=True, help="patched source tree")
     parser.add_argument("--work", required=True)
     parser.add_argument("--only", action="append", default=[], help="run only these mutants")
+    parser.add_argument("--list", choices=sorted(LISTS), default="1.1", help="the change whose mutants run")
+    parser.add_argument("--every-run", action="store_true", help="run the whole bench on each mutant")
     args = parser.parse_args()
 
     src = os.path.abspath(args.src)
@@ -97,21 +174,24 @@ def main():
     shutil.rmtree(os.path.join(args.work, "original"))
 
     survivors = []
-    chosen = [mutant for mutant in MUTANTS if not args.only or mutant[0] in args.only]
+    chosen = [mutant for mutant in LISTS[args.list] if not args.only or mutant[0] in args.only]
     if args.only and len(chosen) != len(args.only):
         sys.exit("mutants: --only names a mutant that does not exist")
-    for name, path, text, replacement in chosen:
+    for name, path, *change in chosen:
+        edits = change[0] if len(change) == 1 else [tuple(change)]
         rtl_dir = tempfile.mkdtemp(dir=args.work, prefix=name + ".")
         for file_name in os.listdir(os.path.join(src, "rtl")):
             shutil.copy(os.path.join(src, "rtl", file_name), rtl_dir)
         target = os.path.join(rtl_dir, os.path.relpath(path, "rtl"))
         with open(target) as handle:
             content = handle.read()
-        if content.count(text) != 1:
-            sys.exit(f"mutants: {name}: '{text}' occurs {content.count(text)} times in {path}")
+        for text, replacement in edits:
+            if content.count(text) != 1:
+                sys.exit(f"mutants: {name}: '{text}' occurs {content.count(text)} times in {path}")
+            content = content.replace(text, replacement)
         with open(target, "w") as handle:
-            handle.write(content.replace(text, replacement))
-        passed, detail = bench(src, rtl_dir, os.path.join(rtl_dir, "work"), design)
+            handle.write(content)
+        passed, detail = bench(src, rtl_dir, os.path.join(rtl_dir, "work"), design, args.every_run)
         if passed is None:
             sys.exit(f"mutants: {name}: {detail}")
         verdict = "survived" if passed else f"caught by {detail}"
