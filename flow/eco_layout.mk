@@ -59,6 +59,7 @@ eco-xcheck: BENCH_CLOCK    = $(call eco_design,d["clocks"][0]["period_ns"])
 eco-xcheck: TIMESCALE      = $(call eco_design,d["bench"].get("timescale") or "1ns/1ps")
 eco-xcheck: TB_MODELS      = $(filter-out $(BENCH_FILES),$(wildcard $(ECO_SRC)/tb/models/*.sv))
 eco-xcheck: XCHECK_NETLIST = $(ECO_BUILD)/synth/rcd.v
+eco-xcheck: XCHECK_CASES   = +cases=$(ECO_SRC)/tests/cases
 eco-xcheck eco-scan-shift: SRAM_MODEL = $(ECO_SRC)/tb/models/fakeram_32x46.sv
 
 eco-scan-shift: SCAN_NETLIST = $(ECO_BUILD)/final/rcd.v

@@ -31,6 +31,22 @@ rcd_1g,setup_slack_ns,0.058783
 rcd_1g,synth_cells,18309
 rcd_1g,timed_endpoints,17752
 rcd_1g,wire_length_um,114731
+rcd_1g_eco,bench_bit_latency_cycles,140
+rcd_1g_eco,bench_bit_latency_spread_cycles,0
+rcd_1g_eco,bench_bits_per_clock,2
+rcd_1g_eco,bench_phase_latency_cycles,7
+rcd_1g_eco,cell_area_um2,3210.36
+rcd_1g_eco,core_area_um2,5262.58
+rcd_1g_eco,die_area_um2,5695.31
+rcd_1g_eco,excepted_endpoints,0
+rcd_1g_eco,exceptions,1
+rcd_1g_eco,hold_slack_ns,0.012063
+rcd_1g_eco,period_ns,1
+rcd_1g_eco,power_mw,25.6748
+rcd_1g_eco,setup_slack_ns,0.05877
+rcd_1g_eco,synth_cells,18218
+rcd_1g_eco,timed_endpoints,17754
+rcd_1g_eco,wire_length_um,114816
 rcd_eco,bench_bit_latency_cycles,140
 rcd_eco,bench_bit_latency_spread_cycles,0
 rcd_eco,bench_bits_per_clock,2

@@ -10,6 +10,7 @@ SRAM_MODEL  = tb/models/fakeram_32x46.sv
 SCAN_NETLIST   ?= $(BUILD)/4_place.v
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 XCHECK_RUNS    ?= core_reset axi_reset
+XCHECK_CASES   ?=
 FANOUT_DB      ?= $(BUILD)/4_place.odb
 STAGE_DB       ?= $(BUILD)/7_eco.odb
 STAGE_SPEF     ?= $(BUILD)/7_eco.spef
@@ -54,7 +55,7 @@ xcheck eco-xcheck:
 	@failures=0; \
 	for run in $(XCHECK_RUNS); do \
 	  log=$(CHECK_DIR)/xcheck/rtl_$$run.log; \
-	  timeout 600 $(SIM) $(BENCH_TOP) $(RTL) $(TB_MODELS) $(BENCH_FILES) +test=$$run +period_ns=$(BENCH_CLOCK) > $$log 2>&1; \
+	  timeout 600 $(SIM) $(BENCH_TOP) $(RTL) $(TB_MODELS) $(BENCH_FILES) +test=$$run $(XCHECK_CASES) +period_ns=$(BENCH_CLOCK) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
 	  if [ "$$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then \
 	    echo "xcheck: RTL run $$run: $$(grep -m 1 -E 'expected|error' $$log), see $$log"; \
