@@ -40,6 +40,7 @@ r22     0b3723c    1.0 GHz, --only       +0.080     0         +0.003     0      
 r23     2acbe6b    1.0 GHz sign-off      +0.059     0         +0.012     0            0     3,210
 r24     be855a1    release 1.2           +0.059     0         +0.012     0            0     3,210
 r25     8c491dd    1.3 map, equivalence  n/a        n/a       n/a        n/a          n/a   2,853
+r26     16ff095    1.3 sign-off          +0.059     0         +0.012     0            0     3,210
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -92,3 +93,6 @@ The records are:
   rebuilt byte for byte and signed off with the release bars.
 * ``r25_correction_plan_and_map.rst``: the spare map of release 1.3 proved
   on the 1.2 netlist, and the review of the correction's plan.
+* ``r26_correction_layout.rst``: the metal-only correction on the grade's
+  routed database, its checks, the timing of the changed logic and its
+  whole sign-off.
