@@ -636,3 +636,14 @@ The chains keep their lengths and order, and the used flop stays flop 381
 of chain 4. In capture it now takes the flag's next state, and read data
 bits 0 and 2 take the new terms, so the SoC's test patterns must be
 generated again from the release 1.3 netlist.
+
+11.5 Timing and power
+---------------------
+
+The correction leaves the grade's timing at the ports as it was: its views
+agree with its sign-off within 0.6 ps (``make metal-compare-views``), and
+the ``axi_clk`` window at the ports is -37.0 to +52.9 ps, within 0.1 ps of
+that of release 1.2 (section 10.2). The new paths from ``clk`` into the
+read data keep 59.6 ps of hold at FF, above the grade's margin of 42 ps.
+The power on the workload at SS is 25.67 mW, and the static drop 1.47% on
+``VDD`` and 1.59% on ``VSS``, as for release 1.2 (sign-off of r26).

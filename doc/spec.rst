@@ -1000,7 +1000,8 @@ group. A ``clk`` spare cannot serve an ``axi_clk`` register. A correction
 of the size of the release 1.1 change would find 10 ``axi_clk`` flops and
 10 ``AO22x1`` in the 5 AXI groups, and 4 ``clk`` flops and 4 ``AO22x1`` in
 the 2 descrambler groups, enough for its 9 and 4 registers and their
-multiplexers. No such correction has been tried on the grade.
+multiplexers. No correction of that size has been tried. The release 1.3
+correction (section 14) used 7 spares of three groups.
 
 13.7 Repair stage
 -----------------
@@ -1188,7 +1189,13 @@ and no metal fill. M1 carries only the landings of V1 vias on cell pins,
 and a changed net gets new landings only on the pins it connects. The fill
 that is held is the filler and decap cells. A rerouted tapped net may take
 another path than before, so every path through the changed nets is timed
-again by sign-off, not only those of the new endpoints. Sign-off's frozen table compares the result with
+again by sign-off, not only those of the new endpoints.
+
+As built (r26), exactly these 22 nets were routed again and every other
+net kept the text of its release 1.2 wiring. Twenty of them have new V1
+vias on cell pins, about half of them on pins that kept their net, because
+the router chooses new access points when it routes a net in full. The
+frozen table lists those 20 nets for M1 and holds M1 for every other net. Sign-off's frozen table compares the result with
 the release 1.2 layout, with zero cells added, removed, moved or resized,
 at most 22 nets rerouted, and the held masks listed.
 
@@ -1235,6 +1242,13 @@ OpenROAD's extraction and by sign-off, and a miss is mended as above. The
 Each register output that the correction taps gains one load: the search
 register's ``QN`` goes from 5 to 6 loads, ``clear_pulse``'s from 3 to 4
 and ``axi_rst_q``'s from 7 to 8, all within the fanout limit of 16.
+
+As built (r26), the flag register keeps +188.6 ps of setup at SS and
++49.5 ps of hold at FF. The two spare gates and their wire take 98 ps
+behind the search register's ``D`` input, more than the estimate of 60 ps.
+The ``clk`` paths into ``r_data[2]`` keep +59.6 ps of hold at FF, 17.6 ps
+above the margin, and those into ``r_data[0]`` +73.5 ps. The whole block's
+worst slacks are those of release 1.2, so no spare was needed as delay.
 
 14.5 Scan
 ---------

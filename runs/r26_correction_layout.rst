@@ -84,6 +84,20 @@ new gates, 62 ps (569.8 to 507.7 ps). The whole block's worst slacks are unchang
 +58.1 ps setup at SS and +12.1 ps hold at FF on this extraction in both
 layouts.
 
+``make metal-changed-paths`` times the same endpoints on sign-off's own
+parasitics and constraints of each layout (r23 for 1.2, this run for 1.3).
+Its table gives the worst of every pin, and its hold column is set by the
+scan inputs (+21.0 ps at FF), so the data inputs are listed below from its
+tables, in ps. They agree with OpenROAD's extraction within 6.5 ps.
+
+===========================  ======================  ======================
+Data input                   Setup at SS, 1.2 / 1.3  Hold at FF, 1.2 / 1.3
+===========================  ======================  ======================
+Flag register ``D``          tied / +195.1           tied / +49.5
+``u_axi.r_data[2]`` ``D``    +507.5 / +456.8         +66.7 / +59.5
+``u_axi.r_data[0]`` ``D``    +491.9 / +464.6         +58.5 / +73.1
+===========================  ======================  ======================
+
 3. Sign-off
 -----------
 
