@@ -1,12 +1,148 @@
 .. ==========================================================================
-.. release.rst: release notes of rcd 1.2, 1.1 and 1.0
+.. release.rst: release notes of rcd 1.3, 1.2, 1.1 and 1.0
 .. ==========================================================================
 
 ==========================================
 rcd Read-Channel Detector: Release Notes
 ==========================================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 corrects the 1.0 GHz grade of release 1.2 in its metal and via
+layers alone (Specification, section 14). It adds ``STATUS[2]``
+``sync_found``, a sticky flag set when the sync-mark search finds its
+mark, so that firmware can tell a sector whose mark was missed from a plain
+read error, and it reads 3 in ``ID[7:0]``, the revision, where releases 1.0
+to 1.2 read 2 (Interface, section 4). The correction uses 7 spare cells,
+one of them a spare scan flop, and adds, removes, moves or resizes no
+cell. The 850 MHz releases 1.0 and 1.1 have no spare flops and keep the
+function of release 1.1, and the grade of release 1.2 is unchanged. All
+four are built and signed off side by side.
+
+The sources of 1.3 are the 1.0 tree with ``eco/rcd_1_1.patch`` and then
+``eco/rcd_1_3.patch`` applied (``make metal-src``). The correction is made
+by ``make metal-final`` on the grade's routed database from the map
+``eco/rcd_1_3.map``, into ``build/rcd_1g_eco``. Its sign-off configuration
+is ``signoff/rcd_1g_eco.toml``.
+
+1.1 What changed
+----------------
+
+The correction is compared with release 1.2 below. Every figure of the
+grade that the table does not list is unchanged.
+
+==============================  =====================  =======================
+Item                            Release 1.2 (r23)      Release 1.3 (r26)
+==============================  =====================  =======================
+``STATUS[2]``                   reads zero             ``sync_found``
+``ID``                          ``0x52430E02``         ``0x52430E03``
+Cells added, removed, moved,    n/a                    none
+resized
+Nets rerouted                   n/a                    22, on M2 to M7
+Masks that differ from 1.2      n/a                    M2 to M7, V1 to V6
+Worst setup at SS               +58.8 ps               +58.8 ps
+Worst hold at FF                +12.0 ps               +12.1 ps
+Power at SS on the workload     25.67 mW               25.67 mW
+Static drop, worst rail         1.59%                  1.59%
+``axi_clk`` window at ports     -37.0 to +53.0 ps      -37.0 to +52.9 ps
+Spare cells in use              none                   7 of 394
+Abstract                        equal to 1.1's         equal to 1.2's
+==============================  =====================  =======================
+
+The new logic's worst slacks are +188.6 ps of setup at SS and +49.5 ps of
+hold at FF at the flag register, and +59.6 ps of hold at FF from ``clk``
+into the read data, against a margin of 42 ps (r26). Its power table at
+the three corners equals that of release 1.2 within 0.01 mW.
+
+1.2 Hand-off views
+------------------
+
+``make metal-views`` writes the views of release 1.3 into
+``build/rcd_1g_eco/views``, with the files of section 3.2. They agree with
+the correction's sign-off within 0.6 ps (``make metal-compare-views``),
+the hand-off constraints give every port's worst slack within 0.01 ps of
+the project's constraints (``make metal-check-views-sdc``), and the
+abstract equals that of release 1.2 (``make metal-compare-lef``). The
+Integration notes, section 11, give the firmware rule for the flag, the
+masks and the spare cells used and left.
+
+1.3 Release run
+---------------
+
+``make release`` was run from a clean checkout of the release candidate,
+commit ``812f10b``, with an empty build folder, at 8 threads, and passed
+every step in 137 minutes (run r27). It built release 1.0, the 1.1 change
+on it, the 1.0 GHz grade and the 1.3 correction on the grade's routed
+database, and ran the four whole sign-offs with ``--release``. CI passed on
+the same commit. The steps and their results are listed below.
+
+=======================================  =====================================
+Step                                     Result
+=======================================  =====================================
+Testbenches, Verilator and four-state    12 of 12 runs pass in each, for the
+simulator                                1.0, 1.1, 1.0 GHz and 1.3 benches
+Mutants of the 1.1 and 1.3 changes       17 of 17 and 23 of 23 caught
+Sign-off of 1.0 with ``--release``       SIGNOFF PASS, 30 checks, none open
+Sign-off of 1.1 with ``--release``       SIGNOFF PASS, 30 checks, none open
+Sign-off of the grade, ``--release``     SIGNOFF PASS, 29 checks, none open
+Sign-off of 1.3 with ``--release``       SIGNOFF PASS, 30 checks, none open
+Own checks on the four layouts           scan shift, X after reset, fanout,
+                                         stage balance, SLVT share, floorplan
+                                         and scan targets pass
+Faults of the own checks                 8 of 8 caught inside the 1.0 sign-off
+Spare map of 1.3 on the 1.2 netlist      proved equal to the 1.3 RTL
+Routed netlists against the RTL          1.0, 1.1, the grade and 1.3 proved,
+                                         1.3 against the 1.3 RTL
+Views against the sign-offs              within 0.6 ps for each
+Hand-off SDC against the constraints     every port within 0.01 ps, each
+Abstracts                                1.1 equal to 1.0, the grade to 1.1,
+                                         1.3 to the grade
+Timing excerpts, changed-logic slacks,   written
+Vt by unit, power tables
+=======================================  =====================================
+
+The routed DEFs of 1.0, 1.1 and the grade are the files of r18, r20 and
+r23, byte for byte, and that of 1.3 is the file of r26, so the figures of
+those runs hold for the release. The three earlier layouts are unchanged
+although the scripts around them gained the correction's targets, which
+only read them. The tag ``v1.3`` is on the commit that adds the release's
+documents to the candidate.
+
+1.4 Known limitations
+---------------------
+
+The limitations below are known at release 1.3. None of them is a failing
+check.
+
+* The flag is not cleared by a restart, and the previous read's search goes
+  on over its bits still in the path memory for up to 139 core cycles after
+  the restart. Firmware that clears the flag for a new read writes the clear
+  at least 140 core cycles after the previous read's last pair (Integration
+  notes, section 11.1).
+* Each changed net was routed again in full, so 20 of them have new V1 vias,
+  about half on pins that stayed on their net. Sign-off's frozen table
+  lists those nets for M1 and holds M1 for every other net.
+* The capture logic of the used spare flop and of read data bits 0 and 2
+  changed, so the SoC's test patterns must be generated again from the
+  release 1.3 netlist. The project generates none.
+* The corrected database is read from DEF and has no global-route guides,
+  so a further correction on it routes globally first.
+* The 1.3 bench merged the register-access run into the AXI reset run to
+  add its ``sync_found`` run, because sign-off takes at most twelve runs
+  in a bench and the release 1.1 bench had twelve. Every check of the
+  merged run still runs.
+* A correction of the size of release 1.1 would still fit the spare groups
+  only by reaching into neighbouring groups for inverters, one ``clk`` flop
+  and two ``AO22x1`` (Specification, section 14.6).
+* The limitations of release 1.2 (section 2.5) hold for release 1.3.
+
+1.5 Open items
+--------------
+
+None. ``signoff/pending`` has no row.
+
+2. Release 1.2
 ==============
 
 Release 1.2 adds a 1.0 GHz speed grade of the release 1.1 detector, the
@@ -23,7 +159,7 @@ same stage scripts as the 850 MHz grade, with the settings of
 target of the same name for the grade. Its sign-off configuration is
 ``signoff/rcd_1g.toml``.
 
-1.1 What the grade is
+2.1 What the grade is
 ---------------------
 
 The grade is compared with release 1.1 below.
@@ -52,7 +188,7 @@ target. The paths between the clocks are held to the release 1.1 window,
 the SRAM data inputs to 8 ps of hold, and the spare groups hold scan flops
 (Integration notes, section 10).
 
-1.2 Power table
+2.2 Power table
 ---------------
 
 The power of both grades on the testbench's workload is given below at the
@@ -84,11 +220,11 @@ figures (21.70 and 25.67 mW) within 0.01 mW. Sign-off's leakage figure
 (0.59 mW for the grade) also counts the SRAMs' leakage. The power limit of
 28.0 mW is judged at SS, where the grade draws 25.67 mW.
 
-1.3 Hand-off views
+2.3 Hand-off views
 ------------------
 
 ``make grade-views`` writes the grade's views into ``build/rcd_1g/views``,
-with the files of section 2.2. They agree with the grade's sign-off within
+with the files of section 3.2. They agree with the grade's sign-off within
 0.6 ps (``make grade-compare-views``), the hand-off constraints give every
 port's worst slack within 0.01 ps of the project's constraints (``make
 grade-check-views-sdc``), and the abstract equals that of release 1.1 in
@@ -96,7 +232,7 @@ outline, pins and supply pins (``make grade-compare-lef``). The Integration
 notes, section 10, give the grade's clocks, ``axi_clk`` window, port
 timing, chains, spare cells, power and drop.
 
-1.4 Release run
+2.4 Release run
 ---------------
 
 ``make release`` was run from a clean checkout of the release candidate,
@@ -135,7 +271,7 @@ scripts gained the grade's settings, which are off at 850 MHz. The tag
 ``v1.2`` is on the commit that adds the release's documents to the
 candidate.
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
 The limitations below are known at release 1.2. None of them is a failing
@@ -169,12 +305,12 @@ check.
 * The grade's sign-off configuration plants no faults of the own checks.
   The checks are the scripts that the 1.0 configuration's faults exercise.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 None. ``signoff/pending`` has no row.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 adds the register field ``SYNC.skip`` (bits 19 to 16), which
@@ -190,7 +326,7 @@ change. The sources of 1.1 are those of 1.0 with ``eco/rcd_1_1.patch``
 applied, which ``make eco-src`` does in a copy. The layout of 1.1 is the
 1.0 layout with the changed logic, in ``build/rcd_eco``.
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 The changes against release 1.0 are listed below.
@@ -219,7 +355,7 @@ Repair stage of 1.0         timed on OpenROAD's extraction; the 1.0 layout
 Latencies, throughput, the ports, the pin order, the outline and the
 abstract's pins and supply pins are those of release 1.0.
 
-2.2 Hand-off views
+3.2 Hand-off views
 ------------------
 
 ``make eco-views`` writes the views of release 1.1 into
@@ -243,7 +379,7 @@ File                     Contents
 ``rcd_shift_ff.sdc``
 =======================  ======================================================
 
-2.3 Release run
+3.3 Release run
 ---------------
 
 ``make release`` was run from a clean checkout of the release candidate,
@@ -279,7 +415,7 @@ because the release's build had passed 3 GB and the faults' copies lacked
 the layout files (r21, section 1). The tag ``v1.1`` is on the commit that
 adds the release's documents to the candidate.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 The limitations below are known at release 1.1. None of them is a failing
@@ -311,13 +447,13 @@ check.
   before repair. When it repairs something, its timing after repair comes
   from the router's own extraction, and sign-off decides.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 None. ``signoff/pending`` has no row, and neither release run's sign-off
 allowed one.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is the block as first hardened for the SoC: the RTL of the
@@ -340,7 +476,7 @@ candidate only in documents. In release 1.0 the sync-mark search started
 with the tagged step, so a mark that matched across the end of the previous
 read was found early, which release 1.1 corrects.
 
-4. Estimates
+5. Estimates
 ============
 
 The platform's ``fakeram_32x46`` has a typical-only Liberty model and no

@@ -41,6 +41,7 @@ r23     2acbe6b    1.0 GHz sign-off      +0.059     0         +0.012     0      
 r24     be855a1    release 1.2           +0.059     0         +0.012     0            0     3,210
 r25     8c491dd    1.3 map, equivalence  n/a        n/a       n/a        n/a          n/a   2,853
 r26     16ff095    1.3 sign-off          +0.059     0         +0.012     0            0     3,210
+r27     812f10b    release 1.3           +0.059     0         +0.012     0            0     3,210
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -96,3 +97,5 @@ The records are:
 * ``r26_correction_layout.rst``: the metal-only correction on the grade's
   routed database, its checks, the timing of the changed logic and its
   whole sign-off.
+* ``r27_release_1_3.rst``: the release run of 1.3, with the four layouts
+  rebuilt byte for byte and signed off with the release bars.

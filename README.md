@@ -18,37 +18,46 @@ colour, the four SRAMs outlined and the supply straps left out. The cells
 of the 1.1 change are grey, among the other logic. The ADC and phase-code
 pins are on the west (left) edge, the NRZ, AXI and scan outputs on the east
 edge. The 1.0 GHz grade's layout (run r23, commit `2acbe6b`) is drawn the
-same way in `doc/rcd_1g_layout.png` by `make grade-picture`.
+same way in `doc/rcd_1g_layout.png` by `make grade-picture`. Release 1.3
+keeps every cell of the grade where that picture shows it, and only
+changes wires.
 
 ## Status
 
-Release 1.2 adds the 1.0 GHz grade `rcd_1g` (Specification, section 13):
-the release 1.1 sources, unchanged, laid out anew at a 1,000 ps core clock
-by the same stage scripts with their own settings (`flow/rcd_1g.mk`) in
-`build/rcd_1g`, with the outline, pins and supply pins of release 1.1. Its
-plan was reviewed before its layout settings were fixed (six findings,
-`doc/design_review.rst`, section 6). The 850 MHz grade is unchanged:
-release 1.0 is the frozen layout, and release 1.1 (`SYNC.skip`) is an
-engineering change on it, with its sources as `eco/rcd_1_1.patch` applied
-to a copy. All three are built and signed off side by side.
+Release 1.3 corrects the 1.0 GHz grade of release 1.2 in its metal and via
+layers alone (Specification, section 14). It adds `STATUS[2]`
+`sync_found`, set when the sync-mark search finds its mark, and reads 3 in
+`ID[7:0]`, the revision (Interface, section 4). Seven spare cells of the
+grade's routed database, one of them a spare scan flop, are rewired on M2
+to M7 from the map `eco/rcd_1_3.map`. No cell is added, removed, moved or
+resized, and only the 22 changed nets are routed again. Its sources are
+the 1.0 tree with `eco/rcd_1_1.patch` and `eco/rcd_1_3.patch` applied in
+turn. The plan was reviewed before the database was touched (16 findings,
+`doc/design_review.rst`, section 7). The earlier releases are unchanged:
+release 1.0 is the frozen 850 MHz layout, release 1.1 (`SYNC.skip`) an
+engineering change on it, and release 1.2 the 1.0 GHz grade `rcd_1g` laid
+out anew from the 1.1 sources (Specification, sections 12 and 13). All
+four are built and signed off side by side.
 
-Release 1.2 (tag `v1.2`) passed `make release` from a clean checkout of
-the release candidate, commit `be855a1` (run r24): the three whole
-sign-offs with `--release` gave `SIGNOFF PASS` with nothing open (30, 30
-and 29 checks), and every other step passed on the three layouts. The 1.0,
-1.1 and 1.0 GHz layouts of that run are the files of r18, r20 and r23. CI
-passed on the same commit. Release 1.1 (tag `v1.1`, run r21 at `e0d5837`)
-and release 1.0 (tag `v1.0`, run r17 at `0bf07c8`) are unchanged. Nothing
-is open in `signoff/pending`.
+Release 1.3 (tag `v1.3`) passed `make release` from a clean checkout of
+the release candidate, commit `812f10b` (run r27): the four whole
+sign-offs with `--release` gave `SIGNOFF PASS` with nothing open (30, 30,
+29 and 30 checks), and every other step passed on the four layouts. The
+1.0, 1.1, 1.0 GHz and 1.3 layouts of that run are the files of r18, r20,
+r23 and r26. CI passed on the same commit. Release 1.2 (tag `v1.2`, run r24
+at `be855a1`), release 1.1 (tag `v1.1`, run r21 at `e0d5837`) and release
+1.0 (tag `v1.0`, run r17 at `0bf07c8`) are unchanged. Nothing is open in
+`signoff/pending`.
 
-| Item | 1.0 (`signoff/rcd.toml`) | 1.1 (`signoff/rcd_eco.toml`) | 1.0 GHz grade (`signoff/rcd_1g.toml`) |
-|---|---|---|---|
-| Sign-off | PASS with `--release`, r17, r21, r24 | PASS with `--release`, r21, r24 | PASS with `--record`, r23 at `2acbe6b`; PASS with `--release`, r24 |
-| Own checks | all pass, r21, r24 | all pass on the changed layout, r21, r24 | all pass on its layout, r23, r24 |
-| Equivalence, the team's check | routed netlist proved | changed netlist against the patched RTL | routed netlist against the release 1.1 RTL |
-| Views against the sign-off | within 0.6 ps | within 0.6 ps | within 0.6 ps |
-| Abstract | | equal to 1.0 | equal to 1.1 |
-| Open items | none in `signoff/pending` | none | none |
+| Item | 1.0 (`signoff/rcd.toml`) | 1.1 (`signoff/rcd_eco.toml`) | 1.0 GHz grade (`signoff/rcd_1g.toml`) | 1.3 correction (`signoff/rcd_1g_eco.toml`) |
+|---|---|---|---|---|
+| Sign-off | PASS with `--release`, r17, r21, r24, r27 | PASS with `--release`, r21, r24, r27 | PASS with `--record`, r23; PASS with `--release`, r24, r27 | PASS with `--record`, r26 at `16ff095`; PASS with `--release`, r27 |
+| Own checks | all pass | all pass on the changed layout | all pass on its layout | all pass on the corrected layout |
+| Equivalence, the team's check | routed netlist proved | changed netlist against the patched RTL | routed netlist against the release 1.1 RTL | corrected netlist against the release 1.3 RTL, and the spare map on the 1.2 netlist before the edit |
+| Views against the sign-off | within 0.6 ps | within 0.6 ps | within 0.6 ps | within 0.6 ps |
+| Abstract | | equal to 1.0 | equal to 1.1 | equal to the grade's |
+| Frozen against the layout it corrects | | placement, clock tree, ports and pins | | base layers, M1 outside the changed nets, M8, M9, V7, V8, clock tree, ports and pins |
+| Open items | none in `signoff/pending` | none | none | none |
 
 The release notes (`doc/release.rst`) list what was run and what was not,
 with the known limitations of each release.
@@ -56,44 +65,48 @@ with the known limitations of each release.
 ## Targets and results
 
 Every target of the requirements is listed below with the measured figures
-of the three layouts. Release 1.0 figures come from r15 at commit
-`32212f7`, release 1.1 figures from r20 at `37f3bdd` and the grade's from
-r23 at `2acbe6b`; the release runs reproduced each layout byte for byte.
+of the four layouts. Release 1.0 figures come from r15 at commit
+`32212f7`, release 1.1 figures from r20 at `37f3bdd`, the grade's from r23
+at `2acbe6b` and the correction's from r26 at `16ff095`; the release runs
+reproduced each layout byte for byte.
 Power and drop are at SS. The grade's limits are those of the 850 MHz
 grade, with its clock, its SRAM power for the drop (1.42 mW) and a power
 limit of 28.0 mW.
 
-| Target | Limit | 1.0 | 1.1 | 1.0 GHz grade |
-|---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps (1,000 ps for the grade) | +0.066 ns | +0.066 ns | +0.059 ns |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +0.018 ns SS, +0.012 ns FF | +0.013 ns SS, +0.011 ns FF | +0.046 ns SS, +0.012 ns FF |
-| Scan shift mode at 100 MHz | slack >= 0 | setup +6.33 ns, hold +0.012 ns | setup +6.33 ns, hold +0.011 ns | setup +6.52 ns, hold +0.012 ns |
-| Throughput | 2 bits per clock | 2.000 | 2.000 | 2.000 (2.0 Gb/s) |
-| Sample to phase code | at most 12 clocks | 7 | 7 | 7 |
-| Sample to decoded bit | constant, at most 144 clocks | 140, spread 0 | 140, spread 0 | 140, spread 0 |
-| Sync mark with the previous read's bits | found at the read's own mark | found early (known limitation) | found at its own mark | as 1.1 |
-| Cells | about 48,000 (estimate) | 17,689 synthesized, 21,331 placed | 17,740 synthesized, 21,377 placed | 18,309 synthesized, 21,520 placed |
-| Outline | 5:1, 54% start utilization, die at most 5,695.4 um2 | 168.75 x 33.75 um, 53.45% at start | the same outline | the same outline, 54.82% at start |
-| Signal pins | none on the long edges | 31 west, 119 east | the same pins and order | the same pins as 1.1 |
-| Layers | signals M1 to M7, M8 and M9 power | as required | as required | as required |
-| Static IR drop | at most 3% per rail | 1.23% VDD, 1.39% VSS | 1.39% (worst rail) | 1.47% VDD, 1.59% VSS |
-| Power on the workload at SS | 28.0 mW for the grade | 21.69 mW | 21.70 mW | 25.67 mW |
-| SLVT share | at most 25% of cells | 0% | 0% | 0% (LVT 19.1%) |
-| Stage balance | within 150 ps of the slowest | 35.3 ps spread | 30.0 ps spread | 27.6 ps spread |
-| Register fanout after placement | at most 16 sinks | 16 | 16 | 16 |
-| Full scan, 8 chains | every flop shifts | 406 to 500 flops a chain | 407 to 509 flops a chain | 411 to 519 flops a chain |
-| No control output unknown after reset | none | none from cycle 4 | none from cycle 4 | none from cycle 4 |
-| DRC and LVS | clean | 0 markers beyond stock, LVS pass | the same | the same |
-| Port-register clock spread | 5% of the period from the mean (58.8 ps, 50 ps for the grade) | 13.4 ps | 15.6 ps | 18.8 ps |
-| Final netlist equal to the RTL | proved | sign-off `equiv` and `rtl`, the team's check | the same, against the patched RTL | the same, against the release 1.1 RTL |
-| Coverage | 90% of lines and branches | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20; the change's own 17 of 17 | 30 of 30, 19 of 20 |
-| Spare cells | about 1% of the placed cell area | 384 cells, 32.7 um2 (1.03%) | 39 of the 320 spare gates used by the change | 394 cells with 39 scan flops, 43.1 um2 (1.3%) |
+| Target | Limit | 1.0 | 1.1 | 1.0 GHz grade | 1.3 correction |
+|---|---|---|---|---|---|
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,176 ps (1,000 ps for the grade) | +0.066 ns | +0.066 ns | +0.059 ns | +0.059 ns |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +0.018 ns SS, +0.012 ns FF | +0.013 ns SS, +0.011 ns FF | +0.046 ns SS, +0.012 ns FF | +0.046 ns SS, +0.012 ns FF |
+| Scan shift mode at 100 MHz | slack >= 0 | setup +6.33 ns, hold +0.012 ns | setup +6.33 ns, hold +0.011 ns | setup +6.52 ns, hold +0.012 ns | setup +6.52 ns, hold +0.012 ns |
+| Throughput | 2 bits per clock | 2.000 | 2.000 | 2.000 (2.0 Gb/s) | 2.000 (2.0 Gb/s) |
+| Sample to phase code | at most 12 clocks | 7 | 7 | 7 | 7 |
+| Sample to decoded bit | constant, at most 144 clocks | 140, spread 0 | 140, spread 0 | 140, spread 0 | 140, spread 0 |
+| Sync mark with the previous read's bits | found at the read's own mark | found early (known limitation) | found at its own mark | as 1.1 | as 1.1, and `STATUS.sync_found` tells whether it was found |
+| Cells | about 48,000 (estimate) | 17,689 synthesized, 21,331 placed | 17,740 synthesized, 21,377 placed | 18,309 synthesized, 21,520 placed | 18,218 synthesized from the 1.3 RTL, the grade's 21,520 placed |
+| Outline | 5:1, 54% start utilization, die at most 5,695.4 um2 | 168.75 x 33.75 um, 53.45% at start | the same outline | the same outline, 54.82% at start | the grade's outline and cells, none added, moved or resized |
+| Signal pins | none on the long edges | 31 west, 119 east | the same pins and order | the same pins as 1.1 | the same pins as 1.1 |
+| Layers | signals M1 to M7, M8 and M9 power | as required | as required | as required | as required, changes on M2 to M7 and V1 to V6 only |
+| Static IR drop | at most 3% per rail | 1.23% VDD, 1.39% VSS | 1.39% (worst rail) | 1.47% VDD, 1.59% VSS | 1.47% VDD, 1.59% VSS |
+| Power on the workload at SS | 28.0 mW for the grade | 21.69 mW | 21.70 mW | 25.67 mW | 25.67 mW |
+| SLVT share | at most 25% of cells | 0% | 0% | 0% (LVT 19.1%) | 0% (LVT 19.1%) |
+| Stage balance | within 150 ps of the slowest | 35.3 ps spread | 30.0 ps spread | 27.6 ps spread | 27.6 ps spread |
+| Register fanout after placement | at most 16 sinks | 16 | 16 | 16 | 16 |
+| Full scan, 8 chains | every flop shifts | 406 to 500 flops a chain | 407 to 509 flops a chain | 411 to 519 flops a chain | 411 to 519 flops a chain, the flag's flop shifting in chain 4 |
+| No control output unknown after reset | none | none from cycle 4 | none from cycle 4 | none from cycle 4 | none from cycle 4 |
+| DRC and LVS | clean | 0 markers beyond stock, LVS pass | the same | the same | the same |
+| Port-register clock spread | 5% of the period from the mean (58.8 ps, 50 ps for the grade) | 13.4 ps | 15.6 ps | 18.8 ps | 18.9 ps |
+| Final netlist equal to the RTL | proved | sign-off `equiv` and `rtl`, the team's check | the same, against the patched RTL | the same, against the release 1.1 RTL | the same, against the 1.3 RTL, with the spare flop named as its register |
+| Coverage | 90% of lines and branches | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20; the change's own 17 of 17 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20; the correction's own 23 of 23 |
+| Spare cells | about 1% of the placed cell area | 384 cells, 32.7 um2 (1.03%) | 39 of the 320 spare gates used by the change | 394 cells with 39 scan flops, 43.1 um2 (1.3%) | 7 of the 394 spare cells used, 1 of them a flop |
 
-The worst setup paths are in the detector loop in all three layouts. The
+The worst setup paths are in the detector loop in all four layouts. The
 worst hold endpoint at FF is the SRAM write data in 1.0, an AXI write-data
-port path in 1.1 and a scan input of the equalizer in the grade, beside
-the SRAM write data (+12.1 ps). The SRAM figures rest on a typical-only
+port path in 1.1 and a scan input of the equalizer in the grade and its
+correction, beside the SRAM write data (+12.1 ps). The correction's new
+logic keeps +188.6 ps of setup and +49.5 ps of hold at the flag register,
+and +59.6 ps of hold from `clk` into the read data, above the grade's
+margin of 42 ps between the clocks (r26). The SRAM figures rest on a typical-only
 Liberty model and the specification's allowance for each SRAM, so power,
 IR drop and every timing path through an SRAM are estimates.
 
@@ -108,8 +121,8 @@ Verilator and in the four-state simulator. The other targets are:
 | `make place`, `make final` | the 1.0 layout flow to placement (with the spare cells), or through routing and the repair stage to GDS |
 | `make views` | GDS, LEF, netlist, SPEF, SS and FF Liberty and SDC of 1.0 in `build/rcd/views` |
 | `make compare-views`, `make check-views-sdc` | the views read back against the sign-off, and the hand-off SDC against the project's constraints |
-| `make signoff` | the three layouts (1.0, the 1.1 change, the 1.0 GHz grade) from a clean checkout, their views, the three whole sign-offs and the own checks on each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make release` | every result of the three from a clean checkout: the benches, the change's mutants, the sign-offs with the release bars, the own checks, the proofs, the views and SDC comparisons, the abstract comparisons, the timing excerpts and the power tables |
+| `make signoff` | the four layouts (1.0, the 1.1 change, the 1.0 GHz grade and its 1.3 correction) from a clean checkout, their views, the four whole sign-offs and the own checks on each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make release` | every result of the four from a clean checkout: the benches, the changes' mutants, the sign-offs with the release bars, the own checks, the proofs, the views and SDC comparisons, the abstract comparisons, the timing excerpts and the power tables |
 | `make checks check-floorplan` | the project's own checks on the 1.0 layout |
 | `make timing-excerpt` | worst paths, path groups and clock trees of the last whole 1.0 sign-off |
 | `make equiv-synth`, `make equiv-gpl`, `make equiv-place`, `make equiv-route` | the 1.0 netlists against the RTL, those with register copies through the netlist before the copies |
@@ -126,6 +139,12 @@ Verilator and in the four-state simulator. The other targets are:
 | `make grade-signoff` | the grade's layout, views, whole sign-off and the own checks on its layout |
 | `make grade-TARGET` | any target above for the grade (`make GRADE=1g TARGET`), such as `grade-test`, `grade-checks`, `grade-equiv-route`, `grade-compare-views`, `grade-timing-excerpt`, `grade-picture` (`doc/rcd_1g_layout.png`) |
 | `make grade-compare-lef` | the grade's abstract against that of 1.1 |
+| `make metal-src`, `make metal-test`, `make metal-mutants` | the release 1.3 sources (both patches) in `build/rcd_13/src`, their bench in both simulators at the grade's clock, and the mutants of every changed RTL line |
+| `make metal-map-check` | the spare map `eco/rcd_1_3.map` applied to the grade's routed 1.2 netlist and proved equal to the 1.3 RTL, before the database is touched |
+| `make metal-final`, `make metal-timing` | release 1.3 on the grade's routed database in `build/rcd_1g_eco`: the map applied, only the changed nets routed with every other wire held, the checks of the correction and its report `metal_report.txt`, the final DEF, netlist and GDS; and the changed logic's slacks against 1.2 |
+| `make metal-signoff` | the correction, its views, its whole sign-off and the own checks on its layout |
+| `make metal-equiv`, `make metal-views`, `make metal-compare-views`, `make metal-check-views-sdc`, `make metal-checks`, `make metal-compare-lef` | the corrected netlist against the 1.3 RTL, the views, their comparisons, the own checks, and the abstract against the grade's |
+| `make metal-timing-excerpt`, `make metal-changed-paths`, `make metal-power-table` | the timing excerpt of the correction's sign-off, the worst slacks of the changed logic in the 1.2 and 1.3 sign-offs, and the power table |
 | `make eco-power-table`, `make grade-power-table` | the workload power of 1.1 or of the grade at SS, TT and FF, with leakage by threshold flavour |
 | `make grade-vt-units` | the threshold flavours of the grade's routed netlist by unit |
 | `make pin-placement` | the grade's pin file `flow/rcd_pins.txt`, from the routed 1.0 layout |
@@ -143,14 +162,14 @@ four-state simulation and equivalence use the team's tools, which
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module per file |
-| `eco/` | the release 1.1 patch, the change list and layout scripts of the change, its mutants |
+| `eco/` | the release 1.1 and 1.3 patches, the change list and layout scripts of the 1.1 change, the spare map and metal-only layout scripts of the 1.3 correction, the mutants of both |
 | `tb/`, `tests/cases/` | the testbench, its SRAM and clock-gate models, and the generated cases |
 | `model/` | the cycle-exact reference model and the case generator |
 | `constraints/` | SDC of the `func` and `shift` modes, and the grade's `func` mode |
-| `flow/` | one script per layout stage, the views, and the grade's settings and pin file |
+| `flow/` | one script per layout stage, the views, the grade's settings and pin file, and the targets that run the 1.1 and 1.3 layouts' views and checks |
 | `scripts/` | the own checks, the views comparison, the timing excerpt and the power table |
 | `tests/faults/` | bad inputs that sign-off plants to see each own check fail |
-| `signoff/` | the sign-off configurations of 1.0, of the 1.1 change and of the 1.0 GHz grade, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of 1.0, of the 1.1 change, of the 1.0 GHz grade and of its 1.3 correction, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | the table of runs and a record of each that decided something |
 | `tools/` | everything that names the team's tools |
