@@ -93,7 +93,8 @@ The records are:
 * ``r24_release_1_2.rst``: the release run of 1.2, with the three layouts
   rebuilt byte for byte and signed off with the release bars.
 * ``r25_correction_plan_and_map.rst``: the spare map of release 1.3 proved
-  on the 1.2 netlist, and the review of the correction's plan.
+  on the 1.2 netlist, the review of the correction's plan, and the 1.3
+  bench seen failing on the 1.1 RTL and passing on the 1.3 RTL.
 * ``r26_correction_layout.rst``: the metal-only correction on the grade's
   routed database, its checks, the timing of the changed logic and its
   whole sign-off.

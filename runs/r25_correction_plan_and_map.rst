@@ -60,7 +60,54 @@ firmware rule for clearing before a read, the test patterns, the fanouts
 and the bench cases. The bound on rerouted nets is 22 in the map and in
 the sign-off goals.
 
-3. Not done here
+3. Bench
+--------
+
+The release 1.3 bench was written from the plan's statement of the flag
+and the revision, not from the RTL. The copy's model and case generator
+gained both, every case was generated again, and a run ``sync_found``
+(4,182 cycles) holds the five parts below.
+
+* A mark completed on the later bit (bit 79) and on the earlier bit (bit
+  80), with reads in the cycle before the flag and in its first cycle, and
+  a clear alone.
+* A restart while the flag is set, and a match in the clear pulse's cycle
+  and in the cycles on either side of it.
+* A mark left out by ``skip``, so that no match occurs.
+* A core reset alone in mid-traffic, with ``STATUS`` and ``ID`` read in
+  its first cycle and in the first cycle after it.
+* An AXI reset alone, with the same reads.
+
+The bench takes at most twelve runs, so the register-access run was merged
+into the AXI reset run, whose checks all still run.
+
+The bench was run against the release 1.1 RTL in the 1.3 copy and against
+the 1.3 RTL, in both simulators.
+
+==========================  ==================================  ==============
+RTL                         Runs that fail                      Runs that pass
+==========================  ==================================  ==============
+Release 1.1, Verilator      workload, core_reset, axi_reset,    8
+                            sync_found
+Release 1.1, four-state     the same four                       8
+Release 1.3, both           none                                12 in each
+==========================  ==================================  ==============
+
+The first errors on the 1.1 RTL were ``cycle 331: s_axi_rdata expected 4
+got 0`` in ``sync_found`` and ``s_axi_rdata expected 52430e03 got
+52430e02`` in ``axi_reset``. ``make metal-mutants`` ran 23 mutants of the
+changed RTL lines (the flag's set, hold, clear and reset terms, the
+event's terms, the read position and reset gating of ``STATUS[2]``, the
+ID value and the port wiring), each against the whole bench, and all 23
+were caught. One survived at first, a restart that clears the flag,
+because the part wrote its restart before the flag was set. The part now
+writes it after, and the mutant is caught. Sign-off's bench group gave
+99.6% of lines and 99.4% of branches, and its own mutants 30 of 30 and 19
+of 20 of the control logic, the survivor being in the release 1.0 logic.
+The gate-level simulation of the corrected netlist with this bench is
+sign-off's gatesim check (r26).
+
+4. Not done here
 ----------------
 
 No layout was touched in this run. The timing figures of the plan are
