@@ -19,6 +19,14 @@ FUNC_SDC    = constraints/rcd_1g_func.sdc
 DESIGN_JSON = build/rcd_1g/design.json
 endif
 
+# Revision B of the grade (make GRADE=1g_b, or the revb-* targets) builds the
+# release 1.4 sources with the grade's clocks, in build/rcd_1g_b.
+ifeq ($(GRADE),1g_b)
+BUILD       = build/rcd_1g_b
+FUNC_SDC    = constraints/rcd_1g_func.sdc
+DESIGN_JSON = build/rcd_1g_b/design.json
+endif
+
 design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 
 RTL         := $(call design," ".join(d["files"]))
@@ -222,8 +230,15 @@ clean:
 -include eco/metal.mk
 -include flow/metal_layout.mk
 -include flow/grade.mk
+-include flow/grade_b.mk
+-include eco/rev_b.mk
+-include scripts/layout_plan.mk
+-include scripts/spares.mk
 
 # The grade's settings come last, so that they take the place of flow.mk's
 ifeq ($(GRADE),1g)
 include flow/rcd_1g.mk
+endif
+ifeq ($(GRADE),1g_b)
+include flow/rcd_1g_b.mk
 endif
