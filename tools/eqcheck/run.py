@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -28,6 +29,8 @@ parser.add_argument("--rename", action="append", default=[], metavar="CELL=REGIS
 parser.add_argument("--before-copies",
                     help="the same netlist before the register copies of the layout")
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--differences", metavar="FILE",
+                    help="where a proof that finds the designs unequal lists the outputs that differ")
 parser.add_argument("rtl", nargs="+")
 args = parser.parse_args()
 
@@ -41,6 +44,10 @@ shutil.rmtree(work, ignore_errors=True)
 os.makedirs(inputs)
 libs = args.libs.split()
 rtl = [os.path.join(root, path) for path in args.rtl]
+if args.differences:
+    differences = os.path.join(root, args.differences)
+    if os.path.exists(differences):
+        os.remove(differences)
 
 
 def run(command, log):
@@ -139,6 +146,17 @@ def check(name, golden, candidate, settings, target):
         print(line)
     verdict = "equivalent" if status == 0 else f"not proved (exit {status})"
     print(f"equivalence: {target} {verdict} in {seconds:.0f} s")
+
+    # Exit 1 is the checker's own finding that the designs differ, as opposed
+    # to no answer. It stops at the first output that differs, so the list
+    # says where a difference shows, not that it shows nowhere else.
+    if args.differences and status == 1:
+        with open(os.path.join(work, f"{name}.json")) as report:
+            points = [item["golden"] for item in json.load(report)["comparison"]["differences"]]
+        if points:
+            with open(differences, "w") as out:
+                out.write("".join(f"{point}\n" for point in points))
+            print(f"equivalence: differs at {' '.join(points)}")
     return status == 0
 
 
