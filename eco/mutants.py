@@ -119,7 +119,24 @@ MUTANTS_1_3 = [
      ".sync_event      (sync_event),", ".sync_event      (eq_sat_event),"),
 ]
 
-LISTS = {"1.1": MUTANTS, "1.3": MUTANTS_1_3}
+# ----------------------------------------------------------------------------
+# Release 1.4: ID revision 4
+# ----------------------------------------------------------------------------
+
+ID_FIELDS = "{16'h5243, 8'(EQ_TAPS), 8'h04}"
+
+MUTANTS_1_4 = [
+    ("id_revision_3", "rtl/rcd_csr.sv", ID_FIELDS, "{16'h5243, 8'(EQ_TAPS), 8'h03}"),
+    ("id_revision_5", "rtl/rcd_csr.sv", ID_FIELDS, "{16'h5243, 8'(EQ_TAPS), 8'h05}"),
+] + [
+    (f"id_revision_bit_{bit}", "rtl/rcd_csr.sv", ID_FIELDS, f"{{16'h5243, 8'(EQ_TAPS), 8'h{0x04 ^ (1 << bit):02x}}}")
+    for bit in range(1, 8)
+] + [
+    ("id_lanes_swapped", "rtl/rcd_csr.sv", ID_FIELDS, "{16'h5243, 8'h04, 8'(EQ_TAPS)}"),
+    ("id_revision_in_byte_3", "rtl/rcd_csr.sv", ID_FIELDS, "{8'h04, 8'h43, 8'(EQ_TAPS), 8'h52}"),
+]
+
+LISTS = {"1.1": MUTANTS, "1.3": MUTANTS_1_3, "1.4": MUTANTS_1_4}
 
 
 def bench(src, rtl_dir, work, design, every_run=False):
