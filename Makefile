@@ -158,6 +158,7 @@ signoff: final views
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
+	$(MAKE) --no-print-directory revb-signoff || status=1; \
 	exit $$status
 
 # The release 1.1 change on the 1.0 layout, its own sign-off and the own
@@ -174,12 +175,14 @@ eco-signoff:
 # ----------------------------------------------------------------------------
 
 # Every result from the checkout, for the 850 MHz layout, its release 1.1
-# change, the 1.0 GHz grade and its release 1.3 correction: the testbenches
+# change, the 1.0 GHz grade, its release 1.3 correction and its revision B
+# of release 1.4: the testbenches
 # in both simulators, the mutants, the layouts and their views, the whole
 # sign-offs with the release bars, the own checks, the routed netlists
 # against the RTL, the views against the sign-off's timing, the hand-off
 # constraints against the project's own, the abstracts against the releases
-# they replace, and the excerpts and tables for the run records.
+# they replace, the spares against their plan, and the excerpts and tables
+# for the run records.
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory test || status=1; \
@@ -215,6 +218,22 @@ release:
 	$(MAKE) --no-print-directory metal-timing-excerpt || status=1; \
 	$(MAKE) --no-print-directory metal-changed-paths || status=1; \
 	$(MAKE) --no-print-directory metal-power-table || status=1; \
+	$(MAKE) --no-print-directory revb-test || status=1; \
+	$(MAKE) --no-print-directory revb-test-old || status=1; \
+	$(MAKE) --no-print-directory revb-mutants || status=1; \
+	$(MAKE) --no-print-directory revb-rtl-diff || status=1; \
+	$(MAKE) --no-print-directory revb-equiv-route || status=1; \
+	$(MAKE) --no-print-directory revb-compare-views || status=1; \
+	$(MAKE) --no-print-directory revb-check-views-sdc || status=1; \
+	$(MAKE) --no-print-directory revb-compare-lef || status=1; \
+	$(MAKE) --no-print-directory revb-check-spares || status=1; \
+	$(MAKE) --no-print-directory revb-timing-excerpt || status=1; \
+	$(MAKE) --no-print-directory revb-vt-units || status=1; \
+	$(MAKE) --no-print-directory revb-power-table || status=1; \
+	$(MAKE) --no-print-directory revb-hold-classes || status=1; \
+	$(MAKE) --no-print-directory revb-clock-offset OFFSET_STAGE=7_eco || status=1; \
+	$(MAKE) --no-print-directory revb-loop-distance || status=1; \
+	$(MAKE) --no-print-directory check-layout-hashes || status=1; \
 	if [ $$status -eq 0 ]; then echo "release: every step passed"; else echo "release: FAIL"; fi; \
 	exit $$status
 

@@ -50,7 +50,24 @@ foreach inst [$block getInsts] {
 # The slew limit at register clock pins holds at the typical corner, and the
 # tree is built at the slow one, so the target is set here and met with room.
 set_max_transition $::env(CLOCK_SLEW) -clock_path [all_clocks]
+
+# Kept spare flops are dont_touch from placement on, which the tree builder
+# refuses, so they are freed while it runs
+set spare_flops [lmap inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set inst
+}]
+if {$::env(SPARE_KEEP)} {
+  foreach inst $spare_flops {
+    $inst setDoNotTouch 0
+  }
+}
 clock_tree_synthesis {*}$::env(CTS_ARGS)
+if {$::env(SPARE_KEEP)} {
+  foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+  }
+}
 
 # The SRAM takes the leaf nearest to its clock pin among those that hang
 # from its own root through buffers alone, so never one behind a clock gate.
@@ -83,6 +100,8 @@ proc nearest_leaf {iterm root} {
 # are hung below a copy of that leaf's feed buffer, placed among them, and
 # not on the feed net itself, which then made its own two leaves the latest
 # of the tree. The SRAMs keep the registers' depth and load no register net.
+# SRAM_CLOCK_LEVEL takes them one level up (on the copy of the feed buffer)
+# or two (on the feed buffer's own input), for an earlier SRAM clock.
 set feeds [dict create]
 foreach {iterm root} $sram_clocks {
   set leaf [nearest_leaf $iterm $root]
@@ -104,9 +123,15 @@ dict for {feed_name members} $feeds {
     set sum_y [expr {$sum_y + $y}]
   }
   set count [llength $pins]
+  if {$::env(SRAM_CLOCK_LEVEL) >= 2} {
+    continue
+  }
   insert_buffer -buffer_cell [[$feed_driver getMaster] getName] -load_pins $pins \
     -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
     -buffer_name sram_clock_feed -net_name sram_clock_feed
+  if {$::env(SRAM_CLOCK_LEVEL) >= 1} {
+    continue
+  }
 
   foreach {iterm leaf} $members pin $pins {
     set leaf_driver [[$leaf getFirstOutput] getInst]
@@ -129,6 +154,107 @@ dict for {feed_name members} $feeds {
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Clock offset
+# ----------------------------------------------------------------------------
+
+# The mean arrival at one clock's registers may be set against another
+# clock's (CLOCK_OFFSET: clock, reference clock and offset in ps at SS). The
+# clock that comes too early gets buffers at its root, one at a time, and
+# the last of them takes the size that comes nearest the target.
+set macro_masters [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  [$inst getMaster] getName
+}]
+
+proc clock_pins {clock macros} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock [get_clocks $clock] -edge_triggered -cells] -filter "is_clock"] {
+    if {([get_property [get_cells -of_objects $pin] ref_name] in $::macro_masters) == $macros} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {clock macros} {
+  set pins [clock_pins $clock $macros]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {[llength $pins] > 0 ? $sum / [llength $pins] : 0.0}
+}
+
+proc report_offsets {title} {
+  set clk_mean [mean_arrival clk 0]
+  set axi_mean [mean_arrival axi_clk 0]
+  set sram_mean [mean_arrival clk 1]
+  puts [format "%s: clk registers %.1f ps, axi_clk registers %.1f ps (%+.1f), SRAMs %.1f ps (%+.1f) at SS" $title \
+    $clk_mean $axi_mean [expr {$axi_mean - $clk_mean}] $sram_mean [expr {$sram_mean - $clk_mean}]]
+}
+
+proc offset {clock reference} {
+  expr {[mean_arrival $clock 0] - [mean_arrival $reference 0]}
+}
+
+if {[llength $::env(CLOCK_OFFSET)] > 0} {
+  estimate_parasitics -placement
+  report_offsets "tree"
+  lassign $::env(CLOCK_OFFSET) offset_clock reference_clock target
+  set error [expr {$target - [offset $offset_clock $reference_clock]}]
+  set early [expr {$error > 0 ? $offset_clock : $reference_clock}]
+  set port [get_property [lindex [get_property [get_clocks $early] sources] 0] full_name]
+  set root [[[$block findBTerm $port] getNet] getName]
+
+  # A buffer is added while what is left exceeds half of the last buffer's
+  # delay, so the last one overshoots by at most half of it
+  set sign [expr {$error > 0 ? 1 : -1}]
+  set threshold 10.0
+  set added {}
+  while {$error * $sign > $threshold} {
+    if {[llength $added] == 8} {
+      error "eight buffers at the root of $early leave the offset [offset $offset_clock $reference_clock] ps"
+    }
+    set name clock_offset_[llength $added]
+    insert_buffer -net [get_nets $root] -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -buffer_name $name -net_name $name
+
+    # The tool may number the name it was given, so the new buffer is found
+    # as the load of the root net
+    set loads [[$block findNet $root] getITerms]
+    if {[llength $loads] != 1} {
+      error "the root net $root of $early has [llength $loads] loads after a buffer was added"
+    }
+    lappend added [[[lindex $loads 0] getInst] getName]
+    estimate_parasitics -placement
+    set before $error
+    set error [expr {$target - [offset $offset_clock $reference_clock]}]
+    set threshold [expr {abs($before - $error) / 2.0}]
+    puts [format "buffer %s at the root of %s: offset %+.1f ps" [lindex $added end] $early [offset $offset_clock $reference_clock]]
+  }
+
+  # Each buffer in turn, the last first, takes the size nearest the target
+  foreach name [lreverse $added] {
+    set best {}
+    foreach cell $::env(CLOCK_OFFSET_CELLS) {
+      replace_cell $name $cell
+      estimate_parasitics -placement
+      set miss [expr {abs($target - [offset $offset_clock $reference_clock])}]
+      puts [format "  %s as %s: %+.1f ps" $name $cell [offset $offset_clock $reference_clock]]
+      if {$best eq "" || $miss < [lindex $best 1]} {
+        set best [list $cell $miss]
+      }
+    }
+    replace_cell $name [lindex $best 0]
+    estimate_parasitics -placement
+  }
+  set miss [expr {abs($target - [offset $offset_clock $reference_clock])}]
+  if {$miss > 10.0} {
+    error "the offset of $offset_clock to $reference_clock misses $target ps by $miss ps"
+  }
+  report_offsets "offset set"
+}
 
 # Shift mode at both corners. Its scan_en also counts from the AXI clock's
 # mean arrival, about 30 ps ahead of the core clock's, which the functional

@@ -242,4 +242,137 @@ if {$::env(PIN_PLACEMENT) ne ""} {
     -corner_avoidance 2
 }
 
+# ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+
+# A unit may be held beside the port bus it drives (UNIT_REGIONS: region
+# name, register pattern, bus and density). Its cells are its registers and
+# the logic that feeds only them or the bus. The region takes the core edge
+# nearest the bus and half the core height centred on it, and is as wide as
+# the cells need at the given density.
+proc unit_cells {pattern bus} {
+  set block [ord::get_db_block]
+  set members [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      dict set members [$inst getName] $inst
+      lappend queue $inst
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[string match "$bus\\\[*" [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      set driver [[$bterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend queue [$driver getInst]
+      }
+    }
+  }
+
+  # Fan-in cones back to the next register or port
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    dict set members [$inst getName] $inst
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if {[$master isSequential] || [$master isBlock] || [dict exists $members [$source getName]]} {
+        continue
+      }
+      lappend queue $source
+    }
+  }
+
+  # Logic shared with other units stays free
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {name inst} $members {
+      if {[[$inst getMaster] isSequential]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        set outside [expr {[llength [$net getBTerms]] > 0 && ![string match "$bus\\\[*" [[lindex [$net getBTerms] 0] getName]]}]
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+            set outside 1
+          }
+        }
+        if {$outside} {
+          dict unset members $name
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+  return [dict values $members]
+}
+
+set core [$block getCoreArea]
+set row_height_dbu [expr {round($row_height * $dbu)}]
+foreach {name pattern bus density} $::env(UNIT_REGIONS) {
+  set cells [unit_cells $pattern $bus]
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins 0
+  foreach bterm [$block getBTerms] {
+    if {![string match "$bus\\\[*" [$bterm getName]]} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr pins
+    }
+  }
+  if {[llength $cells] == 0 || $pins == 0} {
+    error "region $name: [llength $cells] cells match $pattern, $pins pins match $bus"
+  }
+  set pin_x [expr {$sum_x / $pins}]
+  set pin_y [expr {$sum_y / $pins}]
+
+  set rows [expr {int(ceil(([$core dy] / 2.0) / $row_height_dbu))}]
+  set height [expr {$rows * $row_height_dbu}]
+  set y_low [expr {[$core yMin] + round(($pin_y - [$core yMin] - $height / 2.0) / $row_height_dbu) * $row_height_dbu}]
+  set y_low [expr {max([$core yMin], min($y_low, [$core yMax] - $height))}]
+  set width [expr {round($area / $density * $dbu * $dbu / $height)}]
+  if {$pin_x < [$core xMin] + [$core dx] / 2} {
+    set x_low [$core xMin]
+  } else {
+    set x_low [expr {[$core xMax] - $width}]
+  }
+
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x_low $y_low [expr {$x_low + $width}] [expr {$y_low + $height}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts [format "region %s: %d cells, %.1f um2, box (%.2f %.2f) (%.2f %.2f), pins at (%.2f %.2f)" $name \
+    [llength $cells] $area [expr {$x_low / double($dbu)}] [expr {$y_low / double($dbu)}] \
+    [expr {($x_low + $width) / double($dbu)}] [expr {($y_low + $height) / double($dbu)}] \
+    [expr {$pin_x / $dbu}] [expr {$pin_y / $dbu}]]
+}
+
 save_stage 1_floorplan

@@ -45,3 +45,20 @@ revb-compare-lef: revb-src
 
 revb-%: revb-src
 	@$(MAKE) --no-print-directory GRADE=1g_b $*
+
+# The layouts of earlier releases must come out of the flow byte for byte as
+# released, whatever revision B added to the stage scripts
+LAYOUT_HASHES = flow/layout_hashes.txt
+
+.PHONY: check-layout-hashes
+
+check-layout-hashes:
+	@status=0; \
+	while read -r def release hash; do \
+	  case "$$def" in "#"*|"") continue ;; esac; \
+	  [ -f $$def ] || { echo "release $$release: $$def is missing"; status=1; continue; }; \
+	  found=$$(sha256sum $$def | cut -c1-64); \
+	  if [ "$$found" = "$$hash" ]; then echo "release $$release: $$def $${hash:0:8}, as released"; \
+	  else echo "release $$release: $$def $${found:0:8}, released as $${hash:0:8}"; status=1; fi; \
+	done < $(LAYOUT_HASHES); \
+	exit $$status

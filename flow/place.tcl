@@ -163,6 +163,15 @@ dict for {chain flops} $chains {
   puts [format "chain %d: %5d flops" $chain [llength $flops]]
 }
 
+# Kept spare flops are dont_touch once stitched, so that no repair resizes them
+if {$::env(SPARE_KEEP)} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Incremental placement and electrical repair
 # ----------------------------------------------------------------------------

@@ -202,3 +202,13 @@ if {$spare_stage eq "logic"} {
   detailed_placement
   check_placement
 }
+
+# With SPARE_KEEP the spares are fixed where they were legalized, so that no
+# later legalization moves them
+if {$spare_stage eq "logic" && $::env(SPARE_KEEP)} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
