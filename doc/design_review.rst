@@ -590,3 +590,147 @@ in every core reset cycle and after it, the AXI reset, the latency of
 ``c+140``, the ID term, the count of 7 spares and 22 changed nets, the scan
 links and chain lengths, the choice of a ``clk`` flop for the flag, and
 the outline, SRAM power and power limit of the grade's limits.
+
+8. Review of Revision B of the 1.0 GHz Grade
+============================================
+
+The plan of revision B (Specification, section 15) was reviewed after the
+baseline layout of r28 and before the first layout of the plan's changes,
+against the requirements, the grade's locked limits and the plan alone.
+The review worked concrete cases through the clock offset against the
+``axi_clk`` window and the paths in each direction, the SRAM clock against
+read setup and write hold, the loop region against the equalizer's and
+the branch metrics' placement, and the spares' marking against every
+repair step. It found the faults below, and the plan was corrected before
+the layout of r30.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The offset was set at SS (+40 ps) with 10 ps of tolerance, but hold
+       at FF decides it. With the FF to SS ratio of 0.45 to 0.52 seen in
+       the layouts, +40 ps at SS lands at +18 to +25 ps at FF, and at the
+       tolerance's edge (+12 ps at FF) about 200 configuration endpoints
+       fall below their 30 ps margin, about 280 routed hold buffers.
+     - high
+     - The offset is set at FF, +28 ps (about +57 ps at SS), which leaves
+       the configuration endpoints about 10 ps above their margin, and is
+       steered on FF arrivals.
+     - ``make check-clocks`` on the routed layout (windows of 10 ps at
+       both corners and the crossing margins); hold buffers by class
+       (r30).
+   * - D2
+     - The offset is set once on placement estimates, nothing measures it
+       again after routing, and 33 ps steps with the half-step rule can
+       leave 16 ps of error.
+     - medium
+     - Each added buffer is sized for the nearest offset, and the routed
+       layout's offsets are checked against both windows, failing the
+       check rather than padding the configuration paths.
+     - ``make check-clocks``, with a fault that takes one offset buffer
+       out of the routed database.
+   * - D3
+     - The AXI registers take their clock about 90 ps later than in
+       release 1.1. Port budgets count from the mean arrival, so sign-off
+       cannot see it, but an SoC timed with 1.1's or 1.2's models meets a
+       later clock-to-output and a longer hold requirement at the AXI
+       inputs. Had the ``clk`` tree been buffered instead, the ADC and
+       phase code ports would have moved.
+     - high
+     - Only ``axi_clk`` is buffered, and the stage stops if it is already
+       later than the target. The Integration notes give both trees'
+       insertion delays and the AXI port timing from the clock port for
+       releases 1.1, 1.2 and revision B.
+     - Integration notes, section 12, from the views of r30.
+   * - D4
+     - The plan gave more than 230 ps of setup between the clocks, but
+       setup from ``axi_clk`` to ``clk`` falls by each picosecond of
+       offset, and the SRAM read setup figure contradicted section 13.4.
+     - low
+     - Section 15 states the setup between the clocks from the runs, and
+       that an earlier SRAM clock only adds to read setup.
+     - The crossing paths' setup on the routed layout (r30).
+   * - D5
+     - The SRAM clock figure had no run behind it and no FF value, and a
+       routed hold margin of -0.01 ps leaves the SRAM inputs without the
+       8 ps that the grade kept there.
+     - medium
+     - Section 15.5 gives the trial's arrivals at both corners, and the
+       SRAM inputs must keep 8 ps of hold at FF on the routed layout;
+       each SRAM's clock arrival and slew are reported.
+     - ``make check-clocks``; hold buffers by class (r30).
+   * - D6
+     - A fence admits only its group, and register copies and repair
+       buffers of the loop join no group, so they are pushed outside it
+       and the loop's nets detour.
+     - medium
+     - Register copies, the scan flops that replace the loop's registers
+       and buffers whose nets join only the loop join the region before
+       every legalization.
+     - ``make check-loop-region``, with a register moved out of the
+       region.
+   * - D7
+     - The distance target could not fail: every point of the region lies
+       within about 21 um of the pins, so a centroid test against 46.6 um
+       passes with registers outside it.
+     - medium
+     - Every register of the loop, copies included, must lie inside the
+       region, with their centroid at most 16 um from the pins.
+     - ``make check-loop-region``.
+   * - D8
+     - The equalizer output also feeds the branch metrics to the east, so
+       its registers stay about 40 um from the loop, and the plan gave no
+       slack for that path at 1.0 ns.
+     - medium
+     - The loop registers its inputs at the slicer, so the path has a
+       cycle of its own; its slack is reported at placement and after
+       routing. No copy of the output registers is needed.
+     - Setup of the equalizer outputs into the loop at SS (r30).
+   * - D9
+     - Spare flops might be resized between creation and stitching, the
+       spare check compared only with files that the same flow wrote, and
+       the ``dont_touch`` release had to end before the tree stage's
+       repair.
+     - medium
+     - No repair runs between creation and stitching, and ``dont_touch``
+       on a flop blocks the stitching itself. The flops are freed only for
+       the tree builder's command. The check also compares with the
+       specification's pool of 366 cells and 39 flops, all RVT.
+     - ``make check-spares``, with a spare moved in the routed layout.
+   * - D10
+     - The target counted only the routed repair's buffers, which could be
+       met by moving padding into the tree stage.
+     - medium
+     - The hold buffers of both stages that remain in the routed netlist
+       may number at most the grade's 1,528.
+     - ``make check-hold-buffers``.
+   * - D11
+     - The planted faults of the 850 MHz configuration cannot make the new
+       checks fail, and nothing checks that the crossing margins survive
+       routing.
+     - medium
+     - One planted fault for each new check, and the crossing margins in
+       ``make check-clocks``.
+     - ``signoff/rcd_1g_b.toml`` faults.
+   * - D12
+     - "No SLVT cells" was not a setting, and the baseline's power was not
+       given against the 25.67 mW goal.
+     - low
+     - Section 15.7 states the threshold rule kept from the grade and the
+       baseline's 25.69 mW.
+     - Sign-off's power check (r30).
+
+The review found sound: the crossing margins, which hold the 1.1 window
+whatever the internal offset because they are measured with the block's own
+trees, the choice of padding the 32 read data registers rather than the 548
+configuration endpoints, the revision's bits 0 to 2, the spare pool of 366
+cells, the region's size against its cells, the die area and SRAM power of
+the limits, ``FIRM`` placement of the spares, and the rejection of the SRAM
+clock two levels up.

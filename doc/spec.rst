@@ -1309,3 +1309,244 @@ corrected netlist is proved equal to the 1.3 RTL by the equivalence
 checker and by sign-off, which also runs the bench on it. The correction
 is signed off with the grade's limits and the frozen table of section
 14.3, and the own checks run on the corrected layout.
+
+15. Revision B of the 1.0 GHz Grade
+===================================
+
+Release 1.4 is revision B of the 1.0 GHz grade, ``rcd_1g_b``: a new layout
+of the release 1.3 function in the grade's outline, pins, SRAM cluster and
+power grid, so that its abstract equals the grade's and it drops into the
+grade's place. It takes the correction of section 14 into the base layers,
+restores the full spare pool, and plans four things that the grade's layout
+left to the tools: where the timing loop sits, the offset between the two
+clock trees, the arrival at the SRAM clock pins and the number of hold
+buffers. The layouts of releases 1.0 to 1.3 are kept and built unchanged.
+
+The sources are those of release 1.3 with a third patch,
+``eco/rcd_1_4.patch``, which sets ``ID[7:0]`` to 4 (``0x52430E04``). Ports,
+registers, latencies and every other read are those of release 1.3. The
+layout is built in ``build/rcd_1g_b`` by the grade's stage scripts, with
+the settings of ``flow/rcd_1g_b.mk``, which starts from the grade's and
+changes only what this section plans. Each change is a setting that is off
+for the earlier layouts.
+
+15.1 Starting point
+-------------------
+
+The 1.4 sources were first laid out with the grade's settings unchanged
+(r28). The table below gives that layout beside the grade of release 1.2,
+both on OpenROAD's extraction of the routed layout. Hold buffers are the
+cells that hold repair adds, counted by the stage that added them. The
+loop's distance is from the centroid of the timing loop's registers to the
+centre of the seven ``phase_code`` pins (``make loop-distance``); it is
+46.6 um in the 850 MHz layout of release 1.0. Clock offsets are the
+differences of mean arrival at the register clock pins (``make
+clock-offset``).
+
+=================================  ==============  ==============
+Figure                             Grade, 1.2      Baseline, 1.4
+=================================  ==============  ==============
+Setup at SS after repair (ps)      +58.1           +64.3
+Hold at FF after repair (ps)       +12.1           +15.2
+Hold buffers, routed repair        359             360
+Hold buffers, tree stage           1,169           2,104
+Timing loop to pins (um)           157.8           153.8
+``axi_clk`` - ``clk``, SS (ps)     +31.8           -52.4
+``axi_clk`` - ``clk``, FF (ps)     +16.5           -23.3
+SRAM clock - ``clk``, SS (ps)      +28.1           +36.6
+SRAM clock - ``clk``, FF (ps)      +10.4           +20.7
+=================================  ==============  ==============
+
+The two layouts differ only in the revision constant, yet their
+``axi_clk`` trees land 84 ps apart at SS. The tree builder balances each
+clock on its own, and where a tree ends against the other follows from
+placement. The hold buffers follow that offset, as the next section shows.
+
+15.2 Hold buffers by class
+--------------------------
+
+Every hold buffer of the grade's layout was classed by the worst hold path
+through it at FF (``make hold-classes``). The table gives the counts and
+the cause of each class.
+
+==============================  =======  =====  =============================================
+Class                           Routed   Tree   Cause
+==============================  =======  =====  =============================================
+``clk`` to ``axi_clk``          80       6      the 32 read data registers ``u_axi.r_data``,
+                                                held to 42 ps from 17.3 ps
+``axi_clk`` to ``clk``          248      54     the configuration copies in the core
+                                                (``u_bmu.ref_copy``, ``u_eq.coef`` and
+                                                others), held to 30 ps
+SRAM write data and address     29       181    the SRAM clock pins arrive late, 28 ps after
+                                                the registers at SS
+Scan                            2        764    chain links into ``SI`` at the tree stage's
+                                                20 ps margin
+Ports                           0        164    ADC and AXI inputs into their port registers
+Total                           359      1,169
+==============================  =======  =====  =============================================
+
+The paths between the clocks are 32 endpoints from ``clk`` to ``axi_clk``
+(the read data) and 548 from ``axi_clk`` to ``clk`` (configuration), all
+register to register. In the grade their least setup slack at SS is
+236 ps, from ``axi_clk`` to ``clk``, and each picosecond that ``axi_clk``
+comes later takes one from that direction and gives one to the other, so
+an offset within about 100 ps either way leaves setup to spare and hold
+decides it. The crossing margins of 42 and 30 ps (section 13.4) keep release 1.1's window, within which the SoC may
+deliver ``axi_clk`` against ``clk`` (-29.5 to +41.6 ps). The worst hold of
+the two directions in the grade added up to 46.2 ps at FF, less than the 72
+ps that the margins need, so one direction must be padded at any offset.
+Padding the 32 read data registers takes far fewer buffers than padding the
+548 configuration endpoints, and in the grade a shift of 5 ps either way
+from its offset changed the count below the margins from 42 to 243 or 32.
+In the 1.4 baseline, with ``axi_clk`` 52 ps early, 98 configuration
+endpoints were still below 30 ps after the tree stage had added 1,102
+buffers for them. The 850 MHz layout of release 1.0, with ``axi_clk`` 45
+ps early, has 1,148 such buffers.
+
+The grade's repair after routing padded every endpoint below 8 ps at FF
+because of the late SRAM clock (section 13.5). The review of release 1.2
+listed four spare flops resized to LVT by repair; none of the 366 spare
+cells of the grade's layout differs from RVT, and the four LVT cells of its
+table by unit were cells without a spare name counted with the spares.
+
+15.3 Timing loop
+----------------
+
+The timing loop is held in a region beside the ``phase_code`` pins, which
+the floorplan script makes by query (``UNIT_REGIONS``). Its cells are the
+registers of ``u_tr`` and the logic that feeds only them or the
+``phase_code`` outputs: 883 cells of 118.0 um2 in the 1.4 netlist. The
+region spans half the core height centred on the pins, clamped to the
+core, from the west edge of the core, and is as wide as the cells need at
+a density of 0.6: 12.3 x 15.9 um, from (1.08, 16.74) to (13.42, 32.67) um.
+The region is a fence for its members. The scan flops that replace the
+loop's registers, the loop's register copies (by name) and every buffer
+whose nets join only the loop's cells or the ``phase_code`` pins join the
+region before each legalization, at placement, after the tree stage's
+repair and after the routed repair, so that no part of the loop is pushed
+outside it.
+
+The loop's input, the equalizer output ``y0`` and ``y1``, is registered at
+the slicer inputs of the loop, so the path from the equalizer's output
+registers, which stay with the equalizer and the branch metrics about
+50 um to the east, has a cycle to itself. Its other connections are
+configuration and the ``FREQ`` read, which are paths between the clocks.
+
+Every register of the loop, copies included, must lie inside the region,
+with their centroid no more than 16 um from the centre of the pins,
+against 46.6 um in release 1.0 (``make check-loop-region``). The setup
+slack of the ``phase_code`` outputs and of the path from the equalizer into
+the loop at SS is reported against the grade's.
+
+15.4 Clock offset
+-----------------
+
+``axi_clk`` is set to arrive 28 ps after ``clk`` at FF, which the same
+tree gives as about 57 ps at SS. Hold at FF decides the value. In the grade
+the worst configuration endpoint moved one for one with the offset and had
+28.9 ps at +16.5 ps, and about 200 such endpoints lay within 5 ps of it.
+At +28 ps they keep the 30 ps margin with about 10 ps to spare, which
+covers the drift between placement estimates and extraction. The 32 read
+data endpoints are then padded from about 6 ps to 42 ps by the routed
+repair, a few buffers each. Setup from ``axi_clk`` to ``clk`` loses the
+offset and keeps more than 200 ps.
+
+The built trees must come within 10 ps of +28 ps at FF and of +57 ps at
+SS, on extraction after the routed repair. ``make check-clocks`` checks
+both windows, the crossing margins and the SRAM inputs' hold at FF on the
+routed layout, so an offset that drifts after routing fails there.
+
+The tree builder takes no target between clocks. After the tree, the
+stage reads the mean arrival of each clock's registers on placement
+estimates, at FF from the early arrivals, and buffers the root net of
+``axi_clk`` one buffer at a time while more than half a buffer's delay is
+missing (``CLOCK_OFFSET``). Each added buffer then takes the size among
+the tree's buffers that comes nearest the target. A buffer adds about 16 ps
+at FF (33 ps at SS), and the sizes move the result by up to 3 ps. Only
+``axi_clk`` is buffered, and the stage stops with an error if it is
+already later than the target, so the ``clk`` tree and the timing of the
+ADC, phase code and NRZ ports stay as the tree builder makes them.
+
+The AXI registers then take their clock about 100 ps later at SS than in
+the 1.4 baseline and about 100 ps later than in release 1.1, where
+``axi_clk`` led by 44.9 ps. The port budgets count from the mean arrival,
+so sign-off sees no change, but an SoC timed with the grade's or release
+1.1's models sees later clock-to-output and a longer hold requirement at
+the AXI inputs. The Integration notes give both trees' insertion delays and
+the AXI ports' timing from the clock port for releases 1.1 and 1.2 and
+revision B.
+
+15.5 SRAM clock
+---------------
+
+The SRAM clock pins are hung one level higher in the tree than in the
+grade: on the copy of the nearest leaf's feed buffer, without a buffer of
+their own (``SRAM_CLOCK_LEVEL`` 1). In a trial layout they then arrived
+13 ps after the registers at SS on placement estimates and 16 ps on
+extraction, 3 ps at FF, all four within 1 ps of each other, against 28 to
+37 ps in the grade and the baseline. In the grade no write data or address
+input fell below 8 ps of hold at FF once the SRAM clock came 10 ps
+earlier, and an earlier SRAM clock only adds to read setup. Two levels up,
+on the feed buffer's own input, the SRAMs came 43 ps before the registers,
+but loaded that net so that some registers under it arrived up to 82 ps
+later, and that level was not taken.
+
+With the SRAM clock early, the routed repair pads only what misses hold,
+as in the 850 MHz grade (``ECO_HOLD_MARGIN`` of -0.01 ps, Tools, section
+6), and keeps the crossing margins of 42 and 30 ps. The SRAM inputs must
+keep 8 ps of hold at FF on the routed layout, which ``make check-clocks``
+checks, and the SRAMs' clock arrival and slew are reported for each SRAM.
+The tree stage keeps its 20 ps margin, which covers the difference between
+placement estimates and extraction.
+
+The routed repair may add at most 180 hold buffers, and the hold buffers
+of both stages that remain in the routed netlist may number at most the
+grade's 1,528 (``make check-hold-buffers``).
+
+15.6 Spare cells
+----------------
+
+Revision B has the grade's pool (section 13.6): 32 groups of 11 cells and
+the 14 extra cells of the descrambler and AXI groups, 366 cells with 39 scan
+flops. Earlier documents gave 394, which counted 28 other cells with the
+spares. With ``SPARE_KEEP``, the spare flops are ``dont_touch`` from the
+moment they are stitched into their chains, which follows their creation
+with no repair between, and are freed only for the tree builder's own
+command, because it refuses a ``dont_touch`` flop. The logic spares are
+``dont_touch`` from the start, as before. Once legalized at placement every
+spare cell is ``FIRM``, so no later legalization moves it; in the grade's
+layout 14 spares had moved by up to 0.76 um. A spare flop's ``QN`` output
+is a scan chain link, which hold repair may pad in shift mode like any
+other.
+
+``make check-spares`` compares the routed spares with the pool of this
+section (366 cells, 39 flops, every one RVT), with the pool that the
+settings give and with the placed layout: the same names and masters, the
+same places, inputs on their group's tie nets, clock and scan enable traced
+back to their ports, and ``QN`` reaching the next ``SI`` pin only through
+single-load buffers.
+
+15.7 Power
+----------
+
+Power at SS on the workload must be at most the grade's 25.67 mW, as a goal
+of the sign-off configuration beside the grade's limit of 28.0 mW. The
+threshold rule of section 13.2 is kept (SLVT only for paths below 15 ps of
+setup, at most 20% of the cells); in the grade and the baseline it changed
+no cell. The baseline took 25.69 mW on sign-off's power check, 0.02 mW over
+the goal, with 2,464 hold buffers. Fewer hold buffers must bring revision B
+below it.
+
+15.8 Verification
+-----------------
+
+A test of the revision read fails on the 1.3 RTL and passes on the 1.4 RTL
+in both simulators, and mutants of the changed RTL line are all caught.
+An equivalence run shows that the 1.4 and 1.3 RTL differ only in bits 0 to
+2 of the read data. The routed netlist is proved equal to the 1.4 RTL and
+passes the 1.4 bench in gate-level simulation. The sign-off configuration
+``signoff/rcd_1g_b.toml`` plants the same faults as the 850 MHz
+configuration and one more for each check of this section (spares, loop
+region, clocks and hold buffers), so that each own check is seen to fail
+on revision B's layout. The layouts of releases 1.0 to 1.3 must come out
+byte for byte as released (``make check-layout-hashes``).

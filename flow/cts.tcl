@@ -160,9 +160,10 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 # The mean arrival at one clock's registers may be set against another
-# clock's (CLOCK_OFFSET: clock, reference clock and offset in ps at SS). The
-# clock that comes too early gets buffers at its root, one at a time, and
-# the last of them takes the size that comes nearest the target.
+# clock's (CLOCK_OFFSET: clock, reference clock, corner and offset in ps).
+# Only the clock itself is buffered, at its root, one buffer at a time, so
+# the reference clock and its ports keep their tree. Both corners are
+# loaded, so SS is read from late arrivals and FF from early ones.
 set macro_masters [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   [$inst getMaster] getName
@@ -178,33 +179,40 @@ proc clock_pins {clock macros} {
   return $pins
 }
 
-proc mean_arrival {clock macros} {
+proc mean_arrival {clock macros corner} {
+  set property [expr {$corner eq "ss" ? "arrival_max_rise" : "arrival_min_rise"}]
   set pins [clock_pins $clock $macros]
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set sum [expr {$sum + [get_property $pin $property]}]
   }
   expr {[llength $pins] > 0 ? $sum / [llength $pins] : 0.0}
 }
 
 proc report_offsets {title} {
-  set clk_mean [mean_arrival clk 0]
-  set axi_mean [mean_arrival axi_clk 0]
-  set sram_mean [mean_arrival clk 1]
-  puts [format "%s: clk registers %.1f ps, axi_clk registers %.1f ps (%+.1f), SRAMs %.1f ps (%+.1f) at SS" $title \
-    $clk_mean $axi_mean [expr {$axi_mean - $clk_mean}] $sram_mean [expr {$sram_mean - $clk_mean}]]
+  foreach corner {ss ff} {
+    set clk_mean [mean_arrival clk 0 $corner]
+    set axi_mean [mean_arrival axi_clk 0 $corner]
+    set sram_mean [mean_arrival clk 1 $corner]
+    puts [format "%s: clk registers %.1f ps, axi_clk registers %.1f ps (%+.1f), SRAMs %.1f ps (%+.1f) at %s" \
+      $title $clk_mean $axi_mean [expr {$axi_mean - $clk_mean}] $sram_mean [expr {$sram_mean - $clk_mean}] \
+      [string toupper $corner]]
+  }
 }
 
-proc offset {clock reference} {
-  expr {[mean_arrival $clock 0] - [mean_arrival $reference 0]}
+proc offset {clock reference corner} {
+  expr {[mean_arrival $clock 0 $corner] - [mean_arrival $reference 0 $corner]}
 }
 
 if {[llength $::env(CLOCK_OFFSET)] > 0} {
   estimate_parasitics -placement
   report_offsets "tree"
-  lassign $::env(CLOCK_OFFSET) offset_clock reference_clock target
-  set error [expr {$target - [offset $offset_clock $reference_clock]}]
-  set early [expr {$error > 0 ? $offset_clock : $reference_clock}]
+  lassign $::env(CLOCK_OFFSET) offset_clock reference_clock corner target
+  set error [expr {$target - [offset $offset_clock $reference_clock $corner]}]
+  if {$error < -10.0} {
+    error "$offset_clock is already [expr {-$error}] ps later than the target against $reference_clock"
+  }
+  set early $offset_clock
   set port [get_property [lindex [get_property [get_clocks $early] sources] 0] full_name]
   set root [[[$block findBTerm $port] getNet] getName]
 
@@ -215,7 +223,7 @@ if {[llength $::env(CLOCK_OFFSET)] > 0} {
   set added {}
   while {$error * $sign > $threshold} {
     if {[llength $added] == 8} {
-      error "eight buffers at the root of $early leave the offset [offset $offset_clock $reference_clock] ps"
+      error "eight buffers at the root of $early leave the offset [offset $offset_clock $reference_clock $corner] ps"
     }
     set name clock_offset_[llength $added]
     insert_buffer -net [get_nets $root] -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -buffer_name $name -net_name $name
@@ -229,9 +237,9 @@ if {[llength $::env(CLOCK_OFFSET)] > 0} {
     lappend added [[[lindex $loads 0] getInst] getName]
     estimate_parasitics -placement
     set before $error
-    set error [expr {$target - [offset $offset_clock $reference_clock]}]
+    set error [expr {$target - [offset $offset_clock $reference_clock $corner]}]
     set threshold [expr {abs($before - $error) / 2.0}]
-    puts [format "buffer %s at the root of %s: offset %+.1f ps" [lindex $added end] $early [offset $offset_clock $reference_clock]]
+    puts [format "buffer %s at the root of %s: offset %+.1f ps" [lindex $added end] $early [offset $offset_clock $reference_clock $corner]]
   }
 
   # Each buffer in turn, the last first, takes the size nearest the target
@@ -240,8 +248,8 @@ if {[llength $::env(CLOCK_OFFSET)] > 0} {
     foreach cell $::env(CLOCK_OFFSET_CELLS) {
       replace_cell $name $cell
       estimate_parasitics -placement
-      set miss [expr {abs($target - [offset $offset_clock $reference_clock])}]
-      puts [format "  %s as %s: %+.1f ps" $name $cell [offset $offset_clock $reference_clock]]
+      set miss [expr {abs($target - [offset $offset_clock $reference_clock $corner])}]
+      puts [format "  %s as %s: %+.1f ps" $name $cell [offset $offset_clock $reference_clock $corner]]
       if {$best eq "" || $miss < [lindex $best 1]} {
         set best [list $cell $miss]
       }
@@ -249,7 +257,7 @@ if {[llength $::env(CLOCK_OFFSET)] > 0} {
     replace_cell $name [lindex $best 0]
     estimate_parasitics -placement
   }
-  set miss [expr {abs($target - [offset $offset_clock $reference_clock])}]
+  set miss [expr {abs($target - [offset $offset_clock $reference_clock $corner])}]
   if {$miss > 10.0} {
     error "the offset of $offset_clock to $reference_clock misses $target ps by $miss ps"
   }
@@ -295,6 +303,8 @@ source [file dirname [info script]]/vt.tcl
 vt_speed_up cts
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
+source [file dirname [info script]]/regions.tcl
+join_regions
 detailed_placement
 check_placement
 

@@ -86,6 +86,8 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 foreach {launch capture margin} $::env(ECO_CROSSING_HOLD) {
   set_clock_uncertainty -hold 8 -from [get_clocks $launch] -to [get_clocks $capture]
 }
+source [file dirname [info script]]/regions.tcl
+join_regions
 
 # Only new and resized cells are legalized. Every other cell is locked
 # where it is, so that its wires stay valid.

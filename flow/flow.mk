@@ -93,12 +93,12 @@ PDN_VARS              = MACRO_HALO
 SCAN_VARS             =
 VT_VARS               = VT_STEPS VT_TARGET VT_GAIN VT_SLVT_CAP VT_ROUNDS
 PLACE_VARS            = PLACE_DENSITY SETUP_MARGIN SCAN_CHAINS TAP_CELL CLONE_FANOUT RESET_PORTS \
-  SPARE_GROUPS SPARE_LOGIC SPARE_FLOPS SPARE_EXTRA SPARE_TIES SPARE_KEEP $(VT_VARS)
+  SPARE_GROUPS SPARE_LOGIC SPARE_FLOPS SPARE_EXTRA SPARE_TIES SPARE_KEEP UNIT_REGIONS $(VT_VARS)
 CTS_VARS              = CTS_ARGS CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN CLOCK_SLEW CLOCK_OFFSET \
   CLOCK_OFFSET_CELLS \
-  SRAM_CLOCK_LEVEL SPARE_KEEP SHIFT_SDC $(VT_VARS)
+  SRAM_CLOCK_LEVEL SPARE_KEEP UNIT_REGIONS SHIFT_SDC $(VT_VARS)
 ROUTE_VARS            = FILL_CELLS
-ECO_VARS              = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CROSSING_HOLD FILL_CELLS SHIFT_SDC $(VT_VARS)
+ECO_VARS              = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CROSSING_HOLD UNIT_REGIONS FILL_CELLS SHIFT_SDC $(VT_VARS)
 FINAL_VARS            = FILL_CELLS TAP_CELL
 
 FLOW_VARS = PNR_THREADS $(sort $(COMMON_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(SCAN_VARS) \
@@ -144,13 +144,13 @@ scan: pdn
 	$(call run_stage,3_scan,scan.tcl,$(BUILD)/2_pdn.odb $(FUNC_SDC),$(SCAN_VARS))
 
 place: scan
-	$(call run_stage,4_place,place.tcl,$(BUILD)/3_scan.odb $(FUNC_SDC) flow/clone.tcl flow/spares.tcl flow/vt.tcl,$(PLACE_VARS))
+	$(call run_stage,4_place,place.tcl,$(BUILD)/3_scan.odb $(FUNC_SDC) flow/clone.tcl flow/spares.tcl flow/vt.tcl flow/regions.tcl,$(PLACE_VARS))
 	@if [ ! -f $(BUILD)/4_place.png ] || [ $(BUILD)/4_place.png -ot $(BUILD)/4_place.def ]; then \
 	  $(call draw,$(BUILD)/4_place.def,$(BUILD)/4_place.png) > $(BUILD)/4_place_picture.log 2>&1; \
 	fi
 
 cts: place
-	$(call run_stage,5_cts,cts.tcl,$(BUILD)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/vt.tcl,$(CTS_VARS))
+	$(call run_stage,5_cts,cts.tcl,$(BUILD)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/vt.tcl flow/regions.tcl,$(CTS_VARS))
 
 route: cts
 	$(call run_stage,6_route,route.tcl,$(BUILD)/5_cts.odb $(FUNC_SDC),$(ROUTE_VARS))
@@ -175,7 +175,7 @@ eco: route
 	  echo "6_route_rcx: log in $$log"; \
 	  touch $(BUILD)/6_route_rcx.$$key.stamp; \
 	fi
-	$(call run_stage,7_eco,eco.tcl,$(BUILD)/6_route.odb $(BUILD)/6_route_rcx.spef $(FUNC_SDC) $(SHIFT_SDC) flow/vt.tcl flow/eco_timing.tcl,$(ECO_VARS))
+	$(call run_stage,7_eco,eco.tcl,$(BUILD)/6_route.odb $(BUILD)/6_route_rcx.spef $(FUNC_SDC) $(SHIFT_SDC) flow/vt.tcl flow/eco_timing.tcl flow/regions.tcl,$(ECO_VARS))
 	@if [ ! -f $(BUILD)/7_eco.spef ]; then \
 	  log=$(BUILD)/7_eco_rcx.log; \
 	  DEF_STAGE=7_eco $(FLOW_ENV) $(PNR) flow/write_def.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \

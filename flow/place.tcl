@@ -11,6 +11,10 @@ set block [ord::get_db_block]
 # Global placement
 # ----------------------------------------------------------------------------
 
+# The scan flops that replaced a unit's registers rejoin its region
+source [file dirname [info script]]/regions.tcl
+join_regions
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # The netlist at the end of global placement, before copies and chains, is
@@ -24,6 +28,7 @@ write_verilog $results/4_gpl.v
 # Copies are made from the placed loads and before stitching, so that they
 # join the chains like any other flop.
 source [file dirname [info script]]/clone.tcl
+join_regions
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -194,6 +199,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 source [file dirname [info script]]/vt.tcl
 vt_speed_up place
+join_regions
 detailed_placement
 check_placement
 

@@ -3,13 +3,64 @@
 # ============================================================================
 #
 # Read after flow.mk when GRADE=1g_b. Revision B runs the grade's stage
-# scripts with the grade's settings, and changes only those below.
+# scripts with the grade's settings, and changes only those below
+# (Specification, section 15).
 
 include flow/rcd_1g.mk
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The timing loop beside the phase code pins: its registers and the logic
+# that feeds only them or the pins, at 60% density
+UNIT_REGIONS = timing_loop u_tr.* phase_code 0.6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Spares fixed where legalized, and spare flops dont_touch except while the
+# tree is built
+SPARE_KEEP = 1
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# axi_clk 28 ps after clk at FF (about 57 ps at SS), so that the 548 paths
+# from axi_clk keep their 30 ps of hold with room, and only the 32 read data
+# registers are padded to 42 ps. Only axi_clk is buffered.
+CLOCK_OFFSET = axi_clk clk ff 28
+
+# SRAM clock pins on the copy of their leaf's feed buffer, about 15 ps after
+# the registers at SS instead of 37 ps
+SRAM_CLOCK_LEVEL = 1
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+
+# With the SRAM clock early only endpoints that miss hold are padded. The
+# paths between the clocks keep the grade's margins.
+ECO_HOLD_MARGIN = -0.01
 
 # ----------------------------------------------------------------------------
 # Checks and records
 # ----------------------------------------------------------------------------
 
+# Targets of the plan, for the own checks
+CLOCK_OFFSET_WINDOW     = ss 47 67 ff 18 38
+SRAM_HOLD_MARGIN        = 8
+LOOP_DISTANCE_MAX       = 16
+SPARE_POOL              = 366 39
+HOLD_BUFFERS_ROUTED_MAX = 180
+HOLD_BUFFERS_TOTAL_MAX  = 1528
+
+# The four-state reset run reads the cases of the release 1.4 copy, which
+# expect its revision
+XCHECK_CASES   = +cases=build/rcd_14/src/tests/cases
+
+POWER_LIMITS   = signoff/rcd_1g.limits.toml
 SIGNOFF_OUT    = build/signoff/rcd_1g_b
 LAYOUT_PICTURE = doc/rcd_1g_b_layout.png
