@@ -233,6 +233,8 @@ release:
 	$(MAKE) --no-print-directory revb-hold-classes || status=1; \
 	$(MAKE) --no-print-directory revb-clock-offset OFFSET_STAGE=7_eco || status=1; \
 	$(MAKE) --no-print-directory revb-loop-distance || status=1; \
+	$(MAKE) --no-print-directory revb-port-timing || status=1; \
+	$(MAKE) --no-print-directory grade-port-timing || status=1; \
 	$(MAKE) --no-print-directory check-layout-hashes || status=1; \
 	if [ $$status -eq 0 ]; then echo "release: every step passed"; else echo "release: FAIL"; fi; \
 	exit $$status

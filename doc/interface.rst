@@ -130,7 +130,9 @@ Offset     Register             Access  Fields                                  
 =========  ===================  ======  ===================================================  ==============
 ``0x000``  ``ID``               RO      ``[31:16]`` 0x5243, ``[15:8]`` EQ_TAPS,              ``0x52430E02``,
                                         ``[7:0]`` revision (see below)                       ``0x52430E03``
-                                                                                             in release 1.3
+                                                                                             in release 1.3,
+                                                                                             ``0x52430E04``
+                                                                                             in release 1.4
 ``0x004``  ``CTRL``             RW      ``[0]`` restart (write 1, reads 0),                  ``0x00000000``
                                         ``[1]`` loop_enable,
                                         ``[2]`` clear_status (write 1, reads 0)
@@ -169,13 +171,16 @@ grade, the bit reads as zero.
 
 ``ID[7:0]`` is the revision of the register map. The table below gives its
 value in each release, so that firmware can tell whether ``sync_found`` is
-there.
+there. Release 1.4 is revision B of the 1.0 GHz grade, a new layout of the
+release 1.3 function (specification, section 15), and its registers are
+those of release 1.3.
 
 ============================================  ========  ==============
 Release                                       Revision  ``STATUS[2]``
 ============================================  ========  ==============
 1.0 and 1.1 (850 MHz), 1.2 (1.0 GHz grade)    2         reads zero
 1.3 (1.0 GHz grade, corrected)                3         ``sync_found``
+1.4 (1.0 GHz grade, revision B)               4         ``sync_found``
 ============================================  ========  ==============
 
 5. Requests That Meet

@@ -45,3 +45,31 @@ vt-units:
 	@mkdir -p $(RECORD_DIR)
 	python3 scripts/vt_units.py --netlist $(BUILD)/final/rcd.v --models $(CELL_MODELS) --sram $(SRAM_MODEL) \
 	  --out $(RECORD_DIR)/vt_units.rst
+
+# ----------------------------------------------------------------------------
+# Port timing of the models
+# ----------------------------------------------------------------------------
+
+.PHONY: port-timing
+
+# Setup and hold from the clock's edge at its port, and clock-to-output, of
+# each interface in the block's models. Each interface takes a timer
+# session of its own at each corner, because this timer crashed on a
+# second set of port delays in one session.
+PORT_INTERFACES = adc rst_n phase_code nrz axi_in axi_rst_n axi_out scan_in scan_out
+
+port-timing:
+	@mkdir -p $(RECORD_DIR)
+	@for corner in ss ff; do \
+	  [ -f $(VIEWS_DIR)/rcd_$$corner.lib ] || { echo "port-timing: no model $(VIEWS_DIR)/rcd_$$corner.lib"; exit 1; }; \
+	  table=$(RECORD_DIR)/port_timing_$$corner.tsv; rm -f $$table; \
+	  for interface in $(PORT_INTERFACES); do \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEW_CORNER=$$corner PORT_INTERFACE=$$interface PORT_TABLE=$$table \
+	      sta -no_init -no_splash -exit scripts/port_timing.tcl > $(RECORD_DIR)/port_timing_$${corner}_$$interface.log 2>&1 \
+	      || { tail -n 5 $(RECORD_DIR)/port_timing_$${corner}_$$interface.log; echo "port-timing: $$interface at $$corner failed"; exit 1; }; \
+	  done; \
+	  [ $$(wc -l < $$table) -eq $(words $(PORT_INTERFACES)) ] || { echo "port-timing: $$table lacks an interface"; exit 1; }; \
+	done
+	@paste $(RECORD_DIR)/port_timing_ss.tsv $(RECORD_DIR)/port_timing_ff.tsv | \
+	  awk -F'\t' '{ printf "%-12s %-16s SS %7.1f %7.1f   FF %7.1f %7.1f\n", $$2, $$3, $$4, $$5, $$10, $$11 }' \
+	  | tee $(RECORD_DIR)/port_timing.txt
