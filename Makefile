@@ -226,7 +226,6 @@ release:
 	$(MAKE) --no-print-directory revb-compare-views || status=1; \
 	$(MAKE) --no-print-directory revb-check-views-sdc || status=1; \
 	$(MAKE) --no-print-directory revb-compare-lef || status=1; \
-	$(MAKE) --no-print-directory revb-check-spares || status=1; \
 	$(MAKE) --no-print-directory revb-timing-excerpt || status=1; \
 	$(MAKE) --no-print-directory revb-vt-units || status=1; \
 	$(MAKE) --no-print-directory revb-power-table || status=1; \

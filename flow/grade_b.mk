@@ -28,13 +28,14 @@ revb-src:
 	  --sdc constraints/rcd_1g_func.sdc --sdc constraints/rcd_shift.sdc --out $(REVB_DESIGN).new
 	@if cmp -s $(REVB_DESIGN).new $(REVB_DESIGN); then rm $(REVB_DESIGN).new; else mv $(REVB_DESIGN).new $(REVB_DESIGN); fi
 
-# Layout, views, the whole sign-off and the own checks on the same layout.
-# Both run even when the first fails.
+# Layout, views, the whole sign-off and the own checks on the same layout,
+# with the plan's checks of revision B. All run even when one fails.
 revb-signoff: revb-src
 	@status=0; \
 	$(MAKE) --no-print-directory GRADE=1g_b final views || exit 1; \
 	signoff run signoff/rcd_1g_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory GRADE=1g_b checks check-floorplan SCAN_NETLIST=$(REVB_BUILD)/final/rcd.v || status=1; \
+	$(MAKE) --no-print-directory GRADE=1g_b check-clocks check-loop-region check-spares check-hold-buffers || status=1; \
 	exit $$status
 
 # Revision B must drop into the place of the grade on the SoC floorplan

@@ -13,6 +13,7 @@ BUFFER = re.compile(r"^(BUF|HB)")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 TIE_PINS = {"high": "H", "low": "L"}
+FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 # Spare flops take the root clock of their region's registers
 CLOCK_PORTS = {"axi": "axi_clk"}
@@ -231,6 +232,25 @@ def check_places(spares, placed, units, differences):
                                f"to ({x1 / units:.3f}, {y1 / units:.3f}) {orient1}")
 
 
+def check_pool(plan, pool, differences):
+    """The settings give the specification's pool of cells and flops."""
+    words = pool.split()
+    if len(words) != 2 or not all(word.isdigit() for word in words):
+        raise ValueError(f"the pool '{pool}' is not 'CELLS FLOPS' (SPARE_POOL)")
+    cells, flops = (int(word) for word in words)
+    planned_flops = sum(1 for _, _, role in plan.values() if role == "flop")
+    if len(plan) != cells or planned_flops != flops:
+        differences.append(f"pool: the settings plan {len(plan)} cells and {planned_flops} flops, "
+                           f"the pool has {cells} and {flops}")
+
+
+def check_flavour(spares, flavour, differences):
+    for name in sorted(spares):
+        found = FLAVOUR.search(spares[name]["master"])
+        if found is None or found.group(1) != flavour:
+            differences.append(f"{name}: {spares[name]['master']}, not of the {flavour} flavour")
+
+
 def tie_net(routed, prefix, level):
     return routed["pin_nets"].get((f"{prefix}_tie_{level}", TIE_PINS[level]))
 
@@ -316,10 +336,14 @@ def main():
     parser.add_argument("--flops", default="")
     parser.add_argument("--extra", default="")
     parser.add_argument("--ties", required=True)
+    parser.add_argument("--pool", required=True, help="cells and flops of the pool, ties included")
+    parser.add_argument("--flavour", required=True, help="threshold flavour of every spare (R, L or SL)")
     args = parser.parse_args()
 
+    differences = []
     try:
         plan = planned_spares(args)
+        check_pool(plan, args.pool, differences)
         cells = read_lefs(args.lef)
         routed = read_def(args.routed, with_nets=True)
         placed = read_def(args.placed, with_nets=False)
@@ -330,14 +354,14 @@ def main():
         print("spares: FAIL, the settings plan no spare cell")
         return 1
 
-    differences = []
     spares = check_plan(plan, routed, differences)
+    check_flavour(spares, args.flavour, differences)
     check_places(spares, placed, routed["units"], differences)
     links = check_pins(plan, spares, routed, cells, differences)
 
     flops = sum(1 for _, _, role in plan.values() if role == "flop")
     groups = sum(int(count) for _, count in pairs(args.groups, 2))
-    differing = {line.split(":")[0] for line in differences}
+    differing = {line.split(":")[0] for line in differences} - {"pool"}
     as_planned = len(set(spares) & set(plan) - differing)
     for line in differences:
         print(f"spares: {line}")
@@ -346,8 +370,8 @@ def main():
               f"{len(differing)} spares differ ({len(differences)} differences)")
         return 1
     chain = ", ".join(f"{count} through {buffers}" for buffers, count in sorted(links.items()))
-    print(f"spares: {len(plan)} of {len(plan)} as planned in {groups} groups, {flops} flops "
-          f"(QN to the next scan link through hold buffers: {chain})")
+    print(f"spares: {len(plan)} of {len(plan)} as planned in {groups} groups, {flops} flops, as in the pool, "
+          f"all {args.flavour} (QN to the next scan link through hold buffers: {chain})")
     return 0
 
 

@@ -13,7 +13,7 @@ class OffsetError(Exception):
 
 
 def read_corner(path):
-    corner = {"sinks": [], "paths": [], "worst": {}}
+    corner = {"sinks": [], "paths": [], "worst": {}, "slews": {}}
     with open(path) as table:
         rows = [line.rstrip("\n").split("\t") for line in table]
     if not rows or rows[-1] != ["end"]:
@@ -21,6 +21,8 @@ def read_corner(path):
     for row in rows:
         if row[0] == "worst":
             corner["worst"][row[1]] = float(row[2])
+        elif row[0] == "slew":
+            corner["slews"][row[1]] = float(row[2])
         elif row[0] == "sink":
             kind, clock, pin, arrival = row[1:]
             corner["sinks"].append((kind, clock, pin, float(arrival)))
@@ -177,6 +179,93 @@ def sram_lines(corners, margin):
     return lines
 
 
+# ----------------------------------------------------------------------------
+# Check against the plan
+# ----------------------------------------------------------------------------
+
+def read_window(text):
+    words = text.split()
+    if not words:
+        raise OffsetError("no offset window is set (CLOCK_OFFSET_WINDOW: ss LOW HIGH ff LOW HIGH, ps)")
+    if len(words) != 6 or sorted(words[0::3]) != ["ff", "ss"]:
+        raise OffsetError(f"offset window '{text}' is not 'ss LOW HIGH ff LOW HIGH'")
+    window = {}
+    for index in range(0, 6, 3):
+        try:
+            low, high = float(words[index + 1]), float(words[index + 2])
+        except ValueError:
+            raise OffsetError(f"offset window '{text}' is not 'ss LOW HIGH ff LOW HIGH'")
+        if low > high:
+            raise OffsetError(f"offset window at {words[index]} runs from {low:g} down to {high:g}")
+        window[words[index].upper()] = (low, high)
+    return window
+
+
+def mean_arrival(corner, kind, clock=None):
+    arrivals = [sink[3] for sink in corner["sinks"] if sink[0] == kind and (clock is None or sink[1] == clock)]
+    if not arrivals:
+        raise OffsetError(f"no {kind} clock pin" + (f" of {clock}" if clock else ""))
+    return statistics.mean(arrivals)
+
+
+def check_lines(corners, reference, shifted, margins, sram_margin, window):
+    misses = []
+
+    rows = []
+    for name, corner in corners.items():
+        offset = mean_arrival(corner, "register", shifted) - mean_arrival(corner, "register", reference)
+        low, high = window[name]
+        inside = low <= offset <= high
+        rows.append([name, f"{offset:+.2f}", f"{low:g} to {high:g}", "yes" if inside else "no"])
+        if not inside:
+            misses.append(f"{shifted} - {reference} is {offset:+.2f} ps at {name}, outside {low:g} to {high:g} ps")
+    lines = ["Offset of the mean register clock arrival (ps)", ""]
+    lines += text_table(["Corner", f"{shifted} - {reference}", "Window", "Inside"], rows)
+
+    rows = []
+    ss, ff = corners["SS"], corners["FF"]
+    pins = sorted(sink[2] for sink in ss["sinks"] if sink[0] == "sram")
+    if pins != sorted(sink[2] for sink in ff["sinks"] if sink[0] == "sram"):
+        raise OffsetError("the corners list different SRAM clock pins")
+    for pin in pins:
+        row = [pin.rsplit("/", 1)[0]]
+        for name, corner in corners.items():
+            sink = next(sink for sink in corner["sinks"] if sink[2] == pin)
+            if pin not in corner["slews"]:
+                raise OffsetError(f"no slew of {pin} at {name}")
+            row += [figure(sink[3]), f"{sink[3] - mean_arrival(corner, 'register', sink[1]):+.1f}",
+                    figure(corner["slews"][pin])]
+        rows.append(row)
+    lines += ["", "SRAM clock pins (arrival, offset from the mean of their clock's registers and slew, ps)", ""]
+    lines += text_table(["SRAM", "Arrival SS", "Offset SS", "Slew SS", "Arrival FF", "Offset FF", "Slew FF"], rows)
+
+    rows = []
+    for launch, capture, margin in margins:
+        holds = paths(ff, "crossing", "hold", launch, capture)
+        if not holds:
+            raise OffsetError(f"no crossing endpoint from {launch} to {capture}")
+        least = min(holds, key=lambda path: path["slack"])
+        below = [path for path in holds if path["slack"] < margin]
+        rows.append([f"{launch} -> {capture}", str(len(holds)), f"{least['slack']:.1f}", f"{margin:g}",
+                     str(len(below)), least["end"]])
+        if below:
+            misses.append(f"{len(below)} of {len(holds)} endpoints from {launch} to {capture} below {margin:g} ps "
+                          f"of hold at FF, least {least['slack']:.1f} ps at {least['end']}")
+    writes = paths(ff, "write", "hold")
+    if not writes:
+        raise OffsetError("no hold path into the SRAM inputs")
+    least = min(writes, key=lambda path: path["slack"])
+    below = [path for path in writes if path["slack"] < sram_margin]
+    rows.append(["SRAM inputs", str(len(writes)), f"{least['slack']:.1f}", f"{sram_margin:g}", str(len(below)),
+                 least["end"]])
+    if below:
+        misses.append(f"{len(below)} of {len(writes)} SRAM inputs below {sram_margin:g} ps of hold at FF, "
+                      f"least {least['slack']:.1f} ps at {least['end']}")
+    lines += ["", "Hold at FF (ps, one path for each endpoint)", ""]
+    lines += text_table(["Paths", "Endpoints", "Least", "Margin", "Below", "Least at"], rows)
+    return lines, misses
+
+
 def hold_rows(corner):
     rows = []
     for path in paths(corner, "crossing", "hold") + paths(corner, "write", "hold"):
@@ -185,7 +274,7 @@ def hold_rows(corner):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Clock offsets and shift tables")
+    parser = argparse.ArgumentParser(description="Clock offsets and shift tables, or a check of the offsets and hold")
     parser.add_argument("--ss", required=True, help="raw table of the slow corner")
     parser.add_argument("--ff", required=True, help="raw table of the fast corner")
     parser.add_argument("--clocks", nargs=2, required=True, metavar=("REFERENCE", "SHIFTED"))
@@ -193,34 +282,50 @@ def main():
     parser.add_argument("--sram-margin", type=float, required=True)
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--holds", required=True, help="sorted hold slacks at FF")
+    parser.add_argument("--holds", help="sorted hold slacks at FF")
+    parser.add_argument("--window", help="offset window 'ss LOW HIGH ff LOW HIGH' (ps): check the offsets and "
+                                         "hold in place of the tables")
     args = parser.parse_args()
+    checking = args.window is not None
+    if not checking and args.holds is None:
+        parser.error("--holds is needed without --window")
 
     try:
+        window = read_window(args.window) if checking else None
         corners = {"SS": read_corner(args.ss), "FF": read_corner(args.ff)}
         reference, shifted = args.clocks
         words = args.margins.split()
+        if not words or len(words) % 3:
+            raise OffsetError(f"margins '{args.margins}' are not launch, capture and margin, twice")
         margins = [(words[index], words[index + 1], float(words[index + 2])) for index in range(0, len(words), 3)]
         if sorted((launch, capture) for launch, capture, _ in margins) != sorted([(reference, shifted), (shifted, reference)]):
             raise OffsetError(f"margins must give {reference} -> {shifted} and {shifted} -> {reference}")
         margins.sort(key=lambda margin: margin[0] != reference)
 
-        shifted_means = [statistics.mean(sink[3] for sink in corners[name]["sinks"]
-                                         if sink[0] == "register" and sink[1] == shifted) for name in ("SS", "FF")]
         lines = [args.title, ""]
-        lines += arrival_lines(corners, reference, shifted) + [""]
-        lines += crossing_lines(corners, margins, shifted_means[0] / shifted_means[1]) + [""]
-        lines += sram_lines(corners, args.sram_margin)
-    except (OffsetError, statistics.StatisticsError) as error:
-        sys.exit(f"clock-offset: {error}")
+        if checking:
+            found, misses = check_lines(corners, reference, shifted, margins, args.sram_margin, window)
+            lines += found + [""] + [f"check-clocks: {miss}" for miss in misses]
+            lines.append(f"check-clocks: FAIL, {len(misses)} of the clock targets missed" if misses else
+                         "check-clocks: pass, offsets inside their windows and hold above the margins")
+        else:
+            shifted_means = [mean_arrival(corners[name], "register", shifted) for name in ("SS", "FF")]
+            lines += arrival_lines(corners, reference, shifted) + [""]
+            lines += crossing_lines(corners, margins, shifted_means[0] / shifted_means[1]) + [""]
+            lines += sram_lines(corners, args.sram_margin)
+    except (OffsetError, ValueError, statistics.StatisticsError) as error:
+        sys.exit(f"{'check-clocks' if checking else 'clock-offset'}: {error}")
 
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if checking:
+        sys.exit(1 if misses else 0)
+
     with open(args.holds, "w") as out:
         out.write("kind\tlaunch\tcapture\thold_ff_ps\tendpoint\tstartpoint\n")
         for row in hold_rows(corners["FF"]):
             out.write(f"{row[0]}\t{row[1]}\t{row[2]}\t{row[3]:.3f}\t{row[4]}\t{row[5]}\n")
-    print("\n".join(lines))
 
 
 if __name__ == "__main__":

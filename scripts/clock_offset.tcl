@@ -34,7 +34,7 @@ emit worst hold [format %.3f [worst_slack -min]]
 # ----------------------------------------------------------------------------
 
 # The arrival is the mean of the early and late rising arrival, as in the
-# sign-off's clock figures.
+# sign-off's clock figures. SRAM clock pins also give their late rising slew.
 set sram_clock_pins {}
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
@@ -46,6 +46,7 @@ foreach pin [all_registers -clock_pins] {
   if {[memory $pin]} {
     set kind sram
     lappend sram_clock_pins $pin
+    emit slew [get_full_name $pin] [format %.3f [get_property $pin slew_max_rise]]
   }
   set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
   emit sink $kind [get_full_name $clocks] [get_full_name $pin] [format %.3f $arrival]

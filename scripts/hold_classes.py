@@ -15,6 +15,9 @@ SCAN_PINS = {"SI", "SE"}
 ADDED = re.compile(r"^eco: added (\S+) (\S+)$")
 RESIZED = re.compile(r"^eco: resized (\S+) (\S+) to (\S+)$")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+SUMMARY = re.compile(r"^eco: (\d+) cells added, (\d+) resized, (\d+) removed")
+INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 
 
 class HoldError(Exception):
@@ -64,6 +67,53 @@ def read_log(path):
 
 
 # ----------------------------------------------------------------------------
+# Count against the plan
+# ----------------------------------------------------------------------------
+
+def read_netlist(path):
+    instances = {}
+    with open(path) as netlist:
+        for line in netlist:
+            found = INSTANCE.match(line)
+            if found and found.group(1) not in KEYWORDS:
+                instances[found.group(2)] = found.group(1)
+    if not instances:
+        raise HoldError(f"{path}: no cell instance")
+    return instances
+
+
+def check_counts(args):
+    instances = read_netlist(args.netlist)
+    added, _ = read_log(args.log)
+    with open(args.log) as log:
+        summaries = [SUMMARY.match(line.strip()) for line in log if SUMMARY.match(line.strip())]
+    if len(summaries) != 1:
+        raise HoldError(f"{args.log}: {len(summaries)} summary lines of the routed repair, expected one")
+    if int(summaries[0].group(1)) != len(added):
+        raise HoldError(f"{args.log}: the summary gives {summaries[0].group(1)} cells added, {len(added)} are listed")
+
+    buffers = {name for name in instances if name.startswith("hold")}
+    routed = {name for name in buffers if name in added}
+    gone = sorted(name for name in added if name.startswith("hold") and name not in instances)
+    tree = buffers - routed
+    lines = [args.title, "",
+             f"Hold buffers in {args.netlist}: {len(routed)} from the routed repair (at most {args.routed_max}), "
+             f"{len(tree)} from the tree stage, {len(buffers)} in all (at most {args.total_max})",
+             f"The routed repair's log names {sum(1 for name in added if name.startswith('hold'))} hold buffers, "
+             f"{len(gone)} of them no longer in the netlist", ""]
+    misses = []
+    if len(routed) > args.routed_max:
+        misses.append(f"{len(routed)} hold buffers from the routed repair, more than {args.routed_max}")
+    if len(buffers) > args.total_max:
+        misses.append(f"{len(buffers)} hold buffers from the tree stage and the routed repair, more than "
+                      f"{args.total_max}")
+    lines += [f"check-hold-buffers: {miss}" for miss in misses]
+    lines.append(f"check-hold-buffers: FAIL, {len(misses)} of the hold buffer targets missed" if misses else
+                 "check-hold-buffers: pass, both counts within their bounds")
+    return lines, bool(misses)
+
+
+# ----------------------------------------------------------------------------
 # Classes
 # ----------------------------------------------------------------------------
 
@@ -88,16 +138,33 @@ def classify(path, scan_ports, pairs):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold buffers by class")
-    parser.add_argument("--table", required=True, help="raw table of the timer session")
+    parser = argparse.ArgumentParser(description="Hold buffers by class, or their count against bounds")
     parser.add_argument("--log", required=True, help="log of the routed repair")
-    parser.add_argument("--clocks", nargs=2, required=True, metavar=("REFERENCE", "OTHER"))
-    parser.add_argument("--scan-ports", required=True, help="port name patterns of the scan interface")
-    parser.add_argument("--spare-flavour", required=True, help="planned flavour of the spare cells (R, L or SL)")
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--tsv", required=True)
+    parser.add_argument("--table", help="raw table of the timer session")
+    parser.add_argument("--clocks", nargs=2, metavar=("REFERENCE", "OTHER"))
+    parser.add_argument("--scan-ports", help="port name patterns of the scan interface")
+    parser.add_argument("--spare-flavour", help="planned flavour of the spare cells (R, L or SL)")
+    parser.add_argument("--tsv")
+    parser.add_argument("--netlist", help="routed netlist: count its hold buffers in place of the classes")
+    parser.add_argument("--routed-max", type=int, help="with --netlist, bound of the routed repair's buffers")
+    parser.add_argument("--total-max", type=int, help="with --netlist, bound of all hold buffers")
     args = parser.parse_args()
+
+    if args.netlist:
+        if args.routed_max is None or args.total_max is None:
+            parser.error("--netlist needs --routed-max and --total-max")
+        try:
+            lines, missed = check_counts(args)
+        except (HoldError, OSError) as error:
+            sys.exit(f"check-hold-buffers: {error}")
+        with open(args.out, "w") as out:
+            out.write("\n".join(lines) + "\n")
+        print("\n".join(lines))
+        sys.exit(1 if missed else 0)
+    if None in (args.table, args.clocks, args.scan_ports, args.spare_flavour, args.tsv):
+        parser.error("--table, --clocks, --scan-ports, --spare-flavour and --tsv are needed without --netlist")
 
     try:
         buffers, spares, worst = read_table(args.table)

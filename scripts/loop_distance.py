@@ -14,6 +14,8 @@ RECT = re.compile(r"\+\s*LAYER\s+\S+\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+
 PLACEMENT = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+REGISTER = re.compile(r"^(ASYNC_DFF|DFF|SDF)")
+BOX = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 NOT_LOGIC = ("spare_", "clkbuf", "clkload", "cts", "sram_clock")
 UNITS = ["u_adc_in", "u_eq", "u_tr", "u_bmu", "u_acs", "u_pm", "u_descr", "u_axi", "u_csr"]
 
@@ -69,7 +71,7 @@ def sections(path):
                 continue
             if words[0] == "UNITS":
                 units = float(words[3])
-            elif words[0] in ("COMPONENTS", "PINS", "NETS") and current is None:
+            elif words[0] in ("COMPONENTS", "PINS", "NETS", "REGIONS") and current is None:
                 current = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] == current:
                 current = None
@@ -109,7 +111,8 @@ def read_def(path, sizes):
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        cells[plain(name)] = (master, int(x) / units + width / 2, int(y) / units + height / 2)
+        left, bottom = int(x) / units, int(y) / units
+        cells[plain(name)] = (master, left + width / 2, bottom + height / 2, (left, bottom, left + width, bottom + height))
 
     pins = {}
     for statement in statements(found["PINS"]):
@@ -126,7 +129,15 @@ def read_def(path, sizes):
     for statement in statements(found["NETS"]):
         head = statement.split("+", 1)[0]
         nets.append([(plain(inst), pin) for inst, pin in CONNECTION.findall(head)])
-    return cells, pins, nets
+
+    regions = {}
+    for statement in statements(found["REGIONS"]):
+        name = PIN.match(statement)
+        boxes = BOX.findall(statement.split("+", 1)[0])
+        if not (name and boxes):
+            raise DistanceError(f"{path}: region line '{statement}' not read")
+        regions[name.group(1)] = [tuple(int(value) / units for value in box) for box in boxes]
+    return cells, pins, nets, regions
 
 
 # ----------------------------------------------------------------------------
@@ -146,7 +157,7 @@ def attribute(cells, nets, outputs):
             loads[driver].extend(sinks)
 
     owner = {}
-    for name, (master, _, _) in cells.items():
+    for name, (master, *_) in cells.items():
         if PHYSICAL.match(master) or name.startswith(NOT_LOGIC) or unit_of(name):
             continue
         found = collections.Counter()
@@ -173,6 +184,51 @@ def centroid(points):
     return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
 
 
+def inside(box, rects):
+    return any(box[0] >= rect[0] and box[1] >= rect[1] and box[2] <= rect[2] and box[3] <= rect[3]
+               for rect in rects)
+
+
+def check_region(args, cells, regions, phase_centre):
+    if not args.region:
+        raise DistanceError("no region is named (the first entry of UNIT_REGIONS)")
+    if args.max_distance is None:
+        raise DistanceError("no distance bound is set (LOOP_DISTANCE_MAX)")
+    if args.region not in regions:
+        raise DistanceError(f"{args.definition}: no region {args.region} in {', '.join(sorted(regions)) or 'REGIONS'}")
+    rects = regions[args.region]
+    registers = {name: cell for name, cell in cells.items()
+                 if unit_of(name) == args.unit and REGISTER.match(cell[0])}
+    if not registers:
+        raise DistanceError(f"{args.definition}: no register of {args.unit}")
+    outside = sorted(name for name, cell in registers.items() if not inside(cell[3], rects))
+    copies = sum(1 for name in registers if "_clone" in name)
+    centre = centroid([(x, y) for _, x, y, _ in registers.values()])
+    distance = math.dist(centre, phase_centre)
+
+    lines = [args.definition, "",
+             "Region " + args.region + ": " + ", ".join(f"({rect[0]:.2f}, {rect[1]:.2f}) to ({rect[2]:.2f}, "
+                                                        f"{rect[3]:.2f}) um" for rect in rects),
+             f"Registers of {args.unit}: {len(registers)}, {copies} of them copies, "
+             f"{len(registers) - len(outside)} inside the region, {len(outside)} outside",
+             f"Register centroid ({centre[0]:.1f}, {centre[1]:.1f}) um, phase code pins ({phase_centre[0]:.1f}, "
+             f"{phase_centre[1]:.1f}) um, {distance:.1f} um apart (at most {args.max_distance:g} um)", ""]
+    misses = []
+    for name in outside[:10]:
+        _, x, y, _ = registers[name]
+        lines.append(f"check-loop-region: {name} at ({x:.2f}, {y:.2f}) um is outside the region {args.region}")
+    if outside:
+        misses.append(f"{len(outside)} of {len(registers)} registers outside the region {args.region}")
+    if distance > args.max_distance:
+        misses.append(f"register centroid {distance:.1f} um from the phase code pins, more than "
+                      f"{args.max_distance:g} um")
+    lines += [f"check-loop-region: {miss}" for miss in misses]
+    lines.append(f"check-loop-region: FAIL, {len(misses)} of the loop targets missed" if misses else
+                 f"check-loop-region: pass, {len(registers)} registers inside {args.region}, {distance:.1f} um "
+                 "from the pins")
+    return lines, bool(misses)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Distance of the timing loop from the phase code pins")
     parser.add_argument("--def", dest="definition", required=True)
@@ -182,15 +238,26 @@ def main():
     parser.add_argument("--outputs", default="u_eq.y0[ u_eq.y1[",
                         help="name prefixes of the equalizer output registers")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--region", help="check that every register of the loop lies in this region")
+    parser.add_argument("--max-distance", type=float, help="with --region, bound of the register centroid's "
+                                                           "distance from the pins (um)")
     args = parser.parse_args()
+    checking = args.region is not None
 
     try:
         sizes, outputs = read_lefs(args.lef)
-        cells, pins, nets = read_def(args.definition, sizes)
+        cells, pins, nets, regions = read_def(args.definition, sizes)
 
         phase = [point for name, point in pins.items() if name.startswith(args.pins)]
         if not phase:
             raise DistanceError(f"{args.definition}: no port starts with {args.pins}")
+
+        if checking:
+            lines, missed = check_region(args, cells, regions, centroid(phase))
+            with open(args.out, "w") as out:
+                out.write("\n".join(lines) + "\n")
+            print("\n".join(lines))
+            sys.exit(1 if missed else 0)
 
         # Copies of the loop's registers keep its name and are placed among
         # its own loads, so they count with it.
@@ -209,14 +276,14 @@ def main():
 
         owner = attribute(cells, nets, outputs)
         logic = {name: cells[name] for name, unit in owner.items() if unit == args.unit}
-    except (DistanceError, OSError) as error:
-        sys.exit(f"loop-distance: {error}")
+    except (DistanceError, OSError, ValueError) as error:
+        sys.exit(f"{'check-loop-region' if checking else 'loop-distance'}: {error}")
 
     phase_centre = centroid(phase)
     rows = []
 
     def add(label, group):
-        centre = centroid([(x, y) for _, x, y in group.values()])
+        centre = centroid([(x, y) for _, x, y, _ in group.values()])
         distance = math.dist(centre, phase_centre)
         manhattan = abs(centre[0] - phase_centre[0]) + abs(centre[1] - phase_centre[1])
         rows.append([label, str(len(group)), f"{centre[0]:.1f}", f"{centre[1]:.1f}", f"{distance:.1f}",

@@ -184,3 +184,34 @@ needs   = ["build/rcd_1g_b/synth/rcd.v", "build/rcd_1g_b/1_floorplan.odb", "buil
 patch   = "tests/faults/scan_chains.patch"
 command = "make revb-check-floorplan PNR_THREADS=4"
 says    = "chain 7 branches or ends after 0 flops"
+
+# Checks of the layout plan of revision B, each fault on a built file that
+# its check reads
+
+[[fault]]
+name    = "spare_moved"
+needs   = ["build/rcd_1g_b/4_place.def", "build/rcd_1g_b/final/rcd.def"]
+build   = "make -s -f Makefile -f tests/faults/faults.mk move-spare GRADE=1g_b"
+command = "make revb-check-spares"
+says    = "moved from"
+
+[[fault]]
+name    = "loop_register_outside"
+needs   = ["build/rcd_1g_b/final/rcd.def"]
+build   = "make -s -f Makefile -f tests/faults/faults.mk move-loop-register GRADE=1g_b"
+command = "make revb-check-loop-region"
+says    = "outside the region timing_loop"
+
+[[fault]]
+name    = "offset_buffer_removed"
+needs   = ["build/rcd_1g_b/7_eco.odb", "build/rcd_1g_b/7_eco.spef"]
+build   = "make -s -f Makefile -f tests/faults/faults.mk remove-offset-buffer GRADE=1g_b PNR_THREADS=4"
+command = "make revb-check-clocks"
+says    = "ps at SS, outside"
+
+[[fault]]
+name    = "hold_buffers_doubled"
+needs   = ["build/rcd_1g_b/final/rcd.v"]
+build   = "make -s -f Makefile -f tests/faults/faults.mk double-hold-buffers GRADE=1g_b"
+command = "make revb-check-hold-buffers"
+says    = "hold buffers from the tree stage and the routed repair, more than"

@@ -22,3 +22,17 @@ slvt-swap:
 
 move-macros:
 	python3 tests/faults/move_macros.py $(FLOORPLAN_DEF)
+
+.PHONY: move-spare move-loop-register remove-offset-buffer double-hold-buffers
+
+move-spare:
+	python3 tests/faults/move_cell.py $(SPARES_DEF) '^spare_' '' 0.216
+
+move-loop-register:
+	python3 tests/faults/move_cell.py $(LOOP_DEF) '^u_tr\.' '^SDF' 40
+
+remove-offset-buffer:
+	STAGE_DB=$(BUILD)/7_eco.odb OFFSET_PORT=axi_clk $(PNR) tests/faults/remove_offset_buffer.tcl
+
+double-hold-buffers:
+	python3 tests/faults/double_hold_buffers.py $(HOLD_NETLIST)
