@@ -1459,10 +1459,12 @@ routed layout, so an offset that drifts after routing fails there.
 The tree builder takes no target between clocks. After the tree, the
 stage reads the mean arrival of each clock's registers on placement
 estimates, at FF from the early arrivals, and buffers the root net of
-``axi_clk`` one buffer at a time while more than half a buffer's delay is
-missing (``CLOCK_OFFSET``). Each added buffer then takes the size among
-the tree's buffers that comes nearest the target. A buffer adds about 16 ps
-at FF (33 ps at SS), and the sizes move the result by up to 3 ps. Only
+``axi_clk`` one buffer at a time until the offset reaches the target
+(``CLOCK_OFFSET``). Each added buffer then takes the size among ``BUFx2``
+to ``BUFx8`` that comes nearest the target, the last added first. A buffer
+adds about 15 ps at FF (33 ps at SS), about as much as the window is wide,
+and a smaller buffer loads the stage before it less, which takes back up to
+5 ps at FF (``CLOCK_OFFSET_CELLS``). Only
 ``axi_clk`` is buffered, and the stage stops with an error if it is
 already later than the target, so the ``clk`` tree and the timing of the
 ADC, phase code and NRZ ports stay as the tree builder makes them.
@@ -1493,11 +1495,18 @@ later, and that level was not taken.
 
 With the SRAM clock early, the routed repair pads only what misses hold,
 as in the 850 MHz grade (``ECO_HOLD_MARGIN`` of -0.01 ps, Tools, section
-6), and keeps the crossing margins of 42 and 30 ps. The SRAM inputs must
-keep 8 ps of hold at FF on the routed layout, which ``make check-clocks``
-checks, and the SRAMs' clock arrival and slew are reported for each SRAM.
-The tree stage keeps its 20 ps margin, which covers the difference between
-placement estimates and extraction.
+6), and keeps the crossing margins of 42 and 30 ps. The SRAM inputs keep
+8 ps of hold at FF, because the SRAM model's hold figures are estimates.
+The routed repair holds them to it through hold uncertainty at the SRAM
+clock pins while it runs (``ECO_SRAM_HOLD_MARGIN``), and ``make
+check-clocks`` checks it on the routed layout, with each SRAM's clock
+arrival and slew. Without it two write data inputs kept 6.4 ps (r30), and
+a margin of 8 ps on every endpoint took 297 routed buffers.
+
+The tree stage pads hold to 10 ps instead of the grade's 20 ps (r30). At
+20 ps it padded every scan link, 676 buffers on links that toggle with the
+functional data. At 10 ps it added 298 buffers in all and the routed repair
+22 more.
 
 The routed repair may add at most 180 hold buffers, and the hold buffers
 of both stages that remain in the routed netlist may number at most the
@@ -1526,6 +1535,10 @@ same places, inputs on their group's tie nets, clock and scan enable traced
 back to their ports, and ``QN`` reaching the next ``SI`` pin only through
 single-load buffers.
 
+Register copies are made at 15 sinks instead of 16 (r30). The setup repair
+after placement may remap a gate onto a copy's output, and at 16 one copy
+of an ADC input register was left with 17 sinks.
+
 15.7 Power
 ----------
 
@@ -1534,8 +1547,16 @@ of the sign-off configuration beside the grade's limit of 28.0 mW. The
 threshold rule of section 13.2 is kept (SLVT only for paths below 15 ps of
 setup, at most 20% of the cells); in the grade and the baseline it changed
 no cell. The baseline took 25.69 mW on sign-off's power check, 0.02 mW over
-the goal, with 2,464 hold buffers. Fewer hold buffers must bring revision B
-below it.
+the goal, with 2,464 hold buffers. Fewer hold buffers were expected to bring
+revision B below it.
+
+They did not (r30). The SRAMs take 17.0 mW of the total, and every layout of
+the plan put the logic's 8.8 mW 0.1 to 0.3 mW above the baseline's, whether
+the loop's region was at the edge, 22 um in or absent, with less setup
+repair after the tree or with the scan enable held during it. Holding the
+scan links to a 10 ps margin saved 0.09 mW. The best layout measured
+25.81 mW, so the goal stays open, and the grade's limit of 28.0 mW is met
+with 2.2 mW to spare.
 
 15.8 Verification
 -----------------

@@ -216,8 +216,8 @@ if {[llength $::env(CLOCK_OFFSET)] > 0} {
   set port [get_property [lindex [get_property [get_clocks $early] sources] 0] full_name]
   set root [[[$block findBTerm $port] getNet] getName]
 
-  # A buffer is added while what is left exceeds half of the last buffer's
-  # delay, so the last one overshoots by at most half of it
+  # Buffers are added until the offset reaches the target, and their sizes
+  # then take it back, since one buffer is about as long as the window
   set sign [expr {$error > 0 ? 1 : -1}]
   set threshold 10.0
   set added {}
@@ -236,13 +236,13 @@ if {[llength $::env(CLOCK_OFFSET)] > 0} {
     }
     lappend added [[[lindex $loads 0] getInst] getName]
     estimate_parasitics -placement
-    set before $error
     set error [expr {$target - [offset $offset_clock $reference_clock $corner]}]
-    set threshold [expr {abs($before - $error) / 2.0}]
+    set threshold 0.0
     puts [format "buffer %s at the root of %s: offset %+.1f ps" [lindex $added end] $early [offset $offset_clock $reference_clock $corner]]
   }
 
   # Each buffer in turn, the last first, takes the size nearest the target
+  # among CLOCK_OFFSET_CELLS
   foreach name [lreverse $added] {
     set best {}
     foreach cell $::env(CLOCK_OFFSET_CELLS) {

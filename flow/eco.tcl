@@ -82,9 +82,23 @@ foreach {launch capture margin} $::env(ECO_CROSSING_HOLD) {
   set_clock_uncertainty -hold [expr {8 + $margin - $::env(ECO_HOLD_MARGIN)}] \
     -from [get_clocks $launch] -to [get_clocks $capture]
 }
+# The SRAM inputs may be held to a margin of their own (ECO_SRAM_HOLD_MARGIN),
+# as hold uncertainty at the SRAM clock pins while repair runs
+if {$::env(ECO_SRAM_HOLD_MARGIN) ne ""} {
+  set sram_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend sram_clock_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"]
+    }
+  }
+  set_clock_uncertainty -hold [expr {8 + $::env(ECO_SRAM_HOLD_MARGIN) - $::env(ECO_HOLD_MARGIN)}] $sram_clock_pins
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 foreach {launch capture margin} $::env(ECO_CROSSING_HOLD) {
   set_clock_uncertainty -hold 8 -from [get_clocks $launch] -to [get_clocks $capture]
+}
+if {$::env(ECO_SRAM_HOLD_MARGIN) ne ""} {
+  set_clock_uncertainty -hold 8 $sram_clock_pins
 }
 source [file dirname [info script]]/regions.tcl
 join_regions

@@ -24,6 +24,10 @@ UNIT_REGIONS = timing_loop u_tr.* phase_code 0.6
 # tree is built
 SPARE_KEEP = 1
 
+# Register copies at 15 sinks. The setup repair after placement may remap a
+# gate onto a copy's output, which gave one copy 17 sinks at 16.
+CLONE_FANOUT = 15
+
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
@@ -32,6 +36,14 @@ SPARE_KEEP = 1
 # from axi_clk keep their 30 ps of hold with room, and only the 32 read data
 # registers are padded to 42 ps. Only axi_clk is buffered.
 CLOCK_OFFSET = axi_clk clk ff 28
+
+# A root buffer adds about 15 ps at FF. The smaller buffers load the stage
+# before them less and give the steps between.
+CLOCK_OFFSET_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
+
+# The tree stage pads hold to 10 ps instead of 20. At 20 ps it padded every
+# scan link, and those buffers toggle with the functional data.
+HOLD_MARGIN = 10
 
 # SRAM clock pins on the copy of their leaf's feed buffer, about 15 ps after
 # the registers at SS instead of 37 ps
@@ -42,8 +54,10 @@ SRAM_CLOCK_LEVEL = 1
 # ----------------------------------------------------------------------------
 
 # With the SRAM clock early only endpoints that miss hold are padded. The
-# paths between the clocks keep the grade's margins.
-ECO_HOLD_MARGIN = -0.01
+# paths between the clocks keep the grade's margins, and the SRAM inputs
+# keep 8 ps for their model's hold estimates.
+ECO_HOLD_MARGIN      = -0.01
+ECO_SRAM_HOLD_MARGIN = 8
 
 # ----------------------------------------------------------------------------
 # Checks and records

@@ -307,9 +307,13 @@ def main():
     if absent:
         raise Missing("missing: " + ", ".join(absent))
 
+    # The views are compared with the sign-off's timing, so its timing checks
+    # must have passed, whatever else the sign-off left open
     report = json.loads((signoff / "report.json").read_text())
-    if report.get("verdict") != "PASS":
-        raise Missing(f"the sign-off report says {report.get('verdict')}, not PASS")
+    timing = ("parasitics", "slack", "corners", "clocks")
+    failed = [name for name in timing if report.get("checks", {}).get(name, {}).get("status") != "pass"]
+    if failed:
+        raise Missing(f"the sign-off's {', '.join(failed)} did not pass (verdict {report.get('verdict')})")
     figures = report["figures"]
     layout = str(Path(arguments.layout_def).resolve().relative_to(root.resolve())) \
         if Path(arguments.layout_def).resolve().is_relative_to(root.resolve()) else arguments.layout_def

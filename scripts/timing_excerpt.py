@@ -38,6 +38,7 @@ UNITS = [
     (r"u_adc_in\.", "ADC port registers"),
     (r"u_axi\.", "AXI slave"),
     (r"u_csr\.", "register file"),
+    (r"spare_", "spare cells"),
 ]
 
 INTERFACES = [

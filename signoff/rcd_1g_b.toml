@@ -134,7 +134,7 @@ needs   = ["build/rcd_1g_b/synth/rcd.v", "build/rcd_1g_b/1_floorplan.odb", "buil
            "build/rcd_1g_b/5_cts.odb", "build/rcd_1g_b/6_route.odb", "build/rcd_1g_b/6_route.def",
            "build/rcd_1g_b/6_route_rcx.spef", "build/rcd_1g_b/7_eco.odb", "build/rcd_1g_b/7_eco.spef",
            "build/rcd_1g_b/final/rcd.v", "build/rcd_1g_b/final/rcd.def"]
-patch   = "tests/faults/clone_limit.patch"
+patch   = "tests/faults/clone_limit_revb.patch"
 build   = "make revb-place PNR_THREADS=4"
 command = "make revb-fanout PNR_THREADS=4"
 says    = "sinks, more than 16"
@@ -210,8 +210,8 @@ command = "make revb-check-clocks"
 says    = "ps at SS, outside"
 
 [[fault]]
-name    = "hold_buffers_doubled"
+name    = "hold_buffers_repeated"
 needs   = ["build/rcd_1g_b/final/rcd.v"]
-build   = "make -s -f Makefile -f tests/faults/faults.mk double-hold-buffers GRADE=1g_b"
+build   = "make -s -f Makefile -f tests/faults/faults.mk repeat-hold-buffers GRADE=1g_b"
 command = "make revb-check-hold-buffers"
 says    = "hold buffers from the tree stage and the routed repair, more than"

@@ -23,7 +23,7 @@ slvt-swap:
 move-macros:
 	python3 tests/faults/move_macros.py $(FLOORPLAN_DEF)
 
-.PHONY: move-spare move-loop-register remove-offset-buffer double-hold-buffers
+.PHONY: move-spare move-loop-register remove-offset-buffer repeat-hold-buffers
 
 move-spare:
 	python3 tests/faults/move_cell.py $(SPARES_DEF) '^spare_' '' 0.216
@@ -34,5 +34,5 @@ move-loop-register:
 remove-offset-buffer:
 	STAGE_DB=$(BUILD)/7_eco.odb OFFSET_PORT=axi_clk $(PNR) tests/faults/remove_offset_buffer.tcl
 
-double-hold-buffers:
-	python3 tests/faults/double_hold_buffers.py $(HOLD_NETLIST)
+repeat-hold-buffers:
+	python3 tests/faults/repeat_hold_buffers.py $(HOLD_NETLIST) 5

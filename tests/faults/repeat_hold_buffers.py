@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# double_hold_buffers.py: every hold buffer of a netlist doubled
+# repeat_hold_buffers.py: every hold buffer of a netlist repeated
 # ============================================================================
 
 import re
@@ -12,6 +12,7 @@ OUTPUT = re.compile(r"\.Y\((.*?)\)\s*\)\s*;")
 
 def main():
     path = sys.argv[1]
+    copies = int(sys.argv[2]) if len(sys.argv) > 2 else 1
     lines = open(path).readlines()
     result = []
     wires = []
@@ -31,12 +32,14 @@ def main():
             print(f"{found.group(2)}: no Y connection in {path}")
             return 1
 
-        # The copy drives the original's load net from a new net
+        # The copies drive the original's load net through a chain of new nets
         master, name = found.groups()
-        net = f"{name}_doubled"
-        wires.append(f" wire {net};\n")
-        result.append(text[:output.start(1)] + net + text[output.end(1):])
-        result.append(f" {master} {name}_copy (.A({net}),\n    .Y({output.group(1)}));\n")
+        nets = [f"{name}_repeated_{copy}" for copy in range(copies)]
+        wires.extend(f" wire {net};\n" for net in nets)
+        result.append(text[:output.start(1)] + nets[0] + text[output.end(1):])
+        for copy, net in enumerate(nets):
+            load = nets[copy + 1] if copy + 1 < copies else output.group(1)
+            result.append(f" {master} {name}_copy_{copy} (.A({net}),\n    .Y({load}));\n")
         index = end + 1
 
     if not wires:
@@ -45,7 +48,7 @@ def main():
     first_wire = next(number for number, line in enumerate(result) if line.startswith(" wire "))
     result[first_wire:first_wire] = wires
     open(path, "w").writelines(result)
-    print(f"{len(wires)} hold buffers doubled in {path}")
+    print(f"{len(wires)} hold buffers added in {path}, {copies} behind each")
     return 0
 
 
