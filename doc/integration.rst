@@ -647,3 +647,136 @@ that of release 1.2 (section 10.2). The new paths from ``clk`` into the
 read data keep 59.6 ps of hold at FF, above the grade's margin of 42 ps.
 The power on the workload at SS is 25.67 mW, and the static drop 1.47% on
 ``VDD`` and 1.59% on ``VSS``, as for release 1.2 (sign-off of r26).
+
+12. Revision B
+==============
+
+Revision B of the 1.0 GHz grade, ``rcd_1g_b`` (release 1.4, Specification,
+section 15), is a new layout of the release 1.3 function in the grade's
+outline, pins and power grid. Its abstract equals the grade's in outline,
+in every signal pin's direction and shape and in the supply pins (``make
+revb-compare-lef``), so it takes the grade's place on the SoC floorplan. It
+is built by ``make revb-final`` into ``build/rcd_1g_b``, and its views by
+``make revb-views``, with the files and checks of section 7. The figures
+below come from the sign-off of r30 and the block's views.
+
+12.1 Registers and firmware
+---------------------------
+
+The registers are those of release 1.3 (section 11.1), with ``STATUS[2]``
+``sync_found`` and the firmware rule given there. ``ID`` reads
+``0x52430E04``, revision 4, so firmware that tests for a revision of 3 or
+more finds the flag. Nothing else that firmware reads has changed.
+
+12.2 Clocks
+-----------
+
+The ``axi_clk`` tree is planned to reach its registers 28 ps after the
+``clk`` tree at FF, so that the configuration paths from ``axi_clk`` keep
+their hold without buffers. The insertion delays are listed below as the
+mean, smallest and largest arrival at the registers in ps, from the
+sign-off's parasitics.
+
+===========  ======  =====  ========  =======
+Clock        Corner  Mean   Smallest  Largest
+===========  ======  =====  ========  =======
+``clk``      SS      274.2  264.1     293.1
+``axi_clk``  SS      329.5  323.6     335.2
+``clk``      FF      148.1  140.0     157.9
+``axi_clk``  FF      176.8  174.1     179.4
+===========  ======  =====  ========  =======
+
+The offset is +55.3 ps at SS and +28.7 ps at FF, within 10 ps of the
+planned +57 and +28 ps. The ``axi_clk`` registers take their clock 32.5 ps
+later at SS than in the grade of release 1.2 and about 98 ps later than in
+release 1.1 (231.8 ps at SS in release 1.0). The SRAM clock pins arrive
+10.1 ps before to 18.4 ps after the ``clk`` registers' mean at SS.
+
+The worst slacks of the paths between the clocks give the window within
+which the SoC must deliver ``axi_clk`` relative to ``clk`` at the ports,
+as in section 2. It contains release 1.1's window (-29.5 to +41.6 ps), so
+an SoC that delivers ``axi_clk`` within 1.1's window meets it. It is 3.4
+and 3.2 ps narrower than the grade's window (-37.0 to +53.0 ps, section
+10.2) at its two ends.
+
+============  ======================  ======================  ================
+Corner        ``clk`` to ``axi_clk``  ``axi_clk`` to ``clk``  Window for ``d``
+              setup, hold (ps)        setup, hold (ps)        (ps)
+============  ======================  ======================  ================
+SS            345.6, 116.8            250.6, 79.5             -79.5 to +116.8
+FF            657.6, 49.8             619.1, 33.6             -33.6 to +49.8
+Every corner                                                  -33.6 to +49.8
+============  ======================  ======================  ================
+
+12.3 Port timing
+----------------
+
+The port timing of revision B's models is given below with that of the
+grade, in the form of section 7.2 (``make revb-port-timing``, ``make
+grade-port-timing``). The models agree with revision B's sign-off timing
+within 0.6 ps (``make revb-compare-views``), and the hand-off
+constraints give every port's worst slack within 0.01 ps of the project's
+constraints (``make revb-check-views-sdc``).
+
+========================  ===============  ===============  ===============  ==============  ==============
+Interface                 Figure           Revision B, SS   Revision B, FF   Grade, SS       Grade, FF
+========================  ===============  ===============  ===============  ==============  ==============
+``adc_*``                 setup, hold      -27.5, 192.3     -27.2, 107.6     44.1, 166.2     12.5, 99.5
+``rst_n``                 setup, hold      -29.8, 185.3     -30.0, 101.4     -9.7, 179.6     -10.1, 96.3
+``phase_code``            clock to output  419.7 to 564.8   217.5 to 304.4   513.5 to 585.2  277.3 to 319.1
+``nrz_*``                 clock to output  457.3 to 511.5   242.9 to 271.5   416.3 to 507.2  219.3 to 272.8
+``s_axi_*`` inputs        setup, hold      -78.4, 275.9     -32.7, 142.7     -68.6, 188.8    -43.3, 109.6
+``axi_rst_n``             setup, hold      -185.0, 228.3    -106.6, 129.1    -119.7, 167.3   -78.4, 101.8
+``s_axi_*`` outputs       clock to output  472.1 to 552.0   244.7 to 280.3   428.4 to 499.5  224.2 to 257.0
+``scan_in``               setup, hold      -133.2, 229.7    -79.7, 134.6     -106.3, 179.1   -69.0, 107.9
+``scan_out``              clock to output  381.1 to 483.0   204.6 to 247.9   402.2 to 478.6  209.2 to 247.3
+========================  ===============  ===============  ===============  ==============  ==============
+
+Because ``axi_clk`` arrives later, the AXI inputs must be held
+33.1 ps longer at FF than for the grade and 53.7 ps longer
+than for release 1.1, and the AXI outputs change up to 52.5 ps
+later. An SoC that drops revision B into the grade's place must time the
+AXI ports again with these models, and may need hold buffers on the AXI
+inputs at its side. The ADC, phase code and NRZ figures moved with the
+placement by up to 94 ps, within their budgets.
+
+12.4 Scan and spare cells
+-------------------------
+
+Chains 0 to 6 are 413 or 414 flops long and chain 7 is 521. They include
+the 39 spare flops, and the SoC's test patterns must be generated from
+revision B's netlist. The
+spare cells are those of section 10.5, 366 cells with 39 scan flops, all
+RVT, each where it was placed (``make revb-check-spares``). None is in
+use: the function of release 1.3 is in the base layers, and the spares of
+release 1.3's correction are free again. A spare flop's ``QN`` reaches the
+next scan input through at most one hold buffers.
+
+12.5 Power and drop
+-------------------
+
+Revision B draws the power below on the workload at SS (sign-off of r30),
+with the grade's figures beside it. The SRAMs are counted as in section
+10.6, so their share and the total are estimates. Revision B misses the
+goal of the grade's 25.67 mW by 0.18 mW and meets the limit of
+28.0 mW (Specification, section 15.7).
+
+=====================  ===========  ===============
+Part                   Grade (mW)   Revision B (mW)
+=====================  ===========  ===============
+SRAMs (4)              16.99        16.99
+Clock trees            1.35         1.42
+Registers              3.25         3.30
+Combinational logic    4.09         4.14
+Total                  25.67        25.85
+Of the total, leakage  0.59         0.59
+=====================  ===========  ===============
+
+The static drop is given below.
+
+=======  =========  =====  =====  ========================
+Rail     Drop (mV)  Drop   Limit  Left to the levels above
+=======  =========  =====  =====  ========================
+``VDD``  9.29       1.47%  3%     1.53%
+``VSS``  9.97       1.58%  3%     1.42%
+=======  =========  =====  =====  ========================

@@ -1,12 +1,132 @@
 .. ==========================================================================
-.. release.rst: release notes of rcd 1.3, 1.2, 1.1 and 1.0
+.. release.rst: release notes of rcd 1.4, 1.3, 1.2, 1.1 and 1.0
 .. ==========================================================================
 
 ==========================================
 rcd Read-Channel Detector: Release Notes
 ==========================================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is revision B of the 1.0 GHz grade, ``rcd_1g_b`` (Specification,
+section 15): a new layout of the release 1.3 function in the grade's
+outline, pins and power grid, with the same abstract, so that it drops
+into the grade's place. ``STATUS[2]`` ``sync_found`` is now in the base
+layers, the full spare pool is free again, and ``ID[7:0]`` reads 4
+(Interface, section 4). The layout places the timing loop beside its phase
+code pins, sets the offset between the two clock trees and the SRAM clock
+by plan, and needs far fewer hold buffers. Releases 1.0 to 1.3 are
+unchanged and are built and signed off beside it.
+
+The sources of 1.4 are the 1.0 tree with ``eco/rcd_1_1.patch``,
+``eco/rcd_1_3.patch`` and ``eco/rcd_1_4.patch`` applied in turn (``make
+revb-src``). The layout is built by ``make revb-final`` into
+``build/rcd_1g_b`` with the settings of ``flow/rcd_1g_b.mk``, and signed off
+by ``signoff/rcd_1g_b.toml``.
+
+1.1 What changed
+----------------
+
+Revision B is compared with the grade of release 1.2 below.
+
+==================================  ====================  =====================
+Item                                Release 1.2 (r23)     Release 1.4 (r30)
+==================================  ====================  =====================
+``STATUS[2]``, ``ID``               zero, ``0x52430E02``  ``sync_found``,
+                                                          ``0x52430E04``
+Timing loop to phase code pins      157.8 um              9.2 um
+``axi_clk`` - ``clk``, SS and FF    +31.7, +16.4 ps       +55.3, +28.7 ps
+SRAM clock - ``clk``, SS            -10 to +41 ps         -10 to +18 ps
+Hold buffers, routed repair         359                   22
+Hold buffers in all                 1,528                 307
+Spare cells free                    366                   366, none moved or
+                                                          resized
+Worst setup at SS                   +58.8 ps              +71.8 ps
+Worst hold                          +12.0 ps              +3.1 ps
+Power at SS on the workload         25.67 mW              25.85 mW
+Static drop, worst rail             1.59%                 1.58%
+``axi_clk`` window at ports         -37.0 to +53.0 ps     -33.6 to +49.8 ps
+Register copies at most             16 sinks              15 sinks
+Abstract                            equal to 1.1's        equal to the grade's
+==================================  ====================  =====================
+
+The AXI inputs need 33 ps more hold at FF than with the grade's models,
+and the AXI outputs change up to 52 ps later at SS, because ``axi_clk`` now
+arrives after ``clk`` by plan (Integration notes, section 12.3). The SoC
+must time its AXI ports again with revision B's models.
+
+1.2 Power table
+---------------
+
+The power of revision B on the testbench's workload is given below at the
+three installed corners, from ``make revb-power-table``, with the grade's
+figures of section 3.2 beside it. The method and the SRAM estimate are
+those of section 3.2.
+
+==========  ======  ======  =====  ======  =============  ======  =========  =========
+Layout      Corner  Supply  Temp.  Total   SRAMs          Logic   RVT leak.  LVT leak.
+                    (V)     (C)    (mW)    (mW)           (mW)    (uW)       (uW)
+==========  ======  ======  =====  ======  =============  ======  =========  =========
+Grade       SS      0.63    100    25.68   16.99          8.69    27.14      45.49
+Grade       TT      0.70    25     27.85   16.99          10.86   2.00       4.61
+Grade       FF      0.77    0      31.15   16.99          14.16   1.60       2.48
+Revision B  SS      0.63    100    25.86   16.99          8.86    24.88      53.26
+Revision B  TT      0.70    25     28.04   17.00          11.04   1.84       5.40
+Revision B  FF      0.77    0      31.40   17.00          14.41   1.49       2.90
+==========  ======  ======  =====  ======  =============  ======  =========  =========
+
+Revision B has no SLVT cell. It draws 0.18 mW more than the grade at SS and
+misses the goal of the grade's 25.67 mW, which stays open (section 1.6).
+The limit of 28.0 mW is met.
+
+1.3 Hand-off views
+------------------
+
+``make revb-views`` writes the views of release 1.4 into
+``build/rcd_1g_b/views``, with the files of section 4.2. They agree with
+revision B's sign-off within 0.6 ps (``make revb-compare-views``), the
+hand-off constraints give every port's worst slack within 0.01 ps of the
+project's constraints (``make revb-check-views-sdc``), and the abstract
+equals the grade's (``make revb-compare-lef``). The Integration notes,
+section 12, give the clocks, the ``axi_clk`` window, the port timing, scan,
+spares, power and drop.
+
+1.4 Release run
+---------------
+
+``make release`` from a clean checkout of the release candidate, commit
+``f865b95``, had not ended when this section was written; its record is
+r31.
+
+1.5 Known limitations
+---------------------
+
+The limitations below are known at release 1.4.
+
+* The AXI port timing differs from the grade's and from release 1.1's
+  (section 1.1), so revision B is a drop-in for the grade on the floorplan
+  but not in the SoC's AXI timing without a new run of it.
+* The ``axi_clk`` window is 3.2 to 3.4 ps narrower than the grade's at
+  each end, and still contains release 1.1's.
+* The chains now hold 413 or 414 flops in chains 0 to 6 and 521 in chain
+  7, so test patterns must be generated again from revision B's netlist.
+* Power, IR drop and every timing path through an SRAM rest on the SRAM's
+  typical-only model and the specification's allowance.
+* The limitations of release 1.3 (section 2.4) hold for release 1.4, apart
+  from those of the metal-only correction itself.
+
+1.6 Open items
+--------------
+
+``signoff/pending`` holds one row: the goal ``power_mw`` of revision B,
+25.86 mW at SS against the grade's 25.67 mW. Fifteen layouts with the
+plan's changes measured 25.81 to 25.97 mW (r30). The SRAMs take 17.0 mW of
+the total in every layout, and the plan's changes add 0.1 to 0.3 mW to the
+logic through placement. Because the row is open, revision B's sign-off
+with ``--release`` cannot pass.
+
+2. Release 1.3
 ==============
 
 Release 1.3 corrects the 1.0 GHz grade of release 1.2 in its metal and via
@@ -26,7 +146,7 @@ by ``make metal-final`` on the grade's routed database from the map
 ``eco/rcd_1_3.map``, into ``build/rcd_1g_eco``. Its sign-off configuration
 is ``signoff/rcd_1g_eco.toml``.
 
-1.1 What changed
+2.1 What changed
 ----------------
 
 The correction is compared with release 1.2 below. Every figure of the
@@ -55,11 +175,11 @@ hold at FF at the flag register, and +59.6 ps of hold at FF from ``clk``
 into the read data, against a margin of 42 ps (r26). Its power table at
 the three corners equals that of release 1.2 within 0.01 mW.
 
-1.2 Hand-off views
+2.2 Hand-off views
 ------------------
 
 ``make metal-views`` writes the views of release 1.3 into
-``build/rcd_1g_eco/views``, with the files of section 3.2. They agree with
+``build/rcd_1g_eco/views``, with the files of section 4.2. They agree with
 the correction's sign-off within 0.6 ps (``make metal-compare-views``),
 the hand-off constraints give every port's worst slack within 0.01 ps of
 the project's constraints (``make metal-check-views-sdc``), and the
@@ -67,7 +187,7 @@ abstract equals that of release 1.2 (``make metal-compare-lef``). The
 Integration notes, section 11, give the firmware rule for the flag, the
 masks and the spare cells used and left.
 
-1.3 Release run
+2.3 Release run
 ---------------
 
 ``make release`` was run from a clean checkout of the release candidate,
@@ -109,7 +229,7 @@ although the scripts around them gained the correction's targets, which
 only read them. The tag ``v1.3`` is on the commit that adds the release's
 documents to the candidate.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
 The limitations below are known at release 1.3. None of them is a failing
@@ -135,14 +255,14 @@ check.
 * A correction of the size of release 1.1 would still fit the spare groups
   only by reaching into neighbouring groups for inverters, one ``clk`` flop
   and two ``AO22x1`` (Specification, section 14.6).
-* The limitations of release 1.2 (section 2.5) hold for release 1.3.
+* The limitations of release 1.2 (section 3.5) hold for release 1.3.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 None. ``signoff/pending`` has no row.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 adds a 1.0 GHz speed grade of the release 1.1 detector, the
@@ -159,7 +279,7 @@ same stage scripts as the 850 MHz grade, with the settings of
 target of the same name for the grade. Its sign-off configuration is
 ``signoff/rcd_1g.toml``.
 
-2.1 What the grade is
+3.1 What the grade is
 ---------------------
 
 The grade is compared with release 1.1 below.
@@ -188,7 +308,7 @@ target. The paths between the clocks are held to the release 1.1 window,
 the SRAM data inputs to 8 ps of hold, and the spare groups hold scan flops
 (Integration notes, section 10).
 
-2.2 Power table
+3.2 Power table
 ---------------
 
 The power of both grades on the testbench's workload is given below at the
@@ -220,11 +340,11 @@ figures (21.70 and 25.67 mW) within 0.01 mW. Sign-off's leakage figure
 (0.59 mW for the grade) also counts the SRAMs' leakage. The power limit of
 28.0 mW is judged at SS, where the grade draws 25.67 mW.
 
-2.3 Hand-off views
+3.3 Hand-off views
 ------------------
 
 ``make grade-views`` writes the grade's views into ``build/rcd_1g/views``,
-with the files of section 3.2. They agree with the grade's sign-off within
+with the files of section 4.2. They agree with the grade's sign-off within
 0.6 ps (``make grade-compare-views``), the hand-off constraints give every
 port's worst slack within 0.01 ps of the project's constraints (``make
 grade-check-views-sdc``), and the abstract equals that of release 1.1 in
@@ -232,7 +352,7 @@ outline, pins and supply pins (``make grade-compare-lef``). The Integration
 notes, section 10, give the grade's clocks, ``axi_clk`` window, port
 timing, chains, spare cells, power and drop.
 
-2.4 Release run
+3.4 Release run
 ---------------
 
 ``make release`` was run from a clean checkout of the release candidate,
@@ -271,7 +391,7 @@ scripts gained the grade's settings, which are off at 850 MHz. The tag
 ``v1.2`` is on the commit that adds the release's documents to the
 candidate.
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
 The limitations below are known at release 1.2. None of them is a failing
@@ -305,12 +425,12 @@ check.
 * The grade's sign-off configuration plants no faults of the own checks.
   The checks are the scripts that the 1.0 configuration's faults exercise.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 None. ``signoff/pending`` has no row.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 adds the register field ``SYNC.skip`` (bits 19 to 16), which
@@ -326,7 +446,7 @@ change. The sources of 1.1 are those of 1.0 with ``eco/rcd_1_1.patch``
 applied, which ``make eco-src`` does in a copy. The layout of 1.1 is the
 1.0 layout with the changed logic, in ``build/rcd_eco``.
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 The changes against release 1.0 are listed below.
@@ -355,7 +475,7 @@ Repair stage of 1.0         timed on OpenROAD's extraction; the 1.0 layout
 Latencies, throughput, the ports, the pin order, the outline and the
 abstract's pins and supply pins are those of release 1.0.
 
-3.2 Hand-off views
+4.2 Hand-off views
 ------------------
 
 ``make eco-views`` writes the views of release 1.1 into
@@ -379,7 +499,7 @@ File                     Contents
 ``rcd_shift_ff.sdc``
 =======================  ======================================================
 
-3.3 Release run
+4.3 Release run
 ---------------
 
 ``make release`` was run from a clean checkout of the release candidate,
@@ -415,7 +535,7 @@ because the release's build had passed 3 GB and the faults' copies lacked
 the layout files (r21, section 1). The tag ``v1.1`` is on the commit that
 adds the release's documents to the candidate.
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
 The limitations below are known at release 1.1. None of them is a failing
@@ -447,13 +567,13 @@ check.
   before repair. When it repairs something, its timing after repair comes
   from the router's own extraction, and sign-off decides.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 None. ``signoff/pending`` has no row, and neither release run's sign-off
 allowed one.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is the block as first hardened for the SoC: the RTL of the
@@ -476,7 +596,7 @@ candidate only in documents. In release 1.0 the sync-mark search started
 with the tagged step, so a mark that matched across the end of the previous
 read was found early, which release 1.1 corrects.
 
-5. Estimates
+6. Estimates
 ============
 
 The platform's ``fakeram_32x46`` has a typical-only Liberty model and no

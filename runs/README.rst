@@ -42,6 +42,9 @@ r24     be855a1    release 1.2           +0.059     0         +0.012     0      
 r25     8c491dd    1.3 map, equivalence  n/a        n/a       n/a        n/a          n/a   2,853
 r26     16ff095    1.3 sign-off          +0.059     0         +0.012     0            0     3,210
 r27     812f10b    release 1.3           +0.059     0         +0.012     0            0     3,210
+r28     4aca17a    rev. B baseline       +0.064     0         +0.015     0            n/a   2,850
+r29     1da8852    rev. B plan, trials   n/a        n/a       n/a        n/a          n/a   2,850
+r30     f865b95    rev. B sign-off       +0.072     0         +0.003     0            0     3,155
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -100,3 +103,11 @@ The records are:
   whole sign-off.
 * ``r27_release_1_3.rst``: the release run of 1.3, with the four layouts
   rebuilt byte for byte and signed off with the release bars.
+* ``r28_revision_b_baseline.rst``: the release 1.4 sources laid out with
+  the grade's settings, with hold buffers by class, clock offsets and the
+  timing loop's distance.
+* ``r29_revision_b_plan_and_review.rst``: the measurements and trial
+  layouts behind revision B's plan, its bench and RTL proof, and its
+  review.
+* ``r30_revision_b_closure.rst``: revision B's closure steps, the power
+  trials and its sign-off.
