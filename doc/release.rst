@@ -95,9 +95,21 @@ spares, power and drop.
 1.4 Release run
 ---------------
 
-``make release`` from a clean checkout of the release candidate, commit
-``f865b95``, had not ended when this section was written; its record is
-r31.
+``make release`` was run from a clean checkout of the release candidate,
+commit ``f865b95``, with an empty build folder, at 8 threads (run r31). It
+built the five layouts, ran the five whole sign-offs with ``--release`` and
+every other step in 171 minutes. The sign-offs of 1.0, 1.1, the grade and
+1.3 gave SIGNOFF PASS with nothing open (30, 30, 29 and 30 checks), and
+their DEFs came out byte for byte as released. Revision B's sign-off
+passed 29 checks and failed the power goal, because the release bars allow
+no open row (section 1.6). Its DEF is the file of r30. Every other step
+passed: the benches of all five in both simulators, the 1.4 bench failing
+on the 1.3 RTL in its ID reads alone, 11 of 11 mutants of the 1.4 change,
+the 1.4 RTL against 1.3, the proofs of every routed netlist, the views
+within 0.6 ps, the hand-off SDC within 0.01 ps, the abstracts, and
+revision B's checks of clocks, loop region, spares and hold buffers. CI
+passed on commit ``4bee750``. The tag ``v1.4`` is on the commit that adds
+the release's documents to the candidate.
 
 1.5 Known limitations
 ---------------------

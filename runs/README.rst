@@ -45,6 +45,7 @@ r27     812f10b    release 1.3           +0.059     0         +0.012     0      
 r28     4aca17a    rev. B baseline       +0.064     0         +0.015     0            n/a   2,850
 r29     1da8852    rev. B plan, trials   n/a        n/a       n/a        n/a          n/a   2,850
 r30     f865b95    rev. B sign-off       +0.072     0         +0.003     0            0     3,155
+r31     f865b95    release 1.4           +0.072     0         +0.003     0            0     3,155
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -111,3 +112,5 @@ The records are:
   review.
 * ``r30_revision_b_closure.rst``: revision B's closure steps, the power
   trials and its sign-off.
+* ``r31_release_1_4.rst``: the release run of 1.4, with the five layouts
+  built, 1.0 to 1.3 byte for byte, and signed off with the release bars.

@@ -95,7 +95,7 @@ two ``STATUS`` bits swapped, a budget too short for an answer).
 4. Review
 ---------
 
-One reviewer, given the requirements, the grade's limits and the plan,
+A review given only the requirements, the grade's limits and the plan
 found 12 faults (Design Review, section 8): two high (the offset was set
 at SS with a tolerance wider than the configuration paths' room at FF, and
 the later AXI clock was not shown to the SoC), eight medium and two low.

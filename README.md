@@ -44,8 +44,13 @@ plan (`signoff/pending`, release notes section 1.6). With that row open
 its sign-off cannot pass with `--release`. The AXI port timing moved with
 the later `axi_clk` (Integration notes, section 12.3).
 
-At this commit `make release` has not yet been run to its end for release
-1.4. Release 1.3 (tag `v1.3`) is the last release that passed it.
+Release 1.4 (tag `v1.4`) ran `make release` from a clean checkout of the
+release candidate, commit `f865b95` (run r31, 171 minutes): the 1.0, 1.1,
+1.0 GHz and 1.3 sign-offs with `--release` gave `SIGNOFF PASS` with nothing
+open, the five layouts' DEFs came out byte for byte (1.0 to 1.3 as
+released, revision B as in r30), and every step passed except revision B's
+sign-off with `--release` (SIGNOFF FAIL, 29 checks passed), which the open
+power goal fails. CI passed on the documents commit `4bee750`.
 
 Release 1.3 corrects the 1.0 GHz grade of release 1.2 in its metal and via
 layers alone (Specification, section 14). It adds `STATUS[2]`
@@ -73,7 +78,7 @@ at `be855a1`), release 1.1 (tag `v1.1`, run r21 at `e0d5837`) and release
 
 | Item | 1.0 (`signoff/rcd.toml`) | 1.1 (`signoff/rcd_eco.toml`) | 1.0 GHz grade (`signoff/rcd_1g.toml`) | 1.3 correction (`signoff/rcd_1g_eco.toml`) | Revision B, 1.4 (`signoff/rcd_1g_b.toml`) |
 |---|---|---|---|---|---|
-| Sign-off | PASS with `--release`, r17, r21, r24, r27 | PASS with `--release`, r21, r24, r27 | PASS with `--record`, r23; PASS with `--release`, r24, r27 | PASS with `--record`, r26 at `16ff095`; PASS with `--release`, r27 | OPEN with `--record`, r30 at `f865b95` (the power goal) |
+| Sign-off | PASS with `--release`, r17, r21, r24, r27 | PASS with `--release`, r21, r24, r27 | PASS with `--record`, r23; PASS with `--release`, r24, r27 | PASS with `--record`, r26 at `16ff095`; PASS with `--release`, r27 | OPEN with `--record`, r30 at `f865b95`; FAIL with `--release`, r31 (the power goal) |
 | Own checks | all pass | all pass on the changed layout | all pass on its layout | all pass on the corrected layout | all pass, with the plan's checks of clocks, loop region, spares and hold buffers |
 | Equivalence, the team's check | routed netlist proved | changed netlist against the patched RTL | routed netlist against the release 1.1 RTL | corrected netlist against the release 1.3 RTL, and the spare map on the 1.2 netlist before the edit | routed netlist against the release 1.4 RTL, and the 1.4 RTL against 1.3 |
 | Views against the sign-off | within 0.6 ps | within 0.6 ps | within 0.6 ps | within 0.6 ps | within 0.6 ps |
