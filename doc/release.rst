@@ -178,7 +178,7 @@ Worst hold at FF                +12.0 ps               +12.1 ps
 Power at SS on the workload     25.67 mW               25.67 mW
 Static drop, worst rail         1.59%                  1.59%
 ``axi_clk`` window at ports     -37.0 to +53.0 ps      -37.0 to +52.9 ps
-Spare cells in use              none                   7 of 394
+Spare cells in use              none                   7 of 366
 Abstract                        equal to 1.1's         equal to 1.2's
 ==============================  =====================  =======================
 
@@ -308,7 +308,7 @@ Synthesized cells            17,740                  18,309
 Placed cell area             3,187 um2               3,210 um2
 LVT and SLVT cells           10%, 0%                 19.1%, 0%
 Scan chains                  407 to 408, 509 flops   411 to 412, 519 flops
-Spare cells                  384 gates and ties      394 with 39 scan flops
+Spare cells                  384 gates and ties      366 with 39 scan flops
 ``axi_clk`` window at ports  -29.5 to +41.6 ps       -37.0 to +53.0 ps
 Abstract                     that of 1.0             equal to 1.1's
 ===========================  ======================  =========================

@@ -1267,7 +1267,7 @@ patterns.
 14.6 Remaining spares
 ---------------------
 
-The correction uses 7 of the 394 spare cells. The table below gives what
+The correction uses 7 of the 366 spare cells. The table below gives what
 is left in the groups that it uses. The other 29 groups are untouched.
 
 ==============================  =========================================
@@ -1517,8 +1517,8 @@ grade's 1,528 (``make check-hold-buffers``).
 
 Revision B has the grade's pool (section 13.6): 32 groups of 11 cells and
 the 14 extra cells of the descrambler and AXI groups, 366 cells with 39 scan
-flops. Earlier documents gave 394, which counted 28 other cells with the
-spares. With ``SPARE_KEEP``, the spare flops are ``dont_touch`` from the
+flops. The documents of releases 1.2 and 1.3 gave 394, which counted 28
+other cells with the spares. With ``SPARE_KEEP``, the spare flops are ``dont_touch`` from the
 moment they are stitched into their chains, which follows their creation
 with no repair between, and are freed only for the tree builder's own
 command, because it refuses a ``dont_touch`` flop. The logic spares are

@@ -126,7 +126,7 @@ limit of 28.0 mW.
 | Final netlist equal to the RTL | proved | sign-off `equiv` and `rtl`, the team's check | the same, against the patched RTL | the same, against the release 1.1 RTL | the same, against the 1.3 RTL, with the spare flop named as its register | the same, against the 1.4 RTL |
 | Coverage | 90% of lines and branches | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20; the change's own 17 of 17 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20; the correction's own 23 of 23 | 30 of 30, 19 of 20; the revision's own 11 of 11 |
-| Spare cells | about 1% of the placed cell area | 384 cells, 32.7 um2 (1.03%) | 39 of the 320 spare gates used by the change | 394 cells with 39 scan flops, 43.1 um2 (1.3%) | 7 of the 394 spare cells used, 1 of them a flop | 366 cells with 39 scan flops, 43.1 um2, all free, fixed and RVT |
+| Spare cells | about 1% of the placed cell area | 384 cells, 32.7 um2 (1.03%) | 39 of the 320 spare gates used by the change | 366 cells with 39 scan flops, 43.1 um2 (1.3%) | 7 of the 366 spare cells used, 1 of them a flop | 366 cells with 39 scan flops, 43.1 um2, all free, fixed and RVT |
 
 The worst setup paths are in the detector loop in all four layouts. The
 worst hold endpoint at FF is the SRAM write data in 1.0, an AXI write-data
