@@ -2,7 +2,7 @@
 # rcd_1g_b.toml: sign-off configuration of revision B of the 1.0 GHz grade
 # ============================================================================
 
-include  = "signoff/rcd_1g.limits.toml"
+include  = "signoff/rcd_1g_b.limits.toml"
 design   = "build/rcd_1g_b/design.json"
 patience = 3
 
@@ -75,11 +75,8 @@ reason = "no writable field lies above bit 19 (SYNC.skip is the highest), so the
 # power
 # ----------------------------------------------------------------------------
 
-# Revision B is held to the power of the grade's layout, 25.67 mW at SS on
-# the workload. The grade's own bound of 28.0 mW still applies beside it.
-[[goal]]
-figure = "power_mw"
-max    = 25.67
+# The power bound of revision B, 24.0 mW at SS on the workload, is in its
+# limits.
 
 # ----------------------------------------------------------------------------
 # faults of the own checks

@@ -44,6 +44,12 @@ plan (`signoff/pending`, release notes section 1.6). With that row open
 its sign-off cannot pass with `--release`. The AXI port timing moved with
 the later `axi_clk` (Integration notes, section 12.3).
 
+Revision B's limits now hold its power to 24.0 mW at SS on the workload
+(`signoff/rcd_1g_b.limits.toml`, in place of the goal of 25.67 mW and its
+row in `signoff/pending`). The 1.4 layout measured 25.86 mW, so revision
+B fails that limit until its power recovery lands; the tables below still
+give the 1.4 figures.
+
 Release 1.4 (tag `v1.4`) ran `make release` from a clean checkout of the
 release candidate, commit `f865b95` (run r31, 171 minutes): the 1.0, 1.1,
 1.0 GHz and 1.3 sign-offs with `--release` gave `SIGNOFF PASS` with nothing
