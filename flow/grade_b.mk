@@ -3,15 +3,15 @@
 # ============================================================================
 #
 # Revision B (release 1.4) is a new layout of the release 1.3 function in
-# the grade's outline and pins. Its sources are the 1.0 tree with the
-# release 1.1, 1.3 and 1.4 patches applied in turn, in a copy of their own
-# (build/rcd_14/src); its folder is build/rcd_1g_b and its settings
+# the grade's outline and pins; release 1.5 recovers its power. Its sources
+# are the 1.0 tree with the release 1.1, 1.3, 1.4 and 1.5 patches applied
+# in turn, in a copy of their own (build/rcd_15/src); its folder is build/rcd_1g_b and its settings
 # flow/rcd_1g_b.mk. make revb-TARGET runs TARGET for it: revb-final builds
 # its layout, revb-checks runs the own checks on it.
 
-REVB_SRC_DIR = build/rcd_14
+REVB_SRC_DIR = build/rcd_15
 REVB_SRC     = $(REVB_SRC_DIR)/src
-REVB_PATCHES = eco/rcd_1_1.patch eco/rcd_1_3.patch eco/rcd_1_4.patch
+REVB_PATCHES = eco/rcd_1_1.patch eco/rcd_1_3.patch eco/rcd_1_4.patch eco/rcd_1_5.patch
 REVB_BUILD   = build/rcd_1g_b
 REVB_DESIGN  = $(REVB_BUILD)/design.json
 

@@ -73,7 +73,7 @@ HOLD_BUFFERS_TOTAL_MAX  = 1528
 
 # The four-state reset run reads the cases of the release 1.4 copy, which
 # expect its revision
-XCHECK_CASES   = +cases=build/rcd_14/src/tests/cases
+XCHECK_CASES   = +cases=build/rcd_15/src/tests/cases
 
 POWER_LIMITS   = signoff/rcd_1g.limits.toml
 SIGNOFF_OUT    = build/signoff/rcd_1g_b

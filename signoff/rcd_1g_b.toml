@@ -10,7 +10,7 @@ related_clocks = [["clk", "axi_clk"]]
 
 # A snapshot of a layout can be judged with -D layout=FOLDER
 [vars]
-src    = "build/rcd_14/src"
+src    = "build/rcd_15/src"
 synth  = "build/rcd_1g_b/synth"
 layout = "build/rcd_1g_b/final"
 
@@ -121,7 +121,7 @@ needs   = ["build/rcd_1g_b/synth/rcd.v", "build/rcd_1g_b/1_floorplan.odb", "buil
            "build/rcd_1g_b/final/rcd.v", "build/rcd_1g_b/final/rcd.def"]
 patch   = "tests/faults/axi_reset_kept_lines.patch"
 build   = "make revb-synth SYNTH_THREADS=4"
-command = "make revb-xcheck XCHECK_CASES=+cases=build/rcd_14/src/tests/cases"
+command = "make revb-xcheck XCHECK_CASES=+cases=build/rcd_15/src/tests/cases"
 says    = "s_axi_awready unknown"
 
 [[fault]]
