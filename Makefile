@@ -244,6 +244,7 @@ clean:
 -include scripts/checks.mk
 -include scripts/records.mk
 -include scripts/power.mk
+-include scripts/power_breakdown.mk
 -include flow/views.mk
 -include flow/eco_layout.mk
 -include eco/eco.mk
