@@ -30,6 +30,20 @@ proc clock_root {net} {
   return [$net getName]
 }
 
+# An SRAM clocked through a gate of its own is moved with its gate: the
+# gate's clock pin takes the SRAM's place on the tree.
+proc own_clock_gate {iterm} {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  if {[llength [$net getITerms]] != 2} {
+    return ""
+  }
+  return [[$driver getInst] findITerm CLK]
+}
+
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -37,6 +51,10 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
+      set gate_clock [own_clock_gate $iterm]
+      if {$gate_clock ne ""} {
+        set iterm $gate_clock
+      }
       lappend sram_clocks $iterm [clock_root [$iterm getNet]]
       $iterm disconnect
     }
@@ -140,6 +158,20 @@ dict for {feed_name members} $feeds {
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name sram_clock_buffer -net_name sram_clock
     puts "[[$iterm getInst] getName] clocked beside [$leaf getName], feed $feed_name"
+  }
+}
+
+# An SRAM's own gate drives its 25 fF clock pin, which the wrapper's
+# smallest gate would give a slew of about 300 ps at SS
+if {$::env(SRAM_CLOCK_GATE) ne ""} {
+  set gate_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+  foreach {iterm root} $sram_clocks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    $inst swapMaster $gate_master
+    puts "[$inst getName] sized to $::env(SRAM_CLOCK_GATE)"
   }
 }
 

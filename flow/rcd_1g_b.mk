@@ -45,9 +45,11 @@ CLOCK_OFFSET_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8
 # scan link, and those buffers toggle with the functional data.
 HOLD_MARGIN = 10
 
-# SRAM clock pins on the copy of their leaf's feed buffer, about 15 ps after
-# the registers at SS instead of 37 ps
-SRAM_CLOCK_LEVEL = 1
+# Each SRAM is clocked through a gate of its own, which goes on the input of
+# its leaf's feed buffer in place of the SRAM clock pin. The gate is sized
+# to drive the 25 fF pin.
+SRAM_CLOCK_LEVEL = 2
+SRAM_CLOCK_GATE  = ICGx5_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Routed repair
@@ -75,6 +77,6 @@ HOLD_BUFFERS_TOTAL_MAX  = 1528
 # expect its revision
 XCHECK_CASES   = +cases=build/rcd_15/src/tests/cases
 
-POWER_LIMITS   = signoff/rcd_1g.limits.toml
+POWER_LIMITS   = signoff/rcd_1g_b.limits.toml
 SIGNOFF_OUT    = build/signoff/rcd_1g_b
 LAYOUT_PICTURE = doc/rcd_1g_b_layout.png
