@@ -68,6 +68,7 @@ ECO_SRAM_HOLD_MARGIN = 8
 # Targets of the plan, for the own checks
 CLOCK_OFFSET_WINDOW     = ss 47 67 ff 18 38
 SRAM_HOLD_MARGIN        = 8
+SRAM_CLOCK_SLEW_MAX     = 80
 LOOP_DISTANCE_MAX       = 16
 SPARE_POOL              = 366 39
 HOLD_BUFFERS_ROUTED_MAX = 180

@@ -208,7 +208,7 @@ def mean_arrival(corner, kind, clock=None):
     return statistics.mean(arrivals)
 
 
-def check_lines(corners, reference, shifted, margins, sram_margin, window):
+def check_lines(corners, reference, shifted, margins, sram_margin, window, sram_slew=None):
     misses = []
 
     rows = []
@@ -238,6 +238,11 @@ def check_lines(corners, reference, shifted, margins, sram_margin, window):
         rows.append(row)
     lines += ["", "SRAM clock pins (arrival, offset from the mean of their clock's registers and slew, ps)", ""]
     lines += text_table(["SRAM", "Arrival SS", "Offset SS", "Slew SS", "Arrival FF", "Offset FF", "Slew FF"], rows)
+    if sram_slew is not None:
+        slow = [(pin, ss["slews"][pin]) for pin in pins if ss["slews"][pin] > sram_slew]
+        lines += ["", f"SRAM clock slew at SS: at most {sram_slew:g} ps, {len(slow)} of {len(pins)} above"]
+        for pin, slew in slow:
+            misses.append(f"SRAM clock slew of {pin} is {slew:.1f} ps at SS, above {sram_slew:g} ps")
 
     rows = []
     for launch, capture, margin in margins:
@@ -280,6 +285,7 @@ def main():
     parser.add_argument("--clocks", nargs=2, required=True, metavar=("REFERENCE", "SHIFTED"))
     parser.add_argument("--margins", required=True, help="launch, capture and hold margin, twice")
     parser.add_argument("--sram-margin", type=float, required=True)
+    parser.add_argument("--sram-slew", type=float, help="largest SRAM clock slew at SS (ps), with --window")
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--holds", help="sorted hold slacks at FF")
@@ -304,7 +310,8 @@ def main():
 
         lines = [args.title, ""]
         if checking:
-            found, misses = check_lines(corners, reference, shifted, margins, args.sram_margin, window)
+            found, misses = check_lines(corners, reference, shifted, margins, args.sram_margin, window,
+                                         args.sram_slew)
             lines += found + [""] + [f"check-clocks: {miss}" for miss in misses]
             lines.append(f"check-clocks: FAIL, {len(misses)} of the clock targets missed" if misses else
                          "check-clocks: pass, offsets inside their windows and hold above the margins")

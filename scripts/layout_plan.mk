@@ -74,7 +74,8 @@ check-clocks:
 	$(call offset_tables,check-clocks,7_eco,$(BUILD)/7_eco.spef,$(CHECK_CLOCKS_FILE))
 	@python3 scripts/clock_offset.py --ss $(CHECK_CLOCKS_FILE)_ss.tsv --ff $(CHECK_CLOCKS_FILE)_ff.tsv \
 	  --clocks $(PLAN_CLOCKS) --margins '$(OFFSET_MARGINS)' --sram-margin $(SRAM_HOLD_MARGIN) \
-	  --window '$(strip $(CLOCK_OFFSET_WINDOW))' --title "$(BUILD), 7_eco on 7_eco.spef" \
+	  --window '$(strip $(CLOCK_OFFSET_WINDOW))' $(if $(SRAM_CLOCK_SLEW_MAX),--sram-slew $(SRAM_CLOCK_SLEW_MAX)) \
+	  --title "$(BUILD), 7_eco on 7_eco.spef" \
 	  --out $(CHECK_CLOCKS_FILE).txt
 
 # ----------------------------------------------------------------------------

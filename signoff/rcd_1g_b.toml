@@ -212,3 +212,11 @@ needs   = ["build/rcd_1g_b/final/rcd.v"]
 build   = "make -s -f Makefile -f tests/faults/faults.mk repeat-hold-buffers GRADE=1g_b"
 command = "make revb-check-hold-buffers"
 says    = "hold buffers from the tree stage and the routed repair, more than"
+
+# The SRAM clock gates of release 1.5, sized to drive the SRAM clock pins
+[[fault]]
+name    = "sram_gate_shrunk"
+needs   = ["build/rcd_1g_b/7_eco.odb", "build/rcd_1g_b/7_eco.spef"]
+build   = "make -s -f Makefile -f tests/faults/faults.mk shrink-sram-gate GRADE=1g_b PNR_THREADS=4"
+command = "make revb-check-clocks"
+says    = "SRAM clock slew of"

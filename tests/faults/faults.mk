@@ -23,7 +23,7 @@ slvt-swap:
 move-macros:
 	python3 tests/faults/move_macros.py $(FLOORPLAN_DEF)
 
-.PHONY: move-spare move-loop-register remove-offset-buffer repeat-hold-buffers
+.PHONY: move-spare move-loop-register remove-offset-buffer repeat-hold-buffers shrink-sram-gate
 
 move-spare:
 	python3 tests/faults/move_cell.py $(SPARES_DEF) '^spare_' '' 0.216
@@ -36,3 +36,6 @@ remove-offset-buffer:
 
 repeat-hold-buffers:
 	python3 tests/faults/repeat_hold_buffers.py $(HOLD_NETLIST) 5
+
+shrink-sram-gate:
+	STAGE_DB=$(BUILD)/7_eco.odb $(PNR) tests/faults/shrink_sram_gate.tcl
