@@ -113,7 +113,8 @@ FLOW_ENV = $(call settings,$(FLOW_VARS))
 
 # Pictures of a DEF, with the units coloured and the SRAMs outlined
 # Run as: $(call draw,DEF,PNG)
-draw = klayout -zz -rd def=$(1) -rd png=$(2) -rd lefs='$(strip $(CELL_LEFS) $(MACRO_LEF))' -rd width=1200 -r flow/picture.py
+draw = klayout -zz -rd def=$(1) -rd png=$(2) -rd lefs='$(strip $(CELL_LEFS) $(MACRO_LEF))' -rd width=1200 \
+  $(if $(PICTURE_MARKS),-rd marks='$(PICTURE_MARKS)' -rd mark_label='$(PICTURE_MARK_LABEL)') -r flow/picture.py
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -29,6 +29,8 @@ layout_def = globals()["def"]
 png = globals()["png"]
 lefs = globals()["lefs"].split()
 pixels = int(globals().get("width", "1200"))
+marks = globals().get("marks", "")
+mark_label = globals().get("mark_label", "marked cells")
 
 
 # ----------------------------------------------------------------------------
@@ -117,6 +119,19 @@ for name, (master, x, y, width, height) in placed.items():
 x0, y0, x1, y1 = die
 top.shapes(die_layer).insert(box(x0, y0, x1, y1))
 
+# Marked cells get a ring, since a single cell is too small to see
+mark_layer = layout.layer(104, 0)
+marked = [name for name in placed if marks and re.search(marks, name)]
+if marks and not marked:
+    raise SystemExit(f"picture: no placed cell matches {marks}")
+for name in marked:
+    master, x, y, width, height = placed[name]
+    centre = pya.DPoint(x + width / 2, y + height / 2)
+    outer = pya.DPolygon.ellipse(pya.DBox(centre.x - 2.2, centre.y - 2.2, centre.x + 2.2, centre.y + 2.2), 48)
+    inner = pya.DPolygon.ellipse(pya.DBox(centre.x - 1.6, centre.y - 1.6, centre.x + 1.6, centre.y + 1.6), 48)
+    ring = pya.Region(outer.to_itype(layout.dbu)) - pya.Region(inner.to_itype(layout.dbu))
+    top.shapes(mark_layer).insert(ring)
+
 # Pins as short marks outside the edge, so that they stand clear of the cells
 pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
 for entry in re.split(r"^\s*-\s+", pins, flags=re.M)[1:]:
@@ -136,6 +151,9 @@ for key, label, color in classes:
     top.shapes(layers[key]).insert(box(left, y0 - 5.5, left + 2.5, y0 - 3.0))
     top.shapes(text_layer).insert(pya.DText(label, pya.DTrans(left + 3.2, y0 - 4.25)))
     left += (len(label) + 4) * spare
+if marked:
+    top.shapes(mark_layer).insert(box(x0, y0 - 9.0, x0 + 2.5, y0 - 6.5))
+    top.shapes(text_layer).insert(pya.DText(mark_label, pya.DTrans(x0 + 3.2, y0 - 7.75)))
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -165,8 +183,11 @@ show(die_layer, "#ffffff", fill=False, frame="#000000")
 show(sram_layer, SRAM_COLOR, fill=False, width=2)
 show(pin_layer, PIN_COLOR)
 show(text_layer, "#000000")
+show(mark_layer, "#ff0000")
 
+# Room for a second legend row when cells are marked
+bottom = 10.5 if marked else 7
 view.max_hier()
-view.zoom_box(box(x0 - 2, y0 - 7, x1 + 2, y1 + 1))
-ratio = (y1 - y0 + 8) / (x1 - x0 + 4)
+view.zoom_box(box(x0 - 2, y0 - bottom, x1 + 2, y1 + 1))
+ratio = (y1 - y0 + bottom + 1) / (x1 - x0 + 4)
 view.save_image(png, pixels, int(pixels * ratio))

@@ -81,3 +81,5 @@ XCHECK_CASES   = +cases=build/rcd_15/src/tests/cases
 POWER_LIMITS   = signoff/rcd_1g_b.limits.toml
 SIGNOFF_OUT    = build/signoff/rcd_1g_b
 LAYOUT_PICTURE = doc/rcd_1g_b_layout.png
+PICTURE_MARKS      = u_cg_bank
+PICTURE_MARK_LABEL = SRAM clock gates
