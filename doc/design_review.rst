@@ -734,3 +734,103 @@ configuration endpoints, the revision's bits 0 to 2, the spare pool of 366
 cells, the region's size against its cells, the die area and SRAM power of
 the limits, ``FIRM`` placement of the spares, and the rejection of the SRAM
 clock two levels up.
+
+9. Review of the Power Recovery of Revision B
+=============================================
+
+The power plan of revision B (Specification, section 16) was reviewed
+after the breakdown of r32 and the trial layouts of r33, and before the
+layout of r34, against the requirements, revision B's locked limits and the
+plan alone. The review worked each path memory bank's first and last cycle
+in its four states with the clock gate, a core reset and a restart in
+mid-stream, scan shift and capture with the gates open, the gate's enable
+timing at 1.0 ns, a workload that leaves the detector idle, and the savings
+against the breakdown. It found the faults below, and the plan was
+corrected before the layout of r34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Passing the write word to the writing bank alone measured -0.047 mW,
+       a third of the 0.16 mW spread between layouts, and added 0.003 mW to
+       the gate's saving. The estimate of -0.10 mW counted the address,
+       ``ce`` and ``we`` pins as write data. The change costs 156 cells and
+       about 15 ps on the write path for no shown saving.
+     - medium
+     - The change is not taken (section 16.2). ``eco/rcd_1_5.patch`` gates
+       the clock only.
+     - Trial layouts of each change alone (r33).
+   * - P2
+     - The proof was "equivalence or assertion" with no expected result,
+       and an edge "exactly when ``ce`` is high" is false in shift, where
+       ``scan_en`` opens the gate. The plan did not say whether the check
+       reaches the gate-level run.
+     - medium
+     - Section 16.5 states the equivalence run's expected result, the
+       assertion as ``ce`` or ``scan_en``, and that it runs on the RTL
+       while the routed netlist passes the 1.4 testbench in gate-level
+       simulation.
+     - ``make revb-test`` with the bound assertion; sign-off's gate-level
+       simulation (r34).
+   * - P3
+     - The 17.0 ps of SRAM input hold came from the trial with both
+       changes, whose write data gates add delay. With the gate alone the
+       write paths are those of 1.4, where two inputs kept 6.4 ps. The FF
+       slew was not given and the slew had no bound.
+     - medium
+     - Section 16.3 gives the gate-alone trial: 9.9 ps or more at every
+       SRAM input, slews of 64 to 71 ps at SS and 29 to 34 ps at FF.
+       ``make check-clocks`` bounds the slew at 80 ps at SS.
+     - ``make check-clocks`` with the planted fault ``sram_gate_shrunk``
+       (r34).
+   * - P4
+     - An assertion against ``ce`` alone passes a change that keeps ``ce``
+       high in the held phase or in reset, which loses 2.69 mW and which
+       only the power run would show.
+     - medium
+     - The assertion also checks the bank's role, independently of
+       ``ce``: no edge in the held phase or in a core reset, one edge in
+       each other cycle. The power run must show at most 1.5 x 10^9 edges
+       a second at each SRAM clock pin.
+     - ``make revb-test``; ``make power-breakdown`` on the sign-off's power
+       run (r34).
+   * - P5
+     - The saving rests on the SRAM Liberty's flat 1.345 pJ for each edge,
+       an abstract model, and single layouts were quoted to 1 uW.
+     - low
+     - The SRAM classes and savings are called estimates of the model, and
+       measured figures are given to 0.01 mW beside the spread.
+     - Section 16.1 and 16.2.
+   * - P6
+     - The logic without the SRAMs is 8.60 mW in the grade and 8.77 mW in
+       1.4, not 8.5 and 8.7, and the margin of 0.8 mW is five times the
+       spread, not three.
+     - low
+     - Figures corrected.
+     - Section 16.1 and 16.2.
+   * - P7
+     - Section 16.4 named only ``SRAM_CLOCK_LEVEL`` as changed, while
+       section 16.3 adds ``SRAM_CLOCK_GATE``, and section 10 gives every
+       gate as ``ICGx1``. "Half a cycle ahead" suggested a half-cycle path
+       for the enable, which in fact must meet the gate's setup before the
+       next edge at its clock pin, a feed buffer's delay early.
+     - low
+     - Sections 10, 16.2 and 16.4 corrected.
+     - Sign-off's timing of the gates' enables (r34).
+
+The review found sound: every access that section 6.1 requires receives its
+edge, including the last pre-traceback read, whose data is used in the
+bank's first held cycle while its output holds; the written flags and
+addresses, which lie outside the gates; all four gates closed in a core
+reset and bank 0's write edge in the first cycle after it; scan shift and
+capture with the gates open; the enable's 915 ps of setup at 1.0 ns; the
+saving in a workload that leaves the detector idle, which is the same,
+since the rotation runs without valid pairs; and the breakdown's sums,
+with the fixed SRAM allowance not counted as a saving.

@@ -521,7 +521,9 @@ Clock gates (``ICGx1_ASAP7_75t_R`` behind ``rcd_cg``, test enable on
 copy by its load strobe and each AXI register by its write strobe. The one
 exception is ``SYNC.skip``, added in release 1.1 (section 12), which holds
 its value by a multiplexer on the free-running ``axi_clk``, because the
-change adds no clock gate to the routed block. Every flop
+change adds no clock gate to the routed block. In revision B of release
+1.5 each SRAM bank has a gate of its own, which the tree stage sizes to
+``ICGx5_ASAP7_75t_R`` to drive the SRAM clock pin (section 16.3). Every flop
 is a scan flop in 8 chains. Chains 0 to 6 hold the ``clk`` flops, balanced by
 length, and chain 7 the ``axi_clk`` flops, so that no chain crosses domains.
 Chains run from ``scan_in`` on the west edge to ``scan_out`` on the east edge
@@ -1571,3 +1573,179 @@ configuration and one more for each check of this section (spares, loop
 region, clocks and hold buffers), so that each own check is seen to fail
 on revision B's layout. The layouts of releases 1.0 to 1.3 must come out
 byte for byte as released (``make check-layout-hashes``).
+
+16. Power Recovery of Revision B
+================================
+
+Release 1.5 recovers the power of revision B. Level, outline, pins, ports,
+registers, latencies and every read are those of release 1.4, and
+``ID[7:0]`` stays 4, because the 1.4 layout of revision B never passed the
+release bars and release 1.5 is the revision B that is handed off. The
+limits of revision B (``signoff/rcd_1g_b.limits.toml``) are the grade's with
+power at most 24.0 mW at SS on the workload, 6.5% below the grade's layout
+(25.68 mW), in place of 28.0 mW. The 1.4 layout measured 25.86 mW (r30).
+
+The sources are those of release 1.4 with a fourth patch,
+``eco/rcd_1_5.patch``, which changes only the path memory's RTL. The 1.4
+testbench, cases and model pass on it unchanged. The layout is built in
+``build/rcd_1g_b`` with the settings of ``flow/rcd_1g_b.mk``, which differ
+from those of section 15 only as this section states.
+
+16.1 Breakdown
+--------------
+
+``make power-breakdown`` divides sign-off's power run into classes and
+units, from the run's instance table, its activity and the configuration's
+fixed SRAM allowance, and fails unless the classes add up to sign-off's
+total within 0.5%. The SRAM clock pins' share is the number of clock edges
+in the activity times the Liberty's 1.345 pJ for each rising or falling
+edge. The table below gives the 1.4 layout of revision B beside the grade's
+layout, in mW at SS on the workload (r32).
+
+==================================  =======  =========
+Class                                 Grade  1.4 rev B
+==================================  =======  =========
+SRAM clock pins                      10.760     10.760
+SRAM other pins and their nets        0.119      0.131
+SRAM leakage                          0.516      0.516
+SRAM fixed allowance (4 x 1.42)       5.680      5.680
+Clock tree buffers                    1.226      1.279
+Clock gates                           0.117      0.134
+Registers clocked every cycle         0.097      0.102
+Registers behind clock gates          2.563      2.597
+Register output nets                  0.535      0.541
+Combinational and repair cells        3.795      3.963
+Hold buffers                          0.163      0.040
+Spare cells                           0.033      0.033
+Leakage, RVT cells                    0.027      0.025
+Leakage, LVT cells                    0.045      0.053
+Total                                25.675     25.855
+==================================  =======  =========
+
+The SRAMs take 17.09 mW, 66% of the total, and their clock pins 10.76 mW
+of it. Every SRAM clock pin sees both edges of every cycle (2 x 10^9 edges
+a second), although the bank two phases behind the write bank is held in
+every cycle (section 6.1) and all four are idle in a core reset. The fixed
+allowance of 1.42 mW for each SRAM comes from the limits and cannot be
+recovered in the layout. The logic without the SRAMs takes 8.77 mW in the
+1.4 layout and 8.60 mW in the grade, and most of the 0.17 mW between them
+lies in the combinational and repair cells (r30). Every SRAM figure rests
+on the SRAM's abstract Liberty model and on the allowance, so the SRAM
+classes and the savings below are estimates of that model.
+
+16.2 Changes
+------------
+
+Each change was laid out alone on the 1.4 sources with the settings of
+this section and measured with ``signoff run signoff/rcd_1g_b.toml --only
+power`` in a scratch folder, as in r30, before they were combined (r33).
+Layouts of the same settings spread by 0.16 mW (r30). The table below
+gives the estimate, the measured change against 25.855 mW, the cost and
+the proof of each, in mW at SS.
+
+==============================  ========  ========  ==============================  =========
+Change                          Estimate  Measured  Cost                            Taken
+==============================  ========  ========  ==============================  =========
+Held bank's clock gated         -2.69     -2.69     four clock gates of ``ICGx5``,  yes
+                                                    SRAM clock about 60 ps later
+                                                    at the gate's input
+Write data only to the writing  -0.10     -0.05     156 gates on the write data,    no
+bank                                                about 15 ps on the write path
+Both                            -2.79     -2.69
+==============================  ========  ========  ==============================  =========
+
+Each bank is clocked through the clock gate wrapper (``g_bank[b].u_cg_bank``)
+with the bank's ``ce`` as enable, so the bank receives a clock edge exactly
+in the cycles where its ``ce`` is high: the held bank and, in a core reset,
+all four get none. The gate is open while ``scan_en`` is high, so shift
+and capture see the clocks of release 1.4. The enable is release 1.4's
+``ce``, decoded from the phase counter's registers and the core reset, and
+must meet the gate's setup before the next rising edge at the gate's clock
+pin, which comes a feed buffer's delay ahead of the registers' clock. The
+estimate is one SRAM's 2 x 1.345 pJ in every cycle at 1.0 GHz. In the
+trial each SRAM clock pin saw 1.49 to 1.50 x 10^9 edges a second on the
+workload, three quarters of the 1.4 figure, and the gates' own power is
+part of the measured figure.
+
+Passing the write word to the writing bank alone was measured at -0.05 mW,
+a third of the spread between layouts, and together with the gate it added
+-0.003 mW to the gate alone. The breakdown's other SRAM pins fell from
+0.13 to 0.07 mW, but that class also holds the address, ``ce`` and ``we``
+pins, and the write word still toggles into the 156 gates. The change is
+not taken, and ``wd_in`` of every bank sees the write word as in release
+1.4.
+
+The breakdown's logic items were measured alone in r30 on layouts of the
+1.4 plan, and none is changed in release 1.5:
+
+* Registers that hold without a gated clock take 0.10 mW. Those clocked in
+  every cycle are the counters and pipeline valid bits, which change in
+  most cycles.
+* Setup repair after the tree: a margin of 15 ps in place of 30 ps (r13),
+  and ``scan_en`` held during the repair (r16), gave 25.82 and 25.81 mW
+  against 25.81 mW, within the spread.
+* The loop's region: without it (d5, r12) the layouts measured 25.86 and
+  25.90 mW against 25.84 and 25.89 mW with it. The region's extra wire does
+  not show above the spread, and the region is kept (section 16.4).
+* The tree takes 1.28 mW against the grade's 1.23 mW, and the tree stage's
+  hold margin of 10 ps saved 0.09 mW in r30. No further change is planned.
+
+With the held bank's clock gated the layout is expected at 23.2 mW, which
+meets the limit by about 0.8 mW, five times the spread between layouts.
+The logic is left as in release 1.4.
+
+16.3 SRAM clock
+---------------
+
+Each SRAM is clocked from its own gate, which drives the SRAM's 25 fF
+clock pin from 2 to 10 um away. The wrapper's gate (``ICGx1``, section 10)
+would give the pin a slew of about 300 ps at SS, so the tree stage sizes
+the four SRAM gates to ``ICGx5`` (``SRAM_CLOCK_GATE``), which gives 64 to
+71 ps at SS and 29 to 34 ps at FF, against 44 to 62 ps at SS for the 1.4
+buffers. ``make check-clocks`` bounds the SRAM clock slew at 80 ps at SS.
+The gate takes the SRAM's place on the tree: its clock pin is taken off
+the net before the tree is built and joined to the input of its leaf's
+feed buffer afterwards (``SRAM_CLOCK_LEVEL`` 2), one level above the 1.4
+layout, because the gate adds about 60 ps at SS. The gates' clock pins
+load that net with about 1 fF each, where the SRAM pins' 25 fF at the same
+level had delayed the registers under it by up to 82 ps in the 1.4 trials
+(section 15.5).
+
+The SRAM clock arrival is set from read setup and from the hold of the
+write data and address inputs at FF. In the trial layout of the gate alone
+(r33) the SRAMs arrived 6 to 22 ps after the mean of the registers at SS
+and 1 to 8 ps at FF, against 13 and 3 ps in the 1.4 layout, and every
+SRAM input kept 9.9 ps or more of hold at FF, above the 8 ps that the
+routed repair holds them to (``ECO_SRAM_HOLD_MARGIN``). ``make
+check-clocks`` reports each SRAM clock pin's arrival and slew at SS and FF.
+
+16.4 Kept from revision B of release 1.4
+----------------------------------------
+
+The plan of section 15 is kept: the loop's region with its centroid within
+16 um of the ``phase_code`` pins, the ``axi_clk`` offset windows at SS (47
+to 67 ps) and FF (18 to 38 ps), the 366 spare cells with 39 flops fixed and
+RVT, at most 180 routed and 1,528 hold buffers in all, and the own checks
+with their planted faults. Two settings change for the reasons of section
+16.3: ``SRAM_CLOCK_LEVEL`` from 1 to 2, and ``SRAM_CLOCK_GATE``, new, which
+makes the four SRAM gates the one exception to the ``ICGx1`` of section
+10. ``make check-clocks`` gains the bound on the SRAM clock slew, with a
+planted fault that takes one SRAM gate back to ``ICGx1``.
+
+16.5 Verification
+-----------------
+
+The 1.5 RTL is compared with the 1.4 RTL by the equivalence checker with
+the SRAM's behavioural model in place of the black box, so that memory
+contents are compared. All outputs must be equal. An assertion module,
+bound into every run of the 1.4 testbench in both simulators (``make
+revb-test``), checks two things in every cycle. Each bank takes a clock
+edge exactly when its ``ce`` is high or ``scan_en`` is high. Independently
+of ``ce``, no bank takes an edge in its held phase or in a core reset, and
+every other bank takes one. It is seen to fail on a mutant that leaves a
+bank's clock running and on one that stops it in an active cycle. The
+assertion runs on the RTL, and the routed netlist passes the 1.4 testbench
+in gate-level simulation. Mutants of every changed RTL line must all be
+caught, and line and branch coverage must reach 90%. The power run of the
+layout must show 1.5 x 10^9 edges a second or fewer at each SRAM clock pin
+(``make power-breakdown``).
