@@ -176,8 +176,9 @@ eco-signoff:
 
 # Every result from the checkout, for the 850 MHz layout, its release 1.1
 # change, the 1.0 GHz grade, its release 1.3 correction and its revision B
-# of release 1.4: the testbenches
-# in both simulators, the mutants, the layouts and their views, the whole
+# of release 1.5: the testbenches
+# in both simulators, the mutants, the bank clock checks, the layouts and
+# their views, the power breakdown of revision B, the whole
 # sign-offs with the release bars, the own checks, the routed netlists
 # against the RTL, the views against the sign-off's timing, the hand-off
 # constraints against the project's own, the abstracts against the releases
@@ -221,6 +222,9 @@ release:
 	$(MAKE) --no-print-directory revb-test || status=1; \
 	$(MAKE) --no-print-directory revb-test-old || status=1; \
 	$(MAKE) --no-print-directory revb-mutants || status=1; \
+	$(MAKE) --no-print-directory revb-mutants-1-5 || status=1; \
+	$(MAKE) --no-print-directory revb-bank-check-mutants || status=1; \
+	$(MAKE) --no-print-directory revb-power-breakdown || status=1; \
 	$(MAKE) --no-print-directory revb-rtl-diff || status=1; \
 	$(MAKE) --no-print-directory revb-equiv-route || status=1; \
 	$(MAKE) --no-print-directory revb-compare-views || status=1; \

@@ -136,36 +136,97 @@ MUTANTS_1_4 = [
     ("id_revision_in_byte_3", "rtl/rcd_csr.sv", ID_FIELDS, "{8'h04, 8'h43, 8'(EQ_TAPS), 8'h52}"),
 ]
 
-LISTS = {"1.1": MUTANTS, "1.3": MUTANTS_1_3, "1.4": MUTANTS_1_4}
+# ----------------------------------------------------------------------------
+# Release 1.5: clock gate of each path memory bank
+# ----------------------------------------------------------------------------
+
+BANK_ENABLE = "      .en      (bank_enable),\n      .scan_en (scan_en),"
+BANK_CLOCK  = "      .clk   (bank_clk),"
+BANK_CE     = "assign bank_enable = core_rst_n && phase != 2'(b + 2);"
+
+MUTANTS_1_5 = [
+    ("ram_clock_ungated", "rtl/rcd_pm.sv", BANK_CLOCK, "      .clk   (clk),"),
+    ("gate_always_on", "rtl/rcd_pm.sv", BANK_ENABLE, "      .en      (1'b1),\n      .scan_en (scan_en),"),
+    ("gate_always_off", "rtl/rcd_pm.sv", BANK_ENABLE, "      .en      (1'b0),\n      .scan_en (scan_en),"),
+    ("gate_inverted", "rtl/rcd_pm.sv", BANK_ENABLE, "      .en      (!bank_enable),\n      .scan_en (scan_en),"),
+    ("gate_on_in_reset", "rtl/rcd_pm.sv", BANK_ENABLE,
+     "      .en      (bank_enable || !core_rst_n),\n      .scan_en (scan_en),"),
+    ("gate_reset_only", "rtl/rcd_pm.sv", BANK_ENABLE, "      .en      (core_rst_n),\n      .scan_en (scan_en),"),
+    ("gate_write_only", "rtl/rcd_pm.sv", BANK_ENABLE, "      .en      (bank_write),\n      .scan_en (scan_en),"),
+    ("gate_idle_phase_wrong", "rtl/rcd_pm.sv", BANK_ENABLE,
+     "      .en      (core_rst_n && phase != 2'(b + 1)),\n      .scan_en (scan_en),"),
+    ("gate_drops_write_word_5", "rtl/rcd_pm.sv", BANK_ENABLE,
+     "      .en      (bank_enable && !(bank_write && address == 5'd5)),\n      .scan_en (scan_en),"),
+    ("gate_drops_read_word_5", "rtl/rcd_pm.sv", BANK_ENABLE,
+     "      .en      (bank_enable && !(!bank_write && address == 5'd5)),\n      .scan_en (scan_en),"),
+    ("gate_scan_always_on", "rtl/rcd_pm.sv", BANK_ENABLE, "      .en      (bank_enable),\n      .scan_en (1'b1),"),
+    ("gate_scan_tied_low", "rtl/rcd_pm.sv", BANK_ENABLE, "      .en      (bank_enable),\n      .scan_en (1'b0),"),
+]
+
+# Bank clock check: each mutant must stop a run with the check's message
+MUTANTS_BANK_CHECK = [
+    ("bank_clock_running", "rtl/rcd_pm.sv", BANK_ENABLE, "      .en      (1'b1),\n      .scan_en (scan_en),"),
+    ("bank_clock_stops_in_write", "rtl/rcd_pm.sv", BANK_ENABLE,
+     "      .en      (bank_enable && !(phase == 2'(b) && address == 5'd5)),\n      .scan_en (scan_en),"),
+    ("bank_enabled_when_held", "rtl/rcd_pm.sv", BANK_CE, "assign bank_enable = core_rst_n;"),
+    ("bank_enabled_in_reset", "rtl/rcd_pm.sv", BANK_CE, "assign bank_enable = phase != 2'(b + 2);"),
+]
+
+LISTS = {"1.1": MUTANTS, "1.3": MUTANTS_1_3, "1.4": MUTANTS_1_4, "1.5": MUTANTS_1_5, "bank-check": MUTANTS_BANK_CHECK}
 
 
-def bench(src, rtl_dir, work, design, every_run=False):
+def sources(src, rtl_dir, design, checks, unit):
     files = [os.path.join(rtl_dir, os.path.relpath(path, "rtl")) if path.startswith("rtl/")
              else os.path.join(src, path) for path in design["files"]]
     models = sorted(os.path.join(src, "tb/models", name) for name in os.listdir(os.path.join(src, "tb/models")))
-    bench_files = [os.path.join(src, path) for path in design["bench"]["files"]]
-    top = design["bench"]["top"]
-    os.makedirs(os.path.join(work, "obj"), exist_ok=True)
-    build = subprocess.run(
-        ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", "4",
-         "--timescale", design["bench"].get("timescale") or "1ns/1ps", "--top-module", top,
-         "--Mdir", os.path.join(work, "obj"), "-o", top] + files + models + bench_files,
-        stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    if build.returncode != 0:
-        return None, "build failed: " + build.stdout.strip().splitlines()[-1]
+    bench_files = [unit] if unit else [os.path.join(src, path) for path in design["bench"]["files"]]
+    return files + models + bench_files + list(checks)
+
+
+def bench(src, rtl_dir, work, design, every_run=False, checks=(), runs=None, simulator=None, unit=None):
+    """Runs the bench, or a unit bench whose top is named as its file, and
+    returns (None, reason) when it can't be built, else (passed, failed runs,
+    outputs of the failed runs)."""
+    top = os.path.basename(unit)[:-3] if unit else design["bench"]["top"]
+    files = sources(src, rtl_dir, design, checks, unit)
+    if unit:
+        runs = [f"+unit={top}"]
+    timescale = design["bench"].get("timescale") or "1ns/1ps"
+    if simulator:
+        command = simulator.split() + [top] + files
+    else:
+        os.makedirs(os.path.join(work, "obj"), exist_ok=True)
+        build = subprocess.run(
+            ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", "4",
+             "--timescale", timescale, "--top-module", top,
+             "--Mdir", os.path.join(work, "obj"), "-o", top] + files,
+            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if build.returncode != 0:
+            return None, "build failed: " + build.stdout.strip().splitlines()[-1]
+        command = [os.path.join(work, "obj", top)]
     period = design["clocks"][0]["period_ns"]
     failed = []
-    for plusargs in design["bench"]["plusargs"]:
-        run = subprocess.run([os.path.join(work, "obj", top)] + plusargs.split() + [f"+period_ns={period}"],
-                             cwd=src, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
-        lines = [line for line in run.stdout.splitlines() if line.strip() and not line.startswith("- ")]
-        if not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in run.stdout:
-            if not every_run:
-                return False, plusargs
+    outputs = []
+    for plusargs in runs or design["bench"]["plusargs"]:
+        try:
+            run = subprocess.run(command + plusargs.split() + [f"+period_ns={period}"],
+                                 cwd=src, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
+            output = run.stdout
+        except subprocess.TimeoutExpired:
+            output = "time-out"
+        lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
+        if not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in output:
             failed.append(plusargs)
-    if failed:
-        return False, ", ".join(failed)
-    return True, ""
+            outputs.append(output)
+            if not every_run:
+                break
+    if simulator is None and not checks and runs is None:
+        return (False, ", ".join(failed)) if failed else (True, "")
+    return not failed, failed, outputs
+
+
+def run_name(plusargs):
+    return plusargs.split()[0].lstrip("+")
 
 
 def main():
@@ -175,15 +236,125 @@ def main():
     parser.add_argument("--only", action="append", default=[], help="run only these mutants")
     parser.add_argument("--list", choices=sorted(LISTS), default="1.1", help="the change whose mutants run")
     parser.add_argument("--every-run", action="store_true", help="run the whole bench on each mutant")
+    parser.add_argument("--check", action="append", default=[], help="a bound check added to the bench")
+    parser.add_argument("--run", action="append", default=[], help="plusargs of a run, in place of the whole bench")
+    parser.add_argument("--sim", help="command of the four-state simulator up to the top module, run beside Verilator")
+    parser.add_argument("--expect", help="text of the check that a failing run must print to count as caught")
+    parser.add_argument("--bench-alone", action="store_true",
+                        help="also tell whether the bench without the checks fails on each mutant, "
+                             "in the four-state simulator where it is given")
+    parser.add_argument("--unit", action="append", default=[],
+                        help="a unit bench with the checks bound, run once beside the bench")
     args = parser.parse_args()
 
     src = os.path.abspath(args.src)
     args.work = os.path.abspath(args.work)
+    checks = [os.path.abspath(path) for path in args.check]
+    units = [os.path.abspath(path) for path in args.unit]
     with open(os.path.join(src, "design.json")) as handle:
         design = json.load(handle)
+    runs = [plusargs for plusargs in design["bench"]["plusargs"]
+            if not args.run or any(plusargs.startswith(run) for run in args.run)]
+    if len(runs) < len(args.run):
+        sys.exit("mutants: --run names a run that the bench does not have")
     shutil.rmtree(args.work, ignore_errors=True)
     os.makedirs(args.work)
 
+    if not checks and not args.sim and not args.run:
+        verilator_only(args, src, design)
+        return
+
+    simulators = [("verilator", None)] + ([("four-state", args.sim)] if args.sim else [])
+
+    # Every run of the bench and each unit bench, in every simulator
+    def everything(rtl_dir, work, simulator, command, with_checks=True):
+        passed = True
+        failed = []
+        outputs = []
+        for unit in [None] + (units if with_checks else []):
+            folder = os.path.join(work, os.path.basename(unit)[:-3] if unit else "bench")
+            outcome = bench(src, rtl_dir, folder, design, True, checks if with_checks else (), runs, command, unit)
+            if outcome[0] is None:
+                return outcome
+            passed = passed and outcome[0]
+            failed += outcome[1]
+            outputs += outcome[2]
+        return passed, failed, outputs
+
+    # Unchanged design first
+    for simulator, command in simulators:
+        outcome = everything(os.path.join(src, "rtl"), os.path.join(args.work, "original"), simulator, command)
+        if outcome[0] is None:
+            sys.exit(f"mutants: the unchanged design does not build ({outcome[1]})")
+        if not outcome[0]:
+            sys.exit(f"mutants: the unchanged design fails in {simulator} ({', '.join(outcome[1])})")
+        print(f"mutants: {'unchanged':26s} {simulator:10s} passes {len(runs) + len(units)} of "
+              f"{len(runs) + len(units)} runs")
+    shutil.rmtree(os.path.join(args.work, "original"), ignore_errors=True)
+
+    survivors = []
+    chosen = [mutant for mutant in LISTS[args.list] if not args.only or mutant[0] in args.only]
+    if args.only and len(chosen) != len(args.only):
+        sys.exit("mutants: --only names a mutant that does not exist")
+    for name, path, *change in chosen:
+        rtl_dir = mutant_copy(args, src, name, path, change)
+        caught_everywhere = True
+        for simulator, command in simulators:
+            outcome = everything(rtl_dir, os.path.join(rtl_dir, "work"), simulator, command)
+            if outcome[0] is None:
+                sys.exit(f"mutants: {name}: {outcome[1]}")
+            passed, failed, outputs = outcome
+            if passed:
+                verdict = "SURVIVED"
+                caught_everywhere = False
+            elif args.expect:
+                seen = [run_name(plusargs) for plusargs, output in zip(failed, outputs) if args.expect in output]
+                if len(seen) == len(failed):
+                    message = next(line.strip() for line in outputs[0].splitlines() if args.expect in line)
+                    verdict = f"caught by the check in {' '.join(seen)}: {message}"
+                else:
+                    verdict = f"NOT CAUGHT by the check, {len(failed) - len(seen)} runs fail without its message"
+                    caught_everywhere = False
+            else:
+                first = next((line.strip() for line in outputs[0].splitlines()
+                              if any(word in line.lower() for word in ("error", "fatal", "fail"))), "no message")
+                verdict = f"caught by {' '.join(run_name(plusargs) for plusargs in failed)}; first: {first}"
+            print(f"mutants: {name:26s} {simulator:10s} {verdict}", flush=True)
+
+            # Whether the bench finds the mutant without the checks, for the record only
+            if args.bench_alone and simulator == simulators[-1][0]:
+                outcome = everything(rtl_dir, os.path.join(rtl_dir, "alone"), simulator, command, False)
+                if outcome[0] is None:
+                    sys.exit(f"mutants: {name}: {outcome[1]}")
+                alone = "passes" if outcome[0] else f"fails in {' '.join(run_name(plusargs) for plusargs in outcome[1])}"
+                print(f"mutants: {'':26s} {simulator:10s} bench alone {alone}", flush=True)
+        shutil.rmtree(rtl_dir)
+        if not caught_everywhere:
+            survivors.append(name)
+
+    print(f"mutants: {len(chosen) - len(survivors)} of {len(chosen)} caught")
+    if survivors:
+        sys.exit(f"mutants: survivors {' '.join(survivors)}")
+
+
+def mutant_copy(args, src, name, path, change):
+    edits = change[0] if len(change) == 1 else [tuple(change)]
+    rtl_dir = tempfile.mkdtemp(dir=args.work, prefix=name + ".")
+    for file_name in os.listdir(os.path.join(src, "rtl")):
+        shutil.copy(os.path.join(src, "rtl", file_name), rtl_dir)
+    target = os.path.join(rtl_dir, os.path.relpath(path, "rtl"))
+    with open(target) as handle:
+        content = handle.read()
+    for text, replacement in edits:
+        if content.count(text) != 1:
+            sys.exit(f"mutants: {name}: '{text}' occurs {content.count(text)} times in {path}")
+        content = content.replace(text, replacement)
+    with open(target, "w") as handle:
+        handle.write(content)
+    return rtl_dir
+
+
+def verilator_only(args, src, design):
     # Unchanged design first
     passed, detail = bench(src, os.path.join(src, "rtl"), os.path.join(args.work, "original"), design)
     if not passed:
@@ -195,19 +366,7 @@ def main():
     if args.only and len(chosen) != len(args.only):
         sys.exit("mutants: --only names a mutant that does not exist")
     for name, path, *change in chosen:
-        edits = change[0] if len(change) == 1 else [tuple(change)]
-        rtl_dir = tempfile.mkdtemp(dir=args.work, prefix=name + ".")
-        for file_name in os.listdir(os.path.join(src, "rtl")):
-            shutil.copy(os.path.join(src, "rtl", file_name), rtl_dir)
-        target = os.path.join(rtl_dir, os.path.relpath(path, "rtl"))
-        with open(target) as handle:
-            content = handle.read()
-        for text, replacement in edits:
-            if content.count(text) != 1:
-                sys.exit(f"mutants: {name}: '{text}' occurs {content.count(text)} times in {path}")
-            content = content.replace(text, replacement)
-        with open(target, "w") as handle:
-            handle.write(content)
+        rtl_dir = mutant_copy(args, src, name, path, change)
         passed, detail = bench(src, rtl_dir, os.path.join(rtl_dir, "work"), design, args.every_run)
         if passed is None:
             sys.exit(f"mutants: {name}: {detail}")

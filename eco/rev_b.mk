@@ -1,14 +1,15 @@
 # ============================================================================
-# rev_b.mk: release 1.4 bench, mutants and RTL difference
+# rev_b.mk: revision B bench, bank check, mutants and RTL difference
 # ============================================================================
 
-.PHONY: revb-old-src revb-test revb-test-old revb-mutants revb-rtl-diff revb-rtl-diff-run
+.PHONY: revb-old-src revb-test revb-test-old revb-mutants revb-mutants-1-5 revb-bank-check-mutants
+.PHONY: revb-rtl-diff revb-rtl-diff-run
 
 REVB_RTL = $(call revb_design," ".join(d["files"]))
 
-# Run as: $(call revb_bench,TARGETS,TEST_FOLDER,RTL_FILES)
+# Run as: $(call revb_bench,TARGETS,TEST_FOLDER,RTL_FILES[,CHECK_FILES])
 revb_bench = $(MAKE) --no-print-directory $(1) BENCH_DESIGN=$(REVB_DESIGN) TEST_DIR=$(2) RTL='$(3)' \
-  BENCH_FILES='$(call revb_design," ".join(d["bench"]["files"]))' \
+  BENCH_FILES='$(call revb_design," ".join(d["bench"]["files"])) $(4)' \
   BENCH_CLOCK='$(call revb_design,d["clocks"][0]["period_ns"])' \
   TB_MODELS='$(filter-out %/rcd_tb.sv,$(wildcard $(REVB_SRC)/tb/models/*.sv))'
 
@@ -27,9 +28,13 @@ revb-old-src:
 # Bench
 # ----------------------------------------------------------------------------
 
-# The patched bench in both simulators at the grade's clock
+# The patched bench in both simulators at the grade's clock, with the bank
+# check bound into the path memory. The check reaches inside the design, so
+# it stays out of the sign-off bench.
+REVB_BANK_CHECK = tests/rcd_bank_check.sv
+
 revb-test: revb-src
-	@$(call revb_bench,test,$(REVB_BUILD)/test,$(REVB_RTL))
+	@$(call revb_bench,test,$(REVB_BUILD)/test,$(REVB_RTL),$(REVB_BANK_CHECK))
 
 # ----------------------------------------------------------------------------
 # Bench on the release 1.3 RTL
@@ -97,6 +102,27 @@ revb-test-old: revb-src revb-old-src
 # bench runs on each, so the log names every run that catches it.
 revb-mutants: revb-src
 	python3 eco/mutants.py --list 1.4 --every-run --src $(REVB_SRC) --work $(REVB_SRC_DIR)/mutants
+
+# Every changed RTL line of release 1.5, each mutant to be caught in both
+# simulators by the bench with the bank check. The bench never raises
+# scan_en, so a unit bench of the path memory shifts in every bank phase
+# and in a core reset, with the same check bound.
+REVB_MUTANTS_1_5_WORK ?= $(REVB_SRC_DIR)/mutants_1_5
+REVB_SCAN_BENCH        = tests/rcd_pm_scan_tb.sv
+
+revb-mutants-1-5: revb-src
+	python3 eco/mutants.py --list 1.5 --every-run --check $(REVB_BANK_CHECK) --unit $(REVB_SCAN_BENCH) \
+	  --sim '$(SIM)' --bench-alone \
+	  --src $(REVB_SRC) --work $(REVB_MUTANTS_1_5_WORK)
+
+# The bank check must stop a short run with its own message when a bank
+# clock runs in an idle cycle and when it stops in a write cycle
+REVB_CHECK_WORK ?= $(REVB_SRC_DIR)/bank_check
+REVB_CHECK_RUNS  = --run +test=core_reset --run +test=workload
+
+revb-bank-check-mutants: revb-src
+	python3 eco/mutants.py --list bank-check --check $(REVB_BANK_CHECK) --sim '$(SIM)' --bench-alone \
+	  --expect 'clock edges in a cycle' $(REVB_CHECK_RUNS) --src $(REVB_SRC) --work $(REVB_CHECK_WORK)
 
 # ----------------------------------------------------------------------------
 # RTL difference

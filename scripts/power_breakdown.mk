@@ -13,8 +13,12 @@ POWER_BREAKDOWN_CONFIG ?= signoff/$(POWER_BREAKDOWN_LEVEL).toml
 # Largest difference from sign-off's power_mw (%)
 POWER_BREAKDOWN_TOLERANCE = 0.5
 
+# A level whose SRAM clocks are gated may bound their edges a second
+SRAM_CLOCK_EDGES_MAX ?=
+
 .PHONY: power-breakdown
 
 power-breakdown:
 	python3 scripts/power_breakdown.py $(foreach run,$(POWER_BREAKDOWN_RUN),--run $(run)) \
-	  $(foreach config,$(POWER_BREAKDOWN_CONFIG),--config $(config)) --tolerance $(POWER_BREAKDOWN_TOLERANCE)
+	  $(foreach config,$(POWER_BREAKDOWN_CONFIG),--config $(config)) --tolerance $(POWER_BREAKDOWN_TOLERANCE) \
+	  $(if $(SRAM_CLOCK_EDGES_MAX),--sram-edges-max $(SRAM_CLOCK_EDGES_MAX))

@@ -364,7 +364,7 @@ TITLES = {"SRAM": "SRAMs", "clock": "clock network", "registers": "registers", "
           "leakage": "leakage of the standard cells"}
 
 
-def breakdown(run, config_path, tolerance_pct):
+def breakdown(run, config_path, tolerance_pct, sram_edges_max=None):
     figures, name, status = read_figures(run)
     allowance = macro_allowance(config_path)
     instances = read_instances(run)
@@ -498,6 +498,13 @@ def breakdown(run, config_path, tolerance_pct):
         errors.append(f"the SRAM classes add up to {sram_mw:.3f} mW, sign-off's macro_power_mw is "
                       f"{figures['macro_power_mw']:.3f} mW")
 
+    if sram_edges_max is not None:
+        if not sram_clock["count"]:
+            errors.append("no SRAM clock pin in the activity, so its edges cannot be bounded")
+        elif max(sram_clock["rate"]) > sram_edges_max:
+            errors.append(f"an SRAM clock pin sees {max(sram_clock['rate']):.4g} edges a second, more than "
+                          f"{sram_edges_max:.4g}")
+
     if sram_clock["count"]:
         rates = sorted({f"{rate:.4g}" for rate in sram_clock["rate"]}, key=float)
         energies = ", ".join(f"{energy:g}" for energy in sorted(sram_clock["energy"]))
@@ -594,6 +601,7 @@ def main():
     parser.add_argument("--config", action="append", required=True, help="sign-off configuration of each run")
     parser.add_argument("--tolerance", type=float, default=0.5, help="allowed difference of the sum (%%)")
     parser.add_argument("--csv", default="power_breakdown.csv", help="file name of the CSV in each run folder")
+    parser.add_argument("--sram-edges-max", type=float, help="most clock edges a second at any SRAM clock pin")
     args = parser.parse_args()
     if len(args.run) != len(args.config):
         sys.exit(f"power-breakdown: FAIL, {len(args.run)} runs and {len(args.config)} configurations given")
@@ -602,7 +610,7 @@ def main():
     failed = False
     for run, config in zip(args.run, args.config):
         try:
-            results.append(breakdown(run, config, args.tolerance))
+            results.append(breakdown(run, config, args.tolerance, args.sram_edges_max))
         except (BreakdownError, OSError) as error:
             print(f"power-breakdown: FAIL, {run}: {error}")
             failed = True
