@@ -173,14 +173,17 @@ grade, the bit reads as zero.
 value in each release, so that firmware can tell whether ``sync_found`` is
 there. Release 1.4 is revision B of the 1.0 GHz grade, a new layout of the
 release 1.3 function (specification, section 15), and its registers are
-those of release 1.3.
+those of release 1.3. Release 1.5 is revision B with its power recovered
+(specification, section 16). Its registers, and every value that they
+read, are those of release 1.4, and ``ID[7:0]`` stays 4, because the 1.4
+layout of revision B was never handed off.
 
 ============================================  ========  ==============
 Release                                       Revision  ``STATUS[2]``
 ============================================  ========  ==============
 1.0 and 1.1 (850 MHz), 1.2 (1.0 GHz grade)    2         reads zero
 1.3 (1.0 GHz grade, corrected)                3         ``sync_found``
-1.4 (1.0 GHz grade, revision B)               4         ``sync_found``
+1.4 and 1.5 (1.0 GHz grade, revision B)       4         ``sync_found``
 ============================================  ========  ==============
 
 5. Requests That Meet
