@@ -35,18 +35,18 @@ rcd_1g_b,bench_bit_latency_cycles,140
 rcd_1g_b,bench_bit_latency_spread_cycles,0
 rcd_1g_b,bench_bits_per_clock,2
 rcd_1g_b,bench_phase_latency_cycles,7
-rcd_1g_b,cell_area_um2,3154.62
+rcd_1g_b,cell_area_um2,3165.13
 rcd_1g_b,core_area_um2,5262.58
 rcd_1g_b,die_area_um2,5695.31
 rcd_1g_b,excepted_endpoints,0
 rcd_1g_b,exceptions,1
-rcd_1g_b,hold_slack_ns,0.003097
+rcd_1g_b,hold_slack_ns,0.005345
 rcd_1g_b,period_ns,1
-rcd_1g_b,power_mw,25.855
-rcd_1g_b,setup_slack_ns,0.071819
-rcd_1g_b,synth_cells,18164
-rcd_1g_b,timed_endpoints,17847
-rcd_1g_b,wire_length_um,122298
+rcd_1g_b,power_mw,23.1677
+rcd_1g_b,setup_slack_ns,0.069118
+rcd_1g_b,synth_cells,18266
+rcd_1g_b,timed_endpoints,17909
+rcd_1g_b,wire_length_um,118346
 rcd_1g_eco,bench_bit_latency_cycles,140
 rcd_1g_eco,bench_bit_latency_spread_cycles,0
 rcd_1g_eco,bench_bits_per_clock,2
