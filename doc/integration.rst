@@ -780,3 +780,118 @@ Rail     Drop (mV)  Drop   Limit  Left to the levels above
 ``VDD``  9.29       1.47%  3%     1.53%
 ``VSS``  9.97       1.58%  3%     1.42%
 =======  =========  =====  =====  ========================
+
+13. Revision B of Release 1.5
+=============================
+
+Release 1.5 is revision B with its power recovered (Specification, section
+16). It replaces the 1.4 layout of revision B, which was never handed off,
+in the same place: outline, pins, supply pins and the abstract are those of
+the grade (``make revb-compare-lef``), and it is built and checked as in
+section 12. Each SRAM bank is now clocked through a clock gate of its own,
+closed in the bank's held phase and in a core reset, so the four SRAM
+clock pins carry three quarters of the core clock's edges on the workload.
+The figures below come from the sign-off of r34 and the block's views.
+
+13.1 Registers and firmware
+---------------------------
+
+Nothing that firmware reads has changed. ``ID`` still reads
+``0x52430E04``, revision 4, and the registers are those of section 12.1.
+
+13.2 Clocks
+-----------
+
+The insertion delays are listed below as in section 12.2, from the
+sign-off's parasitics.
+
+===========  ======  =====  =======================
+Clock        Corner  Mean   Mean in release 1.4
+===========  ======  =====  =======================
+``clk``      SS      267.3  274.2
+``axi_clk``  SS      325.9  329.5
+``clk``      FF      144.9  148.1
+``axi_clk``  FF      175.2  176.8
+===========  ======  =====  =======================
+
+The ``axi_clk`` offset is +58.6 ps at SS and +30.3 ps at FF, within the
+windows of section 12.2. The SRAM clock pins arrive 5.7 to 21.5 ps after
+the ``clk`` registers' mean at SS (1.4: 10.1 ps before to 18.4 ps after),
+with slews of 64.8 to 70.4 ps at SS and 29.4 to 33.9 ps at FF. The SoC
+sees none of this at the ports. The window within which the SoC must
+deliver ``axi_clk`` relative to ``clk`` at the ports is -37.8 to +45.0 ps
+at every corner, against -33.6 to +49.8 ps in release 1.4. It still
+contains release 1.1's window (-29.5 to +41.6 ps), so an SoC that delivers
+``axi_clk`` within that window meets it, but an SoC that was timed to the
+upper end of the 1.4 window must be timed again.
+
+13.3 Port timing
+----------------
+
+The port timing of the 1.5 models is given below beside that of the 1.4
+models (section 12.3), in the form of section 7.2 (``make
+revb-port-timing``). The models agree with the sign-off timing within 0.6
+ps (``make revb-compare-views``), and the hand-off constraints give every
+port's worst slack within 0.01 ps of the project's constraints (``make
+revb-check-views-sdc``).
+
+========================  ===============  ===============  ===============  ==============  ==============
+Interface                 Figure           1.5, SS          1.5, FF          1.4, SS         1.4, FF
+========================  ===============  ===============  ===============  ==============  ==============
+``adc_*``                 setup, hold      -14.0, 178.8     -23.5, 104.1     -27.5, 192.3    -27.2, 107.6
+``rst_n``                 setup, hold      -43.0, 180.2     -28.3, 98.4      -29.8, 185.3    -30.0, 101.4
+``phase_code``            clock to output  402.4 to 564.0   210.9 to 312.2   419.7 to 564.8  217.5 to 304.4
+``nrz_*``                 clock to output  453.6 to 511.0   241.7 to 269.1   457.3 to 511.5  242.9 to 271.5
+``s_axi_*`` inputs        setup, hold      -76.5, 261.4     -39.9, 138.6     -78.4, 275.9    -32.7, 142.7
+``axi_rst_n``             setup, hold      -180.9, 221.4    -102.7, 124.7    -185.0, 228.3   -106.6, 129.1
+``s_axi_*`` outputs       clock to output  450.6 to 584.7   234.3 to 290.5   472.1 to 552.0  244.7 to 280.3
+``scan_in``               setup, hold      -119.1, 212.8    -74.5, 125.8     -133.2, 229.7   -79.7, 134.6
+``scan_out``              clock to output  369.6 to 503.0   196.8 to 255.7   381.1 to 483.0  204.6 to 247.9
+========================  ===============  ===============  ===============  ==============  ==============
+
+Every input needs less hold than with the 1.4 models, by 3.0 to 16.9 ps.
+The latest AXI output changes 32.7 ps later at SS and 10.2 ps later at FF
+than in 1.4, and the latest scan output 20.0 ps later at SS, so the SoC
+must time these outputs again with the 1.5 models. The ADC, phase code and
+NRZ figures moved by up to 17.3 ps, within their budgets.
+
+13.4 Scan and spare cells
+-------------------------
+
+Chains 0 to 6 are 415 flops long and chain 7 is 521, because placement made
+more register copies than in 1.4 (413 or 414 flops in chains 0 to 6). The SoC's test patterns must be
+generated from the 1.5 netlist. The SRAM clock gates are open while
+``scan_en`` is high, as every clock gate of the block is, so shift and
+capture see the SRAM clocks of release 1.4. The spare cells are those of
+section 12.4, 366 cells with 39 scan flops, each where it was placed
+(``make revb-check-spares``).
+
+13.5 Power and drop
+-------------------
+
+Revision B of release 1.5 draws the power below on the workload at SS
+(sign-off of r34), with the figures of release 1.4 beside it. The SRAMs
+are counted as in section 10.6, so their share and the total are
+estimates. The limit is 24.0 mW.
+
+=====================  ===============  ===============
+Part                   Release 1.4      Release 1.5
+                       (mW)             (mW)
+=====================  ===============  ===============
+SRAMs (4)              16.99            14.28
+Clock trees            1.42             1.39
+Registers              3.30             3.32
+Combinational logic    4.14             4.17
+Total                  25.85            23.17
+Of the total, leakage  0.59             0.60
+=====================  ===============  ===============
+
+The static drop is given below. The worst drop of each rail lies at an
+SRAM, and both are lower than in 1.4, since the SRAMs draw less.
+
+=======  =========  =====  =====  ========================
+Rail     Drop (mV)  Drop   Limit  Left to the levels above
+=======  =========  =====  =====  ========================
+``VDD``  7.81       1.24%  3%     1.76%
+``VSS``  8.16       1.30%  3%     1.70%
+=======  =========  =====  =====  ========================

@@ -1698,7 +1698,7 @@ The logic is left as in release 1.4.
 ---------------
 
 Each SRAM is clocked from its own gate, which drives the SRAM's 25 fF
-clock pin from 2 to 10 um away. The wrapper's gate (``ICGx1``, section 10)
+clock pin from 3 to 11 um away. The wrapper's gate (``ICGx1``, section 10)
 would give the pin a slew of about 300 ps at SS, so the tree stage sizes
 the four SRAM gates to ``ICGx5`` (``SRAM_CLOCK_GATE``), which gives 64 to
 71 ps at SS and 29 to 34 ps at FF, against 44 to 62 ps at SS for the 1.4
@@ -1749,3 +1749,15 @@ in gate-level simulation. Mutants of every changed RTL line must all be
 caught, and line and branch coverage must reach 90%. The power run of the
 layout must show 1.5 x 10^9 edges a second or fewer at each SRAM clock pin
 (``make power-breakdown``).
+
+16.6 Result
+-----------
+
+The layout of the plan measured 23.17 mW at SS on the workload on
+sign-off's power check, 2.69 mW below the 1.4 layout and 0.83 mW inside the
+limit, with setup +69.1 ps and hold +5.3 ps (r34). Each SRAM clock pin saw
+1.49 to 1.50 x 10^9 edges a second. The SRAMs arrived 5.7 to 21.5 ps after
+the registers at SS with slews of 64.8 to 70.4 ps, and every SRAM input
+kept 9.9 ps of hold at FF. The routed repair added 26 hold buffers, and
+426 remain in all. The loop region, the offset windows and the spares
+passed their checks as in release 1.4.

@@ -46,6 +46,9 @@ r28     4aca17a    rev. B baseline       +0.064     0         +0.015     0      
 r29     1da8852    rev. B plan, trials   n/a        n/a       n/a        n/a          n/a   2,850
 r30     f865b95    rev. B sign-off       +0.072     0         +0.003     0            0     3,155
 r31     f865b95    release 1.4           +0.072     0         +0.003     0            0     3,155
+r32     b3e372d    power breakdown       +0.072     0         +0.003     n/a          n/a   3,155
+r33     319b125    power trials          +0.069     0         +0.005     0            n/a   3,165
+r34     7d8a31a    rev. B 1.5 sign-off   +0.069     0         +0.005     0            0     3,165
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -114,3 +117,11 @@ The records are:
   trials and its sign-off.
 * ``r31_release_1_4.rst``: the release run of 1.4, with the five layouts
   built, 1.0 to 1.3 byte for byte, and signed off with the release bars.
+* ``r32_power_breakdown.rst``: revision B's 1.4 layout and the grade's
+  power by class and by unit, and the breakdown seen failing on a bad
+  input.
+* ``r33_power_plan_and_review.rst``: each power change laid out alone and
+  measured, the SRAM clock gate sized, and the review of the power plan.
+* ``r34_power_recovery.rst``: revision B of release 1.5, its whole
+  sign-off, own checks, bank clock checks and the undecided proof against
+  1.4.
