@@ -62,6 +62,25 @@ SRAM clock edges at 1.51 x 10^9 a second):
 The SRAM clock pins saw 1.493 to 1.504 x 10^9 edges a second, so the
 bank clock gates act in the routed netlist as in the RTL.
 
+``make revb-power-table`` gave the power at the three installed corners,
+listed below with the grade's and release 1.4's tables (release notes,
+sections 2.2 and 4.2), in mW. The SRAM column is the Liberty figure with
+the fixed allowance.
+
+==========  ======  =====  =====  =====
+Layout      Corner  Total  SRAMs  Logic
+==========  ======  =====  =====  =====
+Grade       SS      25.68  16.99  8.69
+Grade       TT      27.85  16.99  10.86
+Grade       FF      31.15  16.99  14.16
+1.4         SS      25.86  16.99  8.86
+1.4         TT      28.04  17.00  11.04
+1.4         FF      31.40  17.00  14.41
+1.5         SS      23.17  14.29  8.89
+1.5         TT      25.34  14.29  11.05
+1.5         FF      28.71  14.29  14.42
+==========  ======  =====  =====  =====
+
 2. Own checks
 -------------
 
