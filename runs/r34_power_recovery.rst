@@ -81,6 +81,18 @@ Grade       FF      31.15  16.99  14.16
 1.5         FF      28.71  14.29  14.42
 ==========  ======  =====  =====  =====
 
+``make revb-timing-excerpt`` gave the worst endpoints. The worst setup
+path now runs from the configuration copies into the branch metrics, no
+longer in the detector loop (+71.8 ps in 1.4), and the worst hold is still
+at an AXI write-data input:
+
+.. code-block:: none
+
+   u_bmu.ref_copy[208]  u_bmu.q1[159]  +69.1       14 (0)           AXI to core copies to branch metric
+   u_bmu.ref_copy[168]  u_bmu.q1[131]  +70.0       13 (0)           AXI to core copies to branch metric
+   s_axi_wdata[4]       u_axi.w_data[4]  +5.3      1 (1)            AXI port to AXI slave (hold, FF)
+   s_axi_wdata[4]       u_axi.w_data[4]  +12.5     1 (1)            AXI port to AXI slave (hold, SS)
+
 2. Own checks
 -------------
 
