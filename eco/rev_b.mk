@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: revb-old-src revb-test revb-test-old revb-mutants revb-mutants-1-5 revb-bank-check-mutants
-.PHONY: revb-rtl-diff revb-rtl-diff-run
+.PHONY: revb-14-src revb-rtl-diff revb-rtl-diff-run
 
 REVB_RTL = $(call revb_design," ".join(d["files"]))
 
@@ -23,6 +23,17 @@ REVB_OLD_RTL = $(REVB_OLD_DIR)/src/rtl
 
 revb-old-src:
 	@$(MAKE) --no-print-directory eco-src ECO_DIR=$(REVB_OLD_DIR) ECO_PATCH='$(METAL_PATCHES)'
+
+# ----------------------------------------------------------------------------
+# Release 1.4 sources
+# ----------------------------------------------------------------------------
+
+# The 1.4 RTL without the release 1.5 patch, for the RTL difference of 1.4
+# against 1.3, which the bank clock gates of 1.5 would otherwise enter
+REVB_14_DIR = $(REVB_SRC_DIR)/rtl_1_4
+
+revb-14-src:
+	@$(MAKE) --no-print-directory eco-src ECO_DIR=$(REVB_14_DIR) ECO_PATCH='$(filter-out eco/rcd_1_5.patch,$(REVB_PATCHES))'
 
 # ----------------------------------------------------------------------------
 # Bench
@@ -134,7 +145,7 @@ revb-bank-check-mutants: revb-src
 # first difference, so the put-back proof is what shows that nothing else
 # differs.
 REVB_DIFF_DIR     = $(REVB_SRC_DIR)/rtl_diff
-REVB_DIFF_RTL     = $(REVB_SRC)/rtl
+REVB_DIFF_RTL     = $(REVB_14_DIR)/src/rtl
 REVB_DIFF_NETLIST = $(REVB_DIFF_DIR)/synth/rcd.v
 REVB_DIFF_BITS    = s_axi_rdata[0] s_axi_rdata[1] s_axi_rdata[2]
 REVB_REVISION     = 8'(EQ_TAPS), 8'h04}
@@ -142,7 +153,7 @@ REVB_OLD_REVISION = 8'(EQ_TAPS), 8'h03}
 
 revb_diff_files = $(patsubst $(REVB_SRC)/rtl/%,$(1)/%,$(REVB_RTL))
 
-revb-rtl-diff: revb-src revb-old-src
+revb-rtl-diff: revb-src revb-old-src revb-14-src
 	@$(MAKE) --no-print-directory GRADE=1g_b BUILD=$(REVB_DIFF_DIR) DESIGN_JSON=$(REVB_OLD_DIR)/design.json synth
 	@$(MAKE) --no-print-directory GRADE=1g_b revb-rtl-diff-run
 
