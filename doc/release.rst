@@ -1,12 +1,171 @@
 .. ==========================================================================
-.. release.rst: release notes of rcd 1.4, 1.3, 1.2, 1.1 and 1.0
+.. release.rst: release notes of rcd 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
 .. ==========================================================================
 
 ==========================================
 rcd Read-Channel Detector: Release Notes
 ==========================================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 is revision B of the 1.0 GHz grade, ``rcd_1g_b``, with its
+power recovered (Specification, section 16). Level, outline, pins,
+function and registers are those of release 1.4, and ``ID[7:0]`` still
+reads 4 (Interface, section 4). Each path memory bank is now clocked
+through a clock gate of its own, which stays closed in the bank's held
+phase and in a core reset, because the SRAM model charges its clock power
+on every edge whatever its chip enable is. Power at SS on the workload
+falls from 25.86 to 23.17 mW, within revision B's limit of 24.0 mW. The
+1.4 layout of revision B, which never passed the release bars, is
+superseded. Releases 1.0 to 1.3 are unchanged and are built and signed off
+beside it.
+
+The sources of 1.5 are the 1.0 tree with ``eco/rcd_1_1.patch``,
+``eco/rcd_1_3.patch``, ``eco/rcd_1_4.patch`` and ``eco/rcd_1_5.patch``
+applied in turn (``make revb-src``). The layout is built by ``make
+revb-final`` into ``build/rcd_1g_b`` with the settings of
+``flow/rcd_1g_b.mk``, and signed off by ``signoff/rcd_1g_b.toml``, which
+includes revision B's limits.
+
+1.1 What changed
+----------------
+
+Release 1.5 is compared with the 1.4 layout of revision B below.
+
+==================================  =====================  =====================
+Item                                Release 1.4 (r30)      Release 1.5 (r34)
+==================================  =====================  =====================
+Power at SS on the workload         25.86 mW               23.17 mW
+SRAM clock pins, edges a second     2 x 10^9               1.49 to 1.50 x 10^9
+SRAM clock - ``clk``, SS            -10 to +18 ps          +5.7 to +21.5 ps
+SRAM clock slew, SS                 44 to 62 ps            64.8 to 70.4 ps
+Worst setup at SS                   +71.8 ps               +69.1 ps
+Worst hold                          +3.1 ps (SS)           +5.3 ps (FF)
+Hold buffers, routed repair         22                     26
+Hold buffers in all                 307                    426
+Timing loop to phase code pins      9.2 um                 9.4 um
+``axi_clk`` - ``clk``, SS and FF    +55.3, +28.7 ps        +58.6, +30.3 ps
+``axi_clk`` window at ports         -33.6 to +49.8 ps      -37.8 to +45.0 ps
+Static drop, worst rail             1.58%                  1.30%
+Scan chains 0 to 6                  413 or 414 flops       415 flops
+Abstract                            equal to the grade's   equal to the grade's
+==================================  =====================  =====================
+
+The worst hold of both layouts lies at an AXI input, and every input now
+needs less hold than with the 1.4 models. The latest AXI output changes
+up to 32.7 ps later at SS, and the upper end of the ``axi_clk`` window is
+4.8 ps lower, so the SoC must time its AXI ports again with the 1.5
+models (Integration notes, section 13).
+
+1.2 Power table
+---------------
+
+The power of revision B on the testbench's workload is given below at the
+three installed corners, from ``make revb-power-table``, with the figures
+of the grade and of release 1.4 from section 2.2. The method and the SRAM
+estimate are those of section 4.2, so the SRAM column and the totals are
+estimates.
+
+==========  ======  ======  =====  ======  =============  ======  =========  =========
+Layout      Corner  Supply  Temp.  Total   SRAMs          Logic   RVT leak.  LVT leak.
+                    (V)     (C)    (mW)    (mW)           (mW)    (uW)       (uW)
+==========  ======  ======  =====  ======  =============  ======  =========  =========
+Grade       SS      0.63    100    25.68   16.99          8.69    27.14      45.49
+Grade       TT      0.70    25     27.85   16.99          10.86   2.00       4.61
+Grade       FF      0.77    0      31.15   16.99          14.16   1.60       2.48
+1.4         SS      0.63    100    25.86   16.99          8.86    24.88      53.26
+1.4         TT      0.70    25     28.04   17.00          11.04   1.84       5.40
+1.4         FF      0.77    0      31.40   17.00          14.41   1.49       2.90
+1.5         SS      0.63    100    23.17   14.29          8.89    24.23      58.92
+1.5         TT      0.70    25     25.34   14.29          11.05   1.79       5.97
+1.5         FF      0.77    0      28.71   14.29          14.42   1.44       3.22
+==========  ======  ======  =====  ======  =============  ======  =========  =========
+
+The SRAMs draw 2.70 to 2.71 mW less at every corner and the logic 0.01 to
+0.03 mW more. The four SRAM gates add 0.03 mW to the clock gates at SS. ``make
+power-breakdown`` gives the classes of sign-off's power run at SS: the
+SRAM clock pins 8.06 mW (10.76 in 1.4), the fixed SRAM allowance 5.68 mW,
+the clock tree 1.22 mW and the clock gates 0.17 mW.
+
+1.3 Hand-off views
+------------------
+
+``make revb-views`` writes the views of release 1.5 into
+``build/rcd_1g_b/views``, with the files of section 5.2. They agree with
+the sign-off within 0.6 ps (``make revb-compare-views``), the hand-off
+constraints give every port's worst slack within 0.01 ps of the project's
+constraints (``make revb-check-views-sdc``), and the abstract equals the
+grade's (``make revb-compare-lef``). The Integration notes, section 13,
+give what changed for the SoC.
+
+1.4 Verification
+----------------
+
+The 1.4 testbench, cases and model pass on the 1.5 RTL unchanged, in both
+simulators. A check bound into the path memory in every run of ``make
+revb-test`` stops the run when a bank takes a clock edge that its chip
+enable or its role in the rotation does not call for, or misses one that
+they do. It was seen to fail on a mutant that leaves a bank's clock running
+and on one that stops it in a write cycle, and on two that keep the chip
+enable high in the held phase or in a core reset, which the 1.4 testbench
+alone passes (``make revb-bank-check-mutants``, 4 of 4). The 12 mutants
+of the changed lines are all caught (``make revb-mutants-1-5``), and
+sign-off's coverage reached 99.6% of lines and 99.4% of branches, with 30
+of 30 and 19 of 20 of its mutants caught. The equivalence checker did not
+decide the release 1.5 RTL against 1.4 with the SRAM's behavioural model in
+place of the black box: three runs on the first form of the patch, which
+also gated the write data, ended inconclusive, and none was run on the
+final patch (r34). That proof is not claimed. Sign-off proves the routed
+netlist equal to the synthesized one, and the routed netlist passes the
+1.4 testbench in gate-level simulation.
+
+1.5 Release run
+---------------
+
+``make release`` was run from a clean checkout of the release candidate,
+commit ``7d8a31a``, with an empty build folder, at 8 threads (run r35). It
+built the five layouts, ran the five whole sign-offs with ``--release`` and
+every other step in 178 minutes. The five sign-offs gave SIGNOFF PASS with
+nothing open (30, 30, 29, 30 and 30 checks), revision B's at 23.17 mW, and
+the five DEFs came out byte for byte as released, revision B's as in r34
+(``make check-layout-hashes``). One step failed: ``make revb-rtl-diff``,
+the proof of the 1.4 RTL against 1.3, which took the 1.4 RTL from the 1.5
+source copy with its bank clock gates. Commit ``ad4de05`` gives that step
+a copy of the 1.4 sources of its own, and the step then passed from a
+clean checkout. ``make release`` was not run again on that commit. Every
+other step passed: the benches of all five in both simulators, with the
+bank clock check, the 1.4 bench failing on the 1.3 RTL in its ID reads
+alone, the mutants of the 1.1, 1.3, 1.4 and 1.5 changes and of the bank
+check, revision B's power breakdown, the proofs of every routed netlist,
+the views within 0.6 ps, the hand-off SDC within 0.01 ps, the abstracts,
+and revision B's checks of clocks, loop region, spares and hold buffers.
+CI passed on ``7d8a31a`` and on ``ad4de05``. The tag ``v1.5`` is on the
+commit that adds the release's documents.
+
+1.6 Known limitations
+---------------------
+
+The limitations below are known at release 1.5.
+
+* The saving rests on the SRAM's abstract Liberty model, which charges
+  1.345 pJ on every clock edge, and on the fixed SRAM allowance of the
+  limits, so the SRAM figures and the totals are estimates.
+* No proof compares the SRAM contents of the 1.5 and 1.4 RTL. The bound
+  check and the testbench compare every port and every bank clock edge.
+* The AXI outputs change later and the ``axi_clk`` window's upper end is
+  lower than in release 1.4 (section 1.1).
+* The chains hold 415 flops in chains 0 to 6 and 521 in chain 7, so test
+  patterns must be generated again from the 1.5 netlist.
+* The limitations of release 1.4 (section 2.5) hold for release 1.5.
+
+1.7 Open items
+--------------
+
+``signoff/pending`` holds no row. The release run's one failed step was
+mended and run again alone (section 1.5).
+
+2. Release 1.4
 ==============
 
 Release 1.4 is revision B of the 1.0 GHz grade, ``rcd_1g_b`` (Specification,
@@ -25,7 +184,7 @@ revb-src``). The layout is built by ``make revb-final`` into
 ``build/rcd_1g_b`` with the settings of ``flow/rcd_1g_b.mk``, and signed off
 by ``signoff/rcd_1g_b.toml``.
 
-1.1 What changed
+2.1 What changed
 ----------------
 
 Revision B is compared with the grade of release 1.2 below.
@@ -56,13 +215,13 @@ and the AXI outputs change up to 52 ps later at SS, because ``axi_clk`` now
 arrives after ``clk`` by plan (Integration notes, section 12.3). The SoC
 must time its AXI ports again with revision B's models.
 
-1.2 Power table
+2.2 Power table
 ---------------
 
 The power of revision B on the testbench's workload is given below at the
 three installed corners, from ``make revb-power-table``, with the grade's
-figures of section 3.2 beside it. The method and the SRAM estimate are
-those of section 3.2.
+figures of section 4.2 beside it. The method and the SRAM estimate are
+those of section 4.2.
 
 ==========  ======  ======  =====  ======  =============  ======  =========  =========
 Layout      Corner  Supply  Temp.  Total   SRAMs          Logic   RVT leak.  LVT leak.
@@ -77,14 +236,14 @@ Revision B  FF      0.77    0      31.40   17.00          14.41   1.49       2.9
 ==========  ======  ======  =====  ======  =============  ======  =========  =========
 
 Revision B has no SLVT cell. It draws 0.18 mW more than the grade at SS and
-misses the goal of the grade's 25.67 mW, which stays open (section 1.6).
+misses the goal of the grade's 25.67 mW, which stays open (section 2.6).
 The limit of 28.0 mW is met.
 
-1.3 Hand-off views
+2.3 Hand-off views
 ------------------
 
 ``make revb-views`` writes the views of release 1.4 into
-``build/rcd_1g_b/views``, with the files of section 4.2. They agree with
+``build/rcd_1g_b/views``, with the files of section 5.2. They agree with
 revision B's sign-off within 0.6 ps (``make revb-compare-views``), the
 hand-off constraints give every port's worst slack within 0.01 ps of the
 project's constraints (``make revb-check-views-sdc``), and the abstract
@@ -92,7 +251,7 @@ equals the grade's (``make revb-compare-lef``). The Integration notes,
 section 12, give the clocks, the ``axi_clk`` window, the port timing, scan,
 spares, power and drop.
 
-1.4 Release run
+2.4 Release run
 ---------------
 
 ``make release`` was run from a clean checkout of the release candidate,
@@ -102,7 +261,7 @@ every other step in 171 minutes. The sign-offs of 1.0, 1.1, the grade and
 1.3 gave SIGNOFF PASS with nothing open (30, 30, 29 and 30 checks), and
 their DEFs came out byte for byte as released. Revision B's sign-off
 passed 29 checks and failed the power goal, because the release bars allow
-no open row (section 1.6). Its DEF is the file of r30. Every other step
+no open row (section 2.6). Its DEF is the file of r30. Every other step
 passed: the benches of all five in both simulators, the 1.4 bench failing
 on the 1.3 RTL in its ID reads alone, 11 of 11 mutants of the 1.4 change,
 the 1.4 RTL against 1.3, the proofs of every routed netlist, the views
@@ -111,13 +270,13 @@ revision B's checks of clocks, loop region, spares and hold buffers. CI
 passed on commit ``4bee750``. The tag ``v1.4`` is on the commit that adds
 the release's documents to the candidate.
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
 The limitations below are known at release 1.4.
 
 * The AXI port timing differs from the grade's and from release 1.1's
-  (section 1.1), so revision B is a drop-in for the grade on the floorplan
+  (section 2.1), so revision B is a drop-in for the grade on the floorplan
   but not in the SoC's AXI timing without a new run of it.
 * The ``axi_clk`` window is 3.2 to 3.4 ps narrower than the grade's at
   each end, and still contains release 1.1's.
@@ -125,10 +284,10 @@ The limitations below are known at release 1.4.
   7, so test patterns must be generated again from revision B's netlist.
 * Power, IR drop and every timing path through an SRAM rest on the SRAM's
   typical-only model and the specification's allowance.
-* The limitations of release 1.3 (section 2.4) hold for release 1.4, apart
+* The limitations of release 1.3 (section 3.4) hold for release 1.4, apart
   from those of the metal-only correction itself.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 ``signoff/pending`` holds one row: the goal ``power_mw`` of revision B,
@@ -138,7 +297,7 @@ the total in every layout, and the plan's changes add 0.1 to 0.3 mW to the
 logic through placement. Because the row is open, revision B's sign-off
 with ``--release`` cannot pass.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 corrects the 1.0 GHz grade of release 1.2 in its metal and via
@@ -158,7 +317,7 @@ by ``make metal-final`` on the grade's routed database from the map
 ``eco/rcd_1_3.map``, into ``build/rcd_1g_eco``. Its sign-off configuration
 is ``signoff/rcd_1g_eco.toml``.
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 The correction is compared with release 1.2 below. Every figure of the
@@ -187,11 +346,11 @@ hold at FF at the flag register, and +59.6 ps of hold at FF from ``clk``
 into the read data, against a margin of 42 ps (r26). Its power table at
 the three corners equals that of release 1.2 within 0.01 mW.
 
-2.2 Hand-off views
+3.2 Hand-off views
 ------------------
 
 ``make metal-views`` writes the views of release 1.3 into
-``build/rcd_1g_eco/views``, with the files of section 4.2. They agree with
+``build/rcd_1g_eco/views``, with the files of section 5.2. They agree with
 the correction's sign-off within 0.6 ps (``make metal-compare-views``),
 the hand-off constraints give every port's worst slack within 0.01 ps of
 the project's constraints (``make metal-check-views-sdc``), and the
@@ -199,7 +358,7 @@ abstract equals that of release 1.2 (``make metal-compare-lef``). The
 Integration notes, section 11, give the firmware rule for the flag, the
 masks and the spare cells used and left.
 
-2.3 Release run
+3.3 Release run
 ---------------
 
 ``make release`` was run from a clean checkout of the release candidate,
@@ -241,7 +400,7 @@ although the scripts around them gained the correction's targets, which
 only read them. The tag ``v1.3`` is on the commit that adds the release's
 documents to the candidate.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 The limitations below are known at release 1.3. None of them is a failing
@@ -267,14 +426,14 @@ check.
 * A correction of the size of release 1.1 would still fit the spare groups
   only by reaching into neighbouring groups for inverters, one ``clk`` flop
   and two ``AO22x1`` (Specification, section 14.6).
-* The limitations of release 1.2 (section 3.5) hold for release 1.3.
+* The limitations of release 1.2 (section 4.5) hold for release 1.3.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 None. ``signoff/pending`` has no row.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 adds a 1.0 GHz speed grade of the release 1.1 detector, the
@@ -291,7 +450,7 @@ same stage scripts as the 850 MHz grade, with the settings of
 target of the same name for the grade. Its sign-off configuration is
 ``signoff/rcd_1g.toml``.
 
-3.1 What the grade is
+4.1 What the grade is
 ---------------------
 
 The grade is compared with release 1.1 below.
@@ -320,7 +479,7 @@ target. The paths between the clocks are held to the release 1.1 window,
 the SRAM data inputs to 8 ps of hold, and the spare groups hold scan flops
 (Integration notes, section 10).
 
-3.2 Power table
+4.2 Power table
 ---------------
 
 The power of both grades on the testbench's workload is given below at the
@@ -352,11 +511,11 @@ figures (21.70 and 25.67 mW) within 0.01 mW. Sign-off's leakage figure
 (0.59 mW for the grade) also counts the SRAMs' leakage. The power limit of
 28.0 mW is judged at SS, where the grade draws 25.67 mW.
 
-3.3 Hand-off views
+4.3 Hand-off views
 ------------------
 
 ``make grade-views`` writes the grade's views into ``build/rcd_1g/views``,
-with the files of section 4.2. They agree with the grade's sign-off within
+with the files of section 5.2. They agree with the grade's sign-off within
 0.6 ps (``make grade-compare-views``), the hand-off constraints give every
 port's worst slack within 0.01 ps of the project's constraints (``make
 grade-check-views-sdc``), and the abstract equals that of release 1.1 in
@@ -364,7 +523,7 @@ outline, pins and supply pins (``make grade-compare-lef``). The Integration
 notes, section 10, give the grade's clocks, ``axi_clk`` window, port
 timing, chains, spare cells, power and drop.
 
-3.4 Release run
+4.4 Release run
 ---------------
 
 ``make release`` was run from a clean checkout of the release candidate,
@@ -403,7 +562,7 @@ scripts gained the grade's settings, which are off at 850 MHz. The tag
 ``v1.2`` is on the commit that adds the release's documents to the
 candidate.
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
 The limitations below are known at release 1.2. None of them is a failing
@@ -437,12 +596,12 @@ check.
 * The grade's sign-off configuration plants no faults of the own checks.
   The checks are the scripts that the 1.0 configuration's faults exercise.
 
-3.6 Open items
+4.6 Open items
 --------------
 
 None. ``signoff/pending`` has no row.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 adds the register field ``SYNC.skip`` (bits 19 to 16), which
@@ -458,7 +617,7 @@ change. The sources of 1.1 are those of 1.0 with ``eco/rcd_1_1.patch``
 applied, which ``make eco-src`` does in a copy. The layout of 1.1 is the
 1.0 layout with the changed logic, in ``build/rcd_eco``.
 
-4.1 What changed
+5.1 What changed
 ----------------
 
 The changes against release 1.0 are listed below.
@@ -487,7 +646,7 @@ Repair stage of 1.0         timed on OpenROAD's extraction; the 1.0 layout
 Latencies, throughput, the ports, the pin order, the outline and the
 abstract's pins and supply pins are those of release 1.0.
 
-4.2 Hand-off views
+5.2 Hand-off views
 ------------------
 
 ``make eco-views`` writes the views of release 1.1 into
@@ -511,7 +670,7 @@ File                     Contents
 ``rcd_shift_ff.sdc``
 =======================  ======================================================
 
-4.3 Release run
+5.3 Release run
 ---------------
 
 ``make release`` was run from a clean checkout of the release candidate,
@@ -547,7 +706,7 @@ because the release's build had passed 3 GB and the faults' copies lacked
 the layout files (r21, section 1). The tag ``v1.1`` is on the commit that
 adds the release's documents to the candidate.
 
-4.4 Known limitations
+5.4 Known limitations
 ---------------------
 
 The limitations below are known at release 1.1. None of them is a failing
@@ -579,13 +738,13 @@ check.
   before repair. When it repairs something, its timing after repair comes
   from the router's own extraction, and sign-off decides.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 None. ``signoff/pending`` has no row, and neither release run's sign-off
 allowed one.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is the block as first hardened for the SoC: the RTL of the
@@ -608,7 +767,7 @@ candidate only in documents. In release 1.0 the sync-mark search started
 with the tagged step, so a mark that matched across the end of the previous
 read was found early, which release 1.1 corrects.
 
-6. Estimates
+7. Estimates
 ============
 
 The platform's ``fakeram_32x46`` has a typical-only Liberty model and no

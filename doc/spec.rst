@@ -1761,3 +1761,9 @@ the registers at SS with slews of 64.8 to 70.4 ps, and every SRAM input
 kept 9.9 ps of hold at FF. The routed repair added 26 hold buffers, and
 426 remain in all. The loop region, the offset windows and the spares
 passed their checks as in release 1.4.
+
+The equivalence checker did not decide the RTL against release 1.4 with
+the SRAM's behavioural model (r34), so the bound check and the mutants of
+section 16.5 stand in for that proof. The bank check stopped each of its
+four mutants with its own message, and all 12 mutants of the changed lines
+were caught.

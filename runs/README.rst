@@ -49,6 +49,7 @@ r31     f865b95    release 1.4           +0.072     0         +0.003     0      
 r32     b3e372d    power breakdown       +0.072     0         +0.003     n/a          n/a   3,155
 r33     319b125    power trials          +0.069     0         +0.005     0            n/a   3,165
 r34     7d8a31a    rev. B 1.5 sign-off   +0.069     0         +0.005     0            0     3,165
+r35     7d8a31a    release 1.5           +0.069     0         +0.005     0            0     3,165
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -125,3 +126,6 @@ The records are:
 * ``r34_power_recovery.rst``: revision B of release 1.5, its whole
   sign-off, own checks, bank clock checks and the undecided proof against
   1.4.
+* ``r35_release_1_5.rst``: the release run of 1.5, with the five layouts
+  built byte for byte and signed off with the release bars, and the RTL
+  difference step mended and run again.
