@@ -153,13 +153,14 @@ phase. ``make power-breakdown`` with the edge bound failed on the 1.4 run
 
 The equivalence checker was asked to prove the 1.5 RTL equal to the 1.4
 RTL with the SRAM's behavioural model in place of the black box. Its
-wrapper takes no RTL as the candidate (``parameters on an instance``), so
-the 1.5 RTL with the model was synthesized (8,243 registers) and proved
-equal to the 1.5 RTL in 353 s. Against the 1.4 RTL three runs ended
-undecided: with the wrapper's settings after 1,200 s (``no relation
-between the registers was found``), with the reset named after 600 s, and
-with the reset named and unknown golden values as don't-care after 600 s.
-Each reported 932 registers without a partner. These runs were made on the
+wrapper refuses RTL as the candidate, because the candidate is read as a
+netlist without parameters, so the 1.5 RTL with the model was synthesized
+(8,243 registers) and proved equal to the 1.5 RTL in 353 s. Against the
+1.4 RTL three runs ended undecided: with the wrapper's settings after
+1,200 s, when the search had found no relation between the registers, with
+the reset named after 600 s, and with the reset named and unknown values of
+the 1.4 design taken as free after 600 s. Each left 932 registers without a
+partner. The checker's verdicts are quoted in Tools, section 7. These runs were made on the
 first form of the patch, which also gated the write data; none was run on
 the final patch. The proof is not claimed, and the bound check of section
 3 stands in its place, as the plan allows. The last two runs used job

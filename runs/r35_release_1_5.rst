@@ -66,12 +66,12 @@ hold classes, clock offsets, loop
 distance
 =======================================  =====================================
 
-The run ended with ``release: FAIL``, for the RTL difference step alone:
+The run ended with ``release: FAIL``, for the RTL difference step alone.
+The equivalence checker named the four bank clock gates as registers
+without a partner and the clock pins of the SRAMs as suspects:
 
 .. code-block:: none
 
-   [eqcheck] diagnosis: registers without partner (clock gates): golden u_pm.g_bank[0].u_cg_bank.u_icg, ...
-   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
    revb-rtl-diff: with the revision put back, the 1.4 RTL differs from the 1.3 netlist
 
 2. RTL difference step
