@@ -26,7 +26,17 @@ The sources of 1.5 are the 1.0 tree with ``eco/rcd_1_1.patch``,
 applied in turn (``make revb-src``). The layout is built by ``make
 revb-final`` into ``build/rcd_1g_b`` with the settings of
 ``flow/rcd_1g_b.mk``, and signed off by ``signoff/rcd_1g_b.toml``, which
-includes revision B's limits.
+includes revision B's limits (``signoff/rcd_1g_b.limits.toml``). These
+hold its power to 24.0 mW at SS on the workload, in place of the grade's
+goal of 25.67 mW and its row in ``signoff/pending`` (section 2.6). The
+change is in the RTL alone (``eco/rcd_1_5.patch``).
+
+The power plan was drawn from a breakdown of the 1.4 layout (``make
+power-breakdown``, r32) and from trial layouts of each change alone (r33),
+and was reviewed before the layout (7 findings, Design Review, section 9).
+Passing the write word to the writing bank alone saved a third of the
+spread between layouts and was not taken. The sign-off of the layout with
+``--record`` (r34, commit ``7d8a31a``) gave SIGNOFF PASS with 29 checks.
 
 1.1 What changed
 ----------------
@@ -184,6 +194,14 @@ revb-src``). The layout is built by ``make revb-final`` into
 ``build/rcd_1g_b`` with the settings of ``flow/rcd_1g_b.mk``, and signed off
 by ``signoff/rcd_1g_b.toml``.
 
+The plan sets ``axi_clk`` 28 ps after ``clk`` at FF so that the
+configuration paths need no hold buffers, hangs the SRAM clock pins one
+level higher, keeps the 366 spare cells fixed and untouched, and holds the
+SRAM inputs to 8 ps. It was reviewed before its layout (12 findings,
+Design Review, section 8). The sign-off of the layout with ``--record``
+(r30, commit ``f865b95``) passed 28 checks and left the power goal open
+(section 2.6).
+
 2.1 What changed
 ----------------
 
@@ -295,7 +313,8 @@ The limitations below are known at release 1.4.
 plan's changes measured 25.81 to 25.97 mW (r30). The SRAMs take 17.0 mW of
 the total in every layout, and the plan's changes add 0.1 to 0.3 mW to the
 logic through placement. Because the row is open, revision B's sign-off
-with ``--release`` cannot pass.
+with ``--release`` cannot pass. Release 1.5 removes the row and holds
+revision B to limits of its own (section 1).
 
 3. Release 1.3
 ==============
@@ -315,7 +334,8 @@ The sources of 1.3 are the 1.0 tree with ``eco/rcd_1_1.patch`` and then
 ``eco/rcd_1_3.patch`` applied (``make metal-src``). The correction is made
 by ``make metal-final`` on the grade's routed database from the map
 ``eco/rcd_1_3.map``, into ``build/rcd_1g_eco``. Its sign-off configuration
-is ``signoff/rcd_1g_eco.toml``.
+is ``signoff/rcd_1g_eco.toml``. The plan was reviewed before the database
+was touched (16 findings, Design Review, section 7).
 
 3.1 What changed
 ----------------
@@ -611,11 +631,12 @@ then be used. At its reset value of 0 the block behaves exactly as release
 1.0.
 
 The change was made as an engineering change on the routed database of
-release 1.0. The 1.0 RTL, constraints and flow scripts are unchanged, so
-``make`` still builds the 1.0 layout, which stays signed off beside the
-change. The sources of 1.1 are those of 1.0 with ``eco/rcd_1_1.patch``
-applied, which ``make eco-src`` does in a copy. The layout of 1.1 is the
-1.0 layout with the changed logic, in ``build/rcd_eco``.
+release 1.0 (Specification, section 12). The 1.0 RTL, constraints and
+flow scripts are unchanged, so ``make`` still builds the 1.0 layout, which
+stays signed off beside the change. The sources of 1.1 are those of 1.0
+with ``eco/rcd_1_1.patch`` applied, which ``make eco-src`` does in a copy.
+The layout of 1.1 is the 1.0 layout with the changed logic, in
+``build/rcd_eco``.
 
 5.1 What changed
 ----------------
@@ -786,3 +807,447 @@ The SRAMs are empty cells in the GDS, so DRC and LVS see them only as their
 LEF pins and obstructions. Not run for any release were SoC-level timing
 with the views, a router's pin access at the SoC and ATPG. Scan is checked
 by the shift simulation through every chain.
+
+8. Figures of Every Layout
+==========================
+
+The figures of the five layouts are given below. Those of release 1.0 come
+from r15 at commit ``32212f7``, those of release 1.1 from r20 at
+``37f3bdd``, the grade's from r23 at ``2acbe6b``, the correction's from r26
+at ``16ff095`` and revision B's from r34 at ``7d8a31a``. The release runs
+reproduced each earlier layout byte for byte.
+
+8.1 Sign-off of each layout
+---------------------------
+
+The sign-off of each layout and its configuration are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 20 22
+
+   * - Item
+     - 1.0 (``signoff/rcd.toml``)
+     - 1.1 (``signoff/rcd_eco.toml``)
+     - 1.0 GHz grade (``signoff/rcd_1g.toml``)
+     - 1.3 correction (``signoff/rcd_1g_eco.toml``)
+     - Revision B, 1.5 (``signoff/rcd_1g_b.toml``)
+   * - Sign-off
+     - PASS with ``--release``, r17, r21, r24, r27
+     - PASS with ``--release``, r21, r24, r27
+     - PASS with ``--record``, r23; PASS with ``--release``, r24, r27
+     - PASS with ``--record``, r26 at ``16ff095``; PASS with ``--release``,
+       r27
+     - PASS with ``--record``, r34 at ``7d8a31a``; PASS with ``--release``,
+       r35
+   * - Own checks
+     - all pass
+     - all pass on the changed layout
+     - all pass on its layout
+     - all pass on the corrected layout
+     - all pass, with the plan's checks of clocks (SRAM clock slew too),
+       loop region, spares and hold buffers, and the bank clock check in the
+       bench
+   * - Equivalence, the team's check
+     - routed netlist proved
+     - changed netlist against the patched RTL
+     - routed netlist against the release 1.1 RTL
+     - corrected netlist against the release 1.3 RTL, and the spare map on
+       the 1.2 netlist before the edit
+     - routed netlist against the release 1.5 RTL; the 1.5 RTL against 1.4
+       undecided (bound bank clock check instead)
+   * - Views against the sign-off
+     - within 0.6 ps
+     - within 0.6 ps
+     - within 0.6 ps
+     - within 0.6 ps
+     - within 0.6 ps
+   * - Abstract
+     -
+     - equal to 1.0
+     - equal to 1.1
+     - equal to the grade's
+     - equal to the grade's
+   * - Frozen against the layout it corrects
+     -
+     - placement, clock tree, ports and pins
+     -
+     - base layers, M1 outside the changed nets, M8, M9, V7, V8, clock tree,
+       ports and pins
+     -
+   * - Open items
+     - none in ``signoff/pending``
+     - none
+     - none
+     - none
+     - none
+
+8.2 Targets and results
+-----------------------
+
+Every target of the requirements is listed below with the measured figures
+of the five layouts. Power and drop are at SS. The grade's limits are those
+of the 850 MHz grade, with its clock, its SRAM power for the drop
+(1.42 mW) and a power limit of 28.0 mW, and revision B's limits are the
+grade's with a power limit of 24.0 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 12 12 12 14 16
+
+   * - Target
+     - Limit
+     - 1.0
+     - 1.1
+     - 1.0 GHz grade
+     - 1.3 correction
+     - Revision B (1.5)
+   * - Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty
+     - slack >= 0 at 1,176 ps (1,000 ps for the grade)
+     - +0.066 ns
+     - +0.066 ns
+     - +0.059 ns
+     - +0.059 ns
+     - +0.069 ns
+   * - Hold at SS and FF, 8 ps uncertainty
+     - slack >= 0
+     - +0.018 ns SS, +0.012 ns FF
+     - +0.013 ns SS, +0.011 ns FF
+     - +0.046 ns SS, +0.012 ns FF
+     - +0.046 ns SS, +0.012 ns FF
+     - +0.013 ns SS, +0.005 ns FF
+   * - Scan shift mode at 100 MHz
+     - slack >= 0
+     - setup +6.33 ns, hold +0.012 ns
+     - setup +6.33 ns, hold +0.011 ns
+     - setup +6.52 ns, hold +0.012 ns
+     - setup +6.52 ns, hold +0.012 ns
+     - setup +6.48 ns, hold +0.005 ns
+   * - Throughput
+     - 2 bits per clock
+     - 2.000
+     - 2.000
+     - 2.000 (2.0 Gb/s)
+     - 2.000 (2.0 Gb/s)
+     - 2.000 (2.0 Gb/s)
+   * - Sample to phase code
+     - at most 12 clocks
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+   * - Sample to decoded bit
+     - constant, at most 144 clocks
+     - 140, spread 0
+     - 140, spread 0
+     - 140, spread 0
+     - 140, spread 0
+     - 140, spread 0
+   * - Sync mark with the previous read's bits
+     - found at the read's own mark
+     - found early (known limitation)
+     - found at its own mark
+     - as 1.1
+     - as 1.1, and ``STATUS.sync_found`` tells whether it was found
+     - as 1.3
+   * - Cells
+     - about 48,000 (estimate)
+     - 17,689 synthesized, 21,331 placed
+     - 17,740 synthesized, 21,377 placed
+     - 18,309 synthesized, 21,520 placed
+     - 18,218 synthesized from the 1.3 RTL, the grade's 21,520 placed
+     - 18,266 synthesized, 20,631 placed
+   * - Outline
+     - 5:1, 54% start utilization, die at most 5,695.4 um2
+     - 168.75 x 33.75 um, 53.45% at start
+     - the same outline
+     - the same outline, 54.82% at start
+     - the grade's outline and cells, none added, moved or resized
+     - the grade's outline, 54.75% at start
+   * - Signal pins
+     - none on the long edges
+     - 31 west, 119 east
+     - the same pins and order
+     - the same pins as 1.1
+     - the same pins as 1.1
+     - the same pins as 1.1
+   * - Layers
+     - signals M1 to M7, M8 and M9 power
+     - as required
+     - as required
+     - as required
+     - as required, changes on M2 to M7 and V1 to V6 only
+     - as required
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.23% VDD, 1.39% VSS
+     - 1.39% (worst rail)
+     - 1.47% VDD, 1.59% VSS
+     - 1.47% VDD, 1.59% VSS
+     - 1.24% VDD, 1.30% VSS
+   * - Power on the workload at SS
+     - 28.0 mW for the grade, 24.0 mW for revision B
+     - 21.69 mW
+     - 21.70 mW
+     - 25.67 mW
+     - 25.67 mW
+     - 23.17 mW (25.86 mW in 1.4)
+   * - SLVT share
+     - at most 25% of cells
+     - 0%
+     - 0%
+     - 0% (LVT 19.1%)
+     - 0% (LVT 19.1%)
+     - 0% (LVT 26.4%)
+   * - Stage balance
+     - within 150 ps of the slowest
+     - 35.3 ps spread
+     - 30.0 ps spread
+     - 27.6 ps spread
+     - 27.6 ps spread
+     - 101.1 ps spread
+   * - Register fanout after placement
+     - at most 16 sinks
+     - 16
+     - 16
+     - 16
+     - 16
+     - 16
+   * - Full scan, 8 chains
+     - every flop shifts
+     - 406 to 500 flops a chain
+     - 407 to 509 flops a chain
+     - 411 to 519 flops a chain
+     - 411 to 519 flops a chain, the flag's flop shifting in chain 4
+     - 415 to 521 flops a chain
+   * - No control output unknown after reset
+     - none
+     - none from cycle 4
+     - none from cycle 4
+     - none from cycle 4
+     - none from cycle 4
+     - none from cycle 4
+   * - DRC and LVS
+     - clean
+     - 0 markers beyond stock, LVS pass
+     - the same
+     - the same
+     - the same
+     - the same
+   * - Port-register clock spread
+     - 5% of the period from the mean (58.8 ps, 50 ps for the grade)
+     - 13.4 ps
+     - 15.6 ps
+     - 18.8 ps
+     - 18.9 ps
+     - 24.9 ps
+   * - Final netlist equal to the RTL
+     - proved
+     - sign-off ``equiv`` and ``rtl``, the team's check
+     - the same, against the patched RTL
+     - the same, against the release 1.1 RTL
+     - the same, against the 1.3 RTL, with the spare flop named as its
+       register
+     - the same, against the 1.5 RTL
+   * - Coverage
+     - 90% of lines and branches
+     - 99.6%, 99.4%
+     - 99.6%, 99.4%
+     - 99.6%, 99.4%
+     - 99.6%, 99.4%
+     - 99.6%, 99.4%
+   * - Mutants
+     - 26 of 30, 14 of 20
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20; the change's own 17 of 17
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20; the correction's own 23 of 23
+     - 30 of 30, 19 of 20; the 1.4 change's own 11 of 11, the 1.5 change's
+       12 of 12, the bank clock check's 4 of 4
+   * - Spare cells
+     - about 1% of the placed cell area
+     - 384 cells, 32.7 um2 (1.03%)
+     - 39 of the 320 spare gates used by the change
+     - 366 cells with 39 scan flops, 43.1 um2 (1.3%)
+     - 7 of the 366 spare cells used, 1 of them a flop
+     - 366 cells with 39 scan flops, 43.1 um2, all free, fixed and RVT
+
+The worst setup paths are in the detector loop in all four layouts. The
+worst hold endpoint at FF is the SRAM write data in 1.0, an AXI write-data
+port path in 1.1 and a scan input of the equalizer in the grade and its
+correction, beside the SRAM write data (+12.1 ps). The correction's new
+logic keeps +188.6 ps of setup and +49.5 ps of hold at the flag register,
+and +59.6 ps of hold from ``clk`` into the read data, above the grade's
+margin of 42 ps between the clocks (r26). In revision B of release 1.5 the
+worst setup path runs from the configuration copies into the branch
+metrics (+69.1 ps, against +71.8 ps in the detector loop in 1.4) and the
+worst hold is at an AXI write-data input (+5.3 ps at FF, against +3.1 ps at
+SS in 1.4), because ``axi_clk`` arrives after ``clk``. The paths between
+the clocks keep 45.0 and 37.8 ps of hold at FF against their margins of 42
+and 30 ps (r34). The SRAM figures rest on a typical-only Liberty model and
+the specification's allowance for each SRAM, so power, IR drop and every
+timing path through an SRAM are estimates (section 7).
+
+8.3 Layout pictures
+-------------------
+
+The picture of revision B, ``doc/rcd_1g_b_layout.png``, is the placement
+of the routed layout of release 1.5 (run r34, commit ``7d8a31a``), drawn by
+``make revb-picture`` with each unit in its own colour, the four SRAMs
+outlined, their four clock gates ringed in red and the supply straps left
+out. The timing loop (cyan) sits in its region at the north-west corner,
+beside the phase-code pins. The ADC and phase-code pins are on the west
+(left) edge, the NRZ, AXI and scan outputs on the east edge. The 850 MHz
+layout of release 1.1 (run r20, commit ``37f3bdd``) is drawn the same way
+in ``doc/rcd_layout.png`` by ``make eco-picture``, and the grade of release
+1.2 (run r23, commit ``2acbe6b``) in ``doc/rcd_1g_layout.png`` by ``make
+grade-picture``, with the loop at the east end. Release 1.3 keeps every
+cell of the 1.2 grade where that picture shows it, and only changes wires.
+
+9. Build Targets
+================
+
+The test command is ``make test``. It runs every testbench run on the RTL
+in Verilator and in the four-state simulator. The other targets are listed
+below. ``build/`` may be a link to a folder elsewhere, and CI runs
+``.ci/run``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Does
+   * - ``make synth``
+     - synthesis at SS, with the cell count in ``build/rcd/synth/area.txt``
+   * - ``make place``, ``make final``
+     - the 1.0 layout flow to placement (with the spare cells), or through
+       routing and the repair stage to GDS
+   * - ``make views``
+     - GDS, LEF, netlist, SPEF, SS and FF Liberty and SDC of 1.0 in
+       ``build/rcd/views``
+   * - ``make compare-views``, ``make check-views-sdc``
+     - the views read back against the sign-off, and the hand-off SDC
+       against the project's constraints
+   * - ``make signoff``
+     - the five layouts (1.0, the 1.1 change, the 1.0 GHz grade, its 1.3
+       correction and its revision B) from a clean checkout, their views,
+       the five whole sign-offs and the own checks on each
+       (``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``)
+   * - ``make release``
+     - every result of the five from a clean checkout: the benches, the
+       changes' mutants, the sign-offs with the release bars, the own
+       checks, the proofs, the views and SDC comparisons, the abstract
+       comparisons, the timing excerpts, the power tables, the port timing
+       and the earlier layouts' DEFs against their released hashes (``make
+       check-layout-hashes``)
+   * - ``make checks check-floorplan``
+     - the project's own checks on the 1.0 layout
+   * - ``make timing-excerpt``
+     - worst paths, path groups and clock trees of the last whole 1.0
+       sign-off
+   * - ``make equiv-synth``, ``make equiv-gpl``, ``make equiv-place``,
+       ``make equiv-route``
+     - the 1.0 netlists against the RTL, those with register copies through
+       the netlist before the copies
+   * - ``make eco-src``, ``make eco-test``
+     - the 1.0 sources with ``eco/rcd_1_1.patch`` applied in
+       ``build/rcd_eco/src``, and their bench in both simulators
+   * - ``make eco-final``
+     - release 1.1 on the routed 1.0 layout: synthesis of the copy, the
+       change list, the changed layout with its report
+       ``build/rcd_eco/eco_report.txt``, its DEF, GDS and netlist
+   * - ``make eco-signoff``
+     - the change, its views, its whole sign-off and the own checks on its
+       layout
+   * - ``make eco-equiv``, ``make eco-mutants``
+     - the changed netlist against the patched RTL, and the mutants of every
+       changed RTL line against the patched bench
+   * - ``make eco-views``, ``make eco-compare-views``, ``make
+       eco-check-views-sdc``, ``make eco-checks``
+     - the views, their comparisons and the own checks of the changed
+       layout, which they only read
+   * - ``make eco-compare-lef``
+     - the abstract of 1.1 against that of 1.0, in outline, pins and supply
+       pins
+   * - ``make eco-timing-excerpt``, ``make eco-changed-paths``
+     - the timing excerpt of the change's sign-off, and the worst slacks of
+       the changed logic in both sign-offs
+   * - ``make eco-selftest``
+     - the change list between the 1.0 layout and its own synthesis, which
+       must be empty
+   * - ``make picture``, ``make eco-picture``
+     - the layout picture ``doc/rcd_layout.png`` of 1.0 or of 1.1
+   * - ``make grade-final``, ``make grade-views``
+     - the 1.0 GHz grade's layout from the release 1.1 sources in
+       ``build/rcd_1g``, and its views
+   * - ``make grade-signoff``
+     - the grade's layout, views, whole sign-off and the own checks on its
+       layout
+   * - ``make grade-TARGET``
+     - any target above for the grade (``make GRADE=1g TARGET``), such as
+       ``grade-test``, ``grade-checks``, ``grade-equiv-route``,
+       ``grade-compare-views``, ``grade-timing-excerpt``, ``grade-picture``
+       (``doc/rcd_1g_layout.png``)
+   * - ``make grade-compare-lef``
+     - the grade's abstract against that of 1.1
+   * - ``make metal-src``, ``make metal-test``, ``make metal-mutants``
+     - the release 1.3 sources (both patches) in ``build/rcd_13/src``, their
+       bench in both simulators at the grade's clock, and the mutants of
+       every changed RTL line
+   * - ``make metal-map-check``
+     - the spare map ``eco/rcd_1_3.map`` applied to the grade's routed 1.2
+       netlist and proved equal to the 1.3 RTL, before the database is
+       touched
+   * - ``make metal-final``, ``make metal-timing``
+     - release 1.3 on the grade's routed database in ``build/rcd_1g_eco``:
+       the map applied, only the changed nets routed with every other wire
+       held, the checks of the correction and its report
+       ``metal_report.txt``, the final DEF, netlist and GDS; and the changed
+       logic's slacks against 1.2
+   * - ``make metal-signoff``
+     - the correction, its views, its whole sign-off and the own checks on
+       its layout
+   * - ``make metal-equiv``, ``make metal-views``, ``make
+       metal-compare-views``, ``make metal-check-views-sdc``, ``make
+       metal-checks``, ``make metal-compare-lef``
+     - the corrected netlist against the 1.3 RTL, the views, their
+       comparisons, the own checks, and the abstract against the grade's
+   * - ``make metal-timing-excerpt``, ``make metal-changed-paths``, ``make
+       metal-power-table``
+     - the timing excerpt of the correction's sign-off, the worst slacks of
+       the changed logic in the 1.2 and 1.3 sign-offs, and the power table
+   * - ``make eco-power-table``, ``make grade-power-table``
+     - the workload power of 1.1 or of the grade at SS, TT and FF, with
+       leakage by threshold flavour
+   * - ``make grade-vt-units``
+     - the threshold flavours of the grade's routed netlist by unit
+   * - ``make pin-placement``
+     - the grade's pin file ``flow/rcd_pins.txt``, from the routed 1.0
+       layout
+   * - ``make revb-src``, ``make revb-test``, ``make revb-test-old``, ``make
+       revb-mutants``, ``make revb-rtl-diff``
+     - the release 1.5 sources (four patches) in ``build/rcd_15/src``, their
+       bench in both simulators with the bank clock check bound in, the
+       bench on the 1.3 RTL (fails only in the ID reads), the mutants of the
+       1.4 change, and the 1.4 RTL against the 1.3 RTL
+   * - ``make revb-mutants-1-5``, ``make revb-bank-check-mutants``
+     - the mutants of every RTL line that release 1.5 changed, and the four
+       mutants that the bank clock check must stop with its own message
+   * - ``make power-breakdown``, ``make revb-power-breakdown``
+     - sign-off's power run by class and by unit for any level, two runs
+       side by side, failing unless the classes add up to sign-off's total
+   * - ``make revb-final``, ``make revb-signoff``
+     - revision B's layout in ``build/rcd_1g_b``, and its views, whole
+       sign-off and own checks, with the plan's checks of the clock offset
+       and margins, the loop region, the spares and the hold buffers
+   * - ``make revb-TARGET``
+     - any target above for revision B (``make GRADE=1g_b TARGET``), such as
+       ``revb-equiv-route``, ``revb-compare-views``, ``revb-compare-lef``,
+       ``revb-port-timing``, ``revb-power-table``, ``revb-picture``
+       (``doc/rcd_1g_b_layout.png``)
+   * - ``make clock-offset``, ``make hold-classes``, ``make loop-distance``
+     - clock arrivals and the paths between the clocks against a shift of
+       either tree, hold buffers by class, and the timing loop's distance
+       from its pins, for any level
