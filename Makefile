@@ -27,6 +27,14 @@ FUNC_SDC    = constraints/rcd_1g_func.sdc
 DESIGN_JSON = build/rcd_1g_b/design.json
 endif
 
+# Revision C (make GRADE=1g_c, or the revc-* targets) builds the release 1.5
+# sources of revision B in a smaller outline, in build/rcd_1g_c.
+ifeq ($(GRADE),1g_c)
+BUILD       = build/rcd_1g_c
+FUNC_SDC    = constraints/rcd_1g_func.sdc
+DESIGN_JSON = build/rcd_1g_c/design.json
+endif
+
 design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 
 RTL         := $(call design," ".join(d["files"]))
@@ -256,6 +264,7 @@ clean:
 -include flow/metal_layout.mk
 -include flow/grade.mk
 -include flow/grade_b.mk
+-include flow/grade_c.mk
 -include eco/rev_b.mk
 -include scripts/layout_plan.mk
 -include scripts/spares.mk
@@ -266,4 +275,7 @@ include flow/rcd_1g.mk
 endif
 ifeq ($(GRADE),1g_b)
 include flow/rcd_1g_b.mk
+endif
+ifeq ($(GRADE),1g_c)
+include flow/rcd_1g_c.mk
 endif
