@@ -50,6 +50,7 @@ r32     b3e372d    power breakdown       +0.072     0         +0.003     n/a    
 r33     319b125    power trials          +0.069     0         +0.005     0            n/a   3,165
 r34     7d8a31a    rev. B 1.5 sign-off   +0.069     0         +0.005     0            0     3,165
 r35     7d8a31a    release 1.5           +0.069     0         +0.005     0            0     3,165
+r36     97c5007    rev. C baseline       +0.052     0         +0.007     0            n/a   3,150
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -129,3 +130,6 @@ The records are:
 * ``r35_release_1_5.rst``: the release run of 1.5, with the five layouts
   built byte for byte and signed off with the release bars, and the RTL
   difference step mended and run again.
+* ``r36_revision_c_baseline.rst``: revision B's netlist and settings in
+  revision C's outline, with utilization by stage, global-route demand,
+  clock offsets and the worst paths.
