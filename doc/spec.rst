@@ -1767,3 +1767,202 @@ the SRAM's behavioural model (r34), so the bound check and the mutants of
 section 16.5 stand in for that proof. The bank check stopped each of its
 four mutants with its own message, and all 12 mutants of the changed lines
 were caught.
+
+17. Revision C of the 1.0 GHz Grade
+===================================
+
+Revision C (release 1.6, level ``rcd_1g_c``) is the release 1.5 function of
+revision B laid out anew in a smaller outline of the same shape and pin
+sides. Its sources are those of release 1.5 with no further patch, so the
+1.5 testbench, the bound bank clock check, the cases and the model apply
+unchanged, and ``ID[7:0]`` stays 4 (Interface, section 4). Its limits
+(``signoff/rcd_1g_c.limits.toml``) are revision B's with the die at most
+4,850 um2 in place of 5,695.4 um2, and power still at most 24.0 mW at SS on
+the workload. The layout is built in ``build/rcd_1g_c`` with the settings of
+``flow/rcd_1g_c.mk``, which differ from those of sections 15 and 16 only as
+this section states.
+
+17.1 Outline
+------------
+
+Revision B's synthesized cells take 2,608.9 um2 and its four SRAMs 272.4
+um2, 2,881.3 um2 at the start of placement. At 65% start utilization the
+core needs 4,432.8 um2. The core margin of revision B is kept (1.08 um,
+four rows), so a die five times as wide as tall solves
+(5h - 2.16)(h - 2.16) = 4,432.8 for a height h of 31.08 um. The core
+height is then rounded to whole rows of 0.27 um. Rounded up, to 108 rows,
+the die would be 156.6 x 31.32 um (4,904.9 um2), above the limit, so it is
+rounded down to 107 rows:
+
+===============================  ==================  ==================
+Figure                           Revision B          Revision C
+===============================  ==================  ==================
+Die                              168.75 x 33.75 um   155.25 x 31.05 um
+Die area                         5,695.3 um2         4,820.5 um2
+Core                             166.59 x 31.59 um   153.09 x 28.89 um
+Rows of the core                 117                 107
+Start utilization                54.75%              65.1%
+===============================  ==================  ==================
+
+The core width is 2,835 sites of 0.054 um. The die is 15.4% below
+revision B's and 29.5 um2 inside the limit.
+
+17.2 Pins
+---------
+
+The 31 west and 119 east pins keep the grade's names, order, layers and
+sides, and none lies on the long edges. The grade's pins reach 31.70 um up
+the edge, above the new die, so the whole pin column is moved down by
+2.688 um, fourteen steps of 0.192 um, the least common multiple of the M4
+(0.048 um) and M6 (0.064 um) track pitches. Every pin thus stays on its
+track, and the pins span 6.62 to 29.02 um, at least 2 um from the corners.
+The east pins move with the east edge. ``make revc-pin-outline`` writes
+``flow/rcd_1g_c_pins.txt`` from the grade's pin file.
+
+The pins keep the grade's pitches:
+
+=====  =====  ===========  ==========  ==============
+Edge   Layer  Pins         Pin pitch   Track pitch
+=====  =====  ===========  ==========  ==============
+West   M4     28           0.096 um    0.048 um
+West   M6     3            0.768 um    0.064 um
+East   M4     67           0.096 um    0.048 um
+East   M6     52           0.128 um    0.064 um
+=====  =====  ===========  ==========  ==============
+
+The pitch is the most common spacing within a bus. Buses are separated by
+wider gaps, as in the grade.
+
+17.3 Floorplan
+--------------
+
+The SRAM cluster is two columns of two ``fakeram_32x46`` (6.08 x 11.2 um),
+2 um apart, with a 2 um halo, so that it stands 24.4 um tall, 28.4 um with
+its halos. Centred in the 28.89 um core as in revision B, it would leave
+0.245 um above and below, less than one row, and the rows would be cut in
+three across the core height. The baseline (section 17.7) shows the
+detector's ACS logic placed in three islands, west of the cluster, in the
+channel and east of it. The cluster is therefore placed on the core's lower
+edge (``MACRO_CLUSTER = low``), at the first M4 track above it (1.104 um),
+so that its halo ends at 27.504 um and nine whole rows (2.43 um) run above
+it across the core. No row lies below it, and its lower halo falls in the
+die margin. The channel keeps its place from the unit areas, as in the
+grade, between x = 109.54 and 123.58 um.
+
+The timing loop keeps its region beside the ``phase_code`` pins (box 1.08
+to 14.59 um by 15.39 to 29.97 um, at 60% density), and its registers'
+centroid must lie within 16 um of the pins, as in release 1.4.
+
+The detector's 64 add-compare-select adders read the branch metrics and
+reference levels by broadcast, and the detector reaches from the branch
+metrics to the path memory across the channel. In the shorter core the
+horizontal supply across any vertical cut is about 740 M2, 600 M4 and 450
+M6 tracks, 8.5% fewer than in revision B. Over the cluster only M5 to M7
+are free, since the SRAMs block M1 to M4, and the nine rows above it add
+62 M2, 50 M4 and 38 M6 tracks. The baseline's global route measured the
+demand: 22.3% of all tracks (19.7% in revision B), M4 at 36.1% and M6 at
+34.0% (32.4% and 28.9%), no overflow after three extra passes, and its
+tightest area at 112% inside the east column's 2 um gap. The demand is
+therefore met by a wide margin, and the detector needs no fence.
+
+Every object is found by query, as in the earlier levels: the SRAMs by
+their master, the units by their registers' names, the pins by port name.
+
+17.4 Power grid
+---------------
+
+The strap pitches of revision B are kept: 5.4 um for the M5, M6 and M8
+straps and 21.6 um for the M9 pins. Across 155.25 um, the M9 straps make 7
+pairs (8 in revision B), so there are 14 supply pins on M9. At the same
+power in the smaller die, each M9 strap carries about 8/7 of its current in
+revision B over a strap 8% shorter, so the static drop is estimated at
+1.30% x 1.14 x 0.92, about 1.4% on the worse rail, against the limit of
+3%.
+
+17.5 Clocks
+-----------
+
+The ``axi_clk`` offset windows of releases 1.4 and 1.5 are kept, 47 to 67
+ps at SS and 18 to 38 ps at FF, as are the ``ICGx5`` SRAM gates with the
+SRAM clock slew bound of 80 ps at SS, and 8 ps of hold at every SRAM input
+at FF. In the baseline, the tree stage's 28 ps at FF grew by 7 ps in
+routing, and the offset came to +70.1 ps at SS, outside its window. The
+tree stage is therefore set to 22 ps at FF (``CLOCK_OFFSET``).
+
+Bank 0's 13 to 16 ps lag in release 1.5 was traced in its routed database
+(r34). Each SRAM gate joins the tree on the input net of the feed buffer
+of the register leaf nearest to it. The register nearest to bank 0's gate
+hung one buffer deeper than those nearest to the other three gates, so
+bank 0's gate hung on ``clknet_4_4_0_clk``, a net below a ``BUFx4`` under
+the leaf buffer that fed the other gates. Its clock pin arrived at 233.6
+ps at SS, against 205.8 to 209.1 ps at the other three, and the SRAM pin
+followed 13 to 16 ps later. The baseline repeated it at bank 3, 8 ps late.
+The four gates now take one feed net (``SRAM_CLOCK_SHARED``), that of the
+register leaf nearest the middle of their clock pins, and the four SRAM
+clock pins must arrive within 6 ps of each other at SS. ``make
+check-clocks`` bounds the spread (``SRAM_CLOCK_WINDOW``).
+
+17.6 Kept targets
+-----------------
+
+The targets of sections 15 and 16 are kept: the 366 spare cells with 39
+flops fixed and RVT, at most 180 hold buffers from the routed repair and
+1,528 in all, register fanout at most 16, stage balance within 150 ps,
+port-register clock spread within 50 ps, SLVT at most 25% of the cells,
+and the own checks with their faults planted in revision C's
+configuration. The spare pool is not scaled, because the function and its
+likely changes are those of revision B. The placed utilization, which the
+floorplan check bounds at 70% elsewhere, is bounded at 80%, since
+placement adds scan, register copies, spares and repair to the start of
+65%.
+
+The stage balance spread rose from 42.7 ps in release 1.4 to 101.1 ps in
+release 1.5. Its own report traces the rise to the two equalizer stages:
+the slowest path of the tap chain fell from 830.2 to 791.0 ps and that of
+round and saturate from 787.5 to 743.3 ps, while the branch metrics' rose
+from 823.6 to 844.4 ps. The equalizer's paths came out faster in the 1.5
+layout, with 26.4% of the cells LVT against 22.7% in 1.4, and not slower
+elsewhere. The bound is on the spread, so the figure is reported again for
+revision C.
+
+17.7 Baseline
+-------------
+
+Revision B's 1.5 netlist was placed and routed in the revision C outline
+with revision B's settings (cluster centred, one feed for each SRAM gate,
+28 ps of offset at FF) before any other change (r36):
+
+=======================================  ================  =================
+Figure                                   Revision B (r34)  Baseline (r36)
+=======================================  ================  =================
+Utilization after placement              64.5%             76.1%
+Utilization after the tree               65.9%             78.0%
+Utilization after the routed repair      66.0%             78.1%
+Global route overflow                    0                 0
+Setup at global route, SS                +41.8 ps          +38.3 ps
+Setup after routing, SS                  +63.3 ps          +43.7 ps
+Setup after the routed repair, SS        +69.1 ps          +51.8 ps
+Hold after the routed repair, FF         +5.3 ps           +7.1 ps
+Hold buffers from the routed repair      26                36
+``axi_clk`` offset, SS and FF            in windows        +70.1, +35.2 ps
+SRAM clock arrival spread, SS            16.6 ps           8.3 ps
+Global route wire length                 162,526 um        154,503 um
+=======================================  ================  =================
+
+The worst setup path after routing ran from the loop's ``ki`` register
+into its frequency integrator (+43.7 ps), and the equalizer, branch metrics
+and detector groups kept +58 to +63 ps. Sections 17.3 and 17.5 take the
+changes from this run: the cluster on the lower edge, the shared SRAM
+feed and the offset of 22 ps.
+
+17.8 Verification
+-----------------
+
+The routed netlist must be proved equal to the 1.5 RTL, and must pass the
+1.5 testbench in gate-level simulation. Coverage and mutants are those of
+sign-off. The floorplan and scan check runs in CI on revision C's placed
+layout (``make revc-ci-flow``): outline, pin sides, keep-outs, macro
+orientation and the cluster's place, chains and routing layers. Revision
+C's abstract may differ from the grade's in its outline, pin positions and
+obstructions alone, and ``make revc-compare-lef`` holds names, directions,
+layers, sides and order of the pins equal.

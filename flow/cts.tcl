@@ -91,6 +91,10 @@ if {$::env(SPARE_KEEP)} {
 # from its own root through buffers alone, so never one behind a clock gate.
 proc nearest_leaf {iterm root} {
   lassign [$iterm getAvgXY] found x y
+  return [nearest_leaf_at $x $y $root [[$iterm getInst] getName]]
+}
+
+proc nearest_leaf_at {x y root name} {
   set best {}
   set best_distance {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -109,7 +113,7 @@ proc nearest_leaf {iterm root} {
     }
   }
   if {$best eq ""} {
-    error "no register leaf of $root for [[$iterm getInst] getName]"
+    error "no register leaf of $root for $name"
   }
   return $best
 }
@@ -120,9 +124,31 @@ proc nearest_leaf {iterm root} {
 # of the tree. The SRAMs keep the registers' depth and load no register net.
 # SRAM_CLOCK_LEVEL takes them one level up (on the copy of the feed buffer)
 # or two (on the feed buffer's own input), for an earlier SRAM clock.
+#
+# The leaf nearest to one SRAM may hang a level deeper than the others'
+# (bank 0 in release 1.5, 13 to 16 ps late). SRAM_CLOCK_SHARED = 1 gives every
+# SRAM the leaf nearest the middle of their clock pins, so that all hang on
+# one net.
+set shared_leaf {}
+if {$::env(SRAM_CLOCK_SHARED)} {
+  set sum_x 0
+  set sum_y 0
+  foreach {iterm root} $sram_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [expr {[llength $sram_clocks] / 2}]
+  set shared_leaf [nearest_leaf_at [expr {$sum_x / $count}] [expr {$sum_y / $count}] $root "the SRAM cluster"]
+  puts "SRAM clocks share the feed of [$shared_leaf getName]"
+}
 set feeds [dict create]
 foreach {iterm root} $sram_clocks {
-  set leaf [nearest_leaf $iterm $root]
+  if {$shared_leaf ne ""} {
+    set leaf $shared_leaf
+  } else {
+    set leaf [nearest_leaf $iterm $root]
+  }
   set feed [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
   dict lappend feeds [$feed getName] $iterm $leaf
 }

@@ -134,6 +134,13 @@ set west_x [snap [expr {$channel_x - $channel / 2.0 - $macro_width}] $site_width
 set east_x [expr {$west_x + $macro_width + ceil($channel / $site_width - 1e-6) * $site_width}]
 set cluster_height [expr {2 * $macro_height + $spacing}]
 set lower_y [snap [expr {$margin + ($core_height - $cluster_height) / 2.0}] $m4_pitch]
+
+# A core too low for rows both above and below the cluster and its halos
+# takes the cluster on its lower edge (MACRO_CLUSTER = low), so that the rows
+# left run unbroken above it
+if {$::env(MACRO_CLUSTER) eq "low"} {
+  set lower_y [expr {ceil($margin / $m4_pitch - 1e-6) * $m4_pitch}]
+}
 set upper_y [expr {$lower_y + $macro_height + $spacing}]
 
 # Banks in name order: 0 and 1 in the west column, 2 and 3 in the east,
@@ -165,12 +172,13 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -halo_width_x $halo \
   -halo_width_y $halo
 
+set core [$block getCoreArea]
 foreach inst $macros {
   set box [$inst getBBox]
   set h [expr {round($halo * $dbu)}]
   odb::dbBlockage_create $block \
-    [expr {[$box xMin] - $h}] [expr {[$box yMin] - $h}] \
-    [expr {[$box xMax] + $h}] [expr {[$box yMax] + $h}]
+    [expr {max([$box xMin] - $h, [$core xMin])}] [expr {max([$box yMin] - $h, [$core yMin])}] \
+    [expr {min([$box xMax] + $h, [$core xMax])}] [expr {min([$box yMax] + $h, [$core yMax])}]
 }
 
 # ----------------------------------------------------------------------------

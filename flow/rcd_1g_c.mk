@@ -20,9 +20,30 @@ DIE_HEIGHT       = 31.05
 PIN_PLACEMENT    = flow/rcd_1g_c_pins.txt
 PIN_SHIFT_STEP   = 0.192
 
+# The core is too low for rows both above and below the SRAM cluster and its
+# halos. On the core's lower edge the cluster leaves nine rows above it, so
+# that the detector is not cut in three.
+MACRO_CLUSTER    = low
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# axi_clk 22 ps after clk at FF: routing added 7 ps to the 28 ps of revision
+# B's setting in the baseline, which left SS outside its window
+CLOCK_OFFSET      = axi_clk clk ff 22
+
+# The four SRAM gates on one feed net
+SRAM_CLOCK_SHARED = 1
+
 # ----------------------------------------------------------------------------
 # Checks and records
 # ----------------------------------------------------------------------------
+
+# Placement adds scan, register copies, spares and repair to the 65% of the
+# start, so the placed utilization is bound at 80%
+PLACE_UTILIZATION_MAX = 80
+SRAM_CLOCK_WINDOW     = 6
 
 FLOORPLAN_LIMITS  = signoff/rcd_1g_c.limits.toml
 FLOORPLAN_OUTLINE = 155.25x31.05

@@ -308,9 +308,14 @@ def check_macros(design, cells, rows, core, args, failures):
             failures.append(f"macros {lower} and {upper} are {gap:.3f} um apart, not {args.spacing}")
 
     cluster = (min(b[1] for b in boxes.values()), max(b[3] for b in boxes.values()))
-    offset = (cluster[0] + cluster[1]) / 2 - (core[1] + core[3]) / 2
-    if abs(offset) > 0.05:
-        failures.append(f"macro cluster centre is {offset:.3f} um off the core centre")
+    if args.cluster == "low":
+        offset = cluster[0] - core[1]
+        if not -0.001 <= offset <= 0.05:
+            failures.append(f"macro cluster is {offset:.3f} um above the core's lower edge")
+    else:
+        offset = (cluster[0] + cluster[1]) / 2 - (core[1] + core[3]) / 2
+        if abs(offset) > 0.05:
+            failures.append(f"macro cluster centre is {offset:.3f} um off the core centre")
 
     # Keep-outs: no row and no standard cell within a halo of any macro, and a
     # placement blockage over each macro and its halo
@@ -326,8 +331,9 @@ def check_macros(design, cells, rows, core, args, failures):
             if overlaps(halo, box_of(component, cells)):
                 failures.append(f"cell {other} lies in the halo of {name}")
                 break
-        if not any(b[0] <= halo[0] + 1e-3 and b[1] <= halo[1] + 1e-3 and
-                   b[2] >= halo[2] - 1e-3 and b[3] >= halo[3] - 1e-3 for b in design["blockages"]):
+        inner = (max(halo[0], core[0]), max(halo[1], core[1]), min(halo[2], core[2]), min(halo[3], core[3]))
+        if not any(b[0] <= inner[0] + 1e-3 and b[1] <= inner[1] + 1e-3 and
+                   b[2] >= inner[2] - 1e-3 and b[3] >= inner[3] - 1e-3 for b in design["blockages"]):
             failures.append(f"no placement blockage covers {name} and its halo")
         for other, other_box in boxes.items():
             if other < name and overlaps(box, other_box):
@@ -506,6 +512,8 @@ def main():
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--placed-utilization", type=float, required=True)
+    parser.add_argument("--cluster", choices=("centre", "low"), default="centre",
+                        help="the SRAM cluster centred in the core height or on its lower edge")
     parser.add_argument("--outline", help="fixed die size WIDTHxHEIGHT in um, in place of the starting utilization")
     parser.add_argument("--aspect", type=float, required=True)
     parser.add_argument("--halo", type=float, required=True)

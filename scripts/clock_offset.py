@@ -208,7 +208,7 @@ def mean_arrival(corner, kind, clock=None):
     return statistics.mean(arrivals)
 
 
-def check_lines(corners, reference, shifted, margins, sram_margin, window, sram_slew=None):
+def check_lines(corners, reference, shifted, margins, sram_margin, window, sram_slew=None, sram_window=None):
     misses = []
 
     rows = []
@@ -243,6 +243,14 @@ def check_lines(corners, reference, shifted, margins, sram_margin, window, sram_
         lines += ["", f"SRAM clock slew at SS: at most {sram_slew:g} ps, {len(slow)} of {len(pins)} above"]
         for pin, slew in slow:
             misses.append(f"SRAM clock slew of {pin} is {slew:.1f} ps at SS, above {sram_slew:g} ps")
+    if sram_window is not None:
+        arrivals = {pin: next(sink[3] for sink in ss["sinks"] if sink[2] == pin) for pin in pins}
+        spread = max(arrivals.values()) - min(arrivals.values())
+        lines += [f"SRAM clock arrivals at SS: within {spread:.1f} ps, at most {sram_window:g} ps"]
+        if spread > sram_window:
+            late = max(arrivals, key=arrivals.get)
+            misses.append(f"SRAM clock arrivals spread over {spread:.1f} ps at SS, above {sram_window:g} ps, "
+                          f"latest at {late}")
 
     rows = []
     for launch, capture, margin in margins:
@@ -286,6 +294,8 @@ def main():
     parser.add_argument("--margins", required=True, help="launch, capture and hold margin, twice")
     parser.add_argument("--sram-margin", type=float, required=True)
     parser.add_argument("--sram-slew", type=float, help="largest SRAM clock slew at SS (ps), with --window")
+    parser.add_argument("--sram-window", type=float,
+                        help="largest spread of the SRAM clock arrivals at SS (ps), with --window")
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--holds", help="sorted hold slacks at FF")
@@ -311,7 +321,7 @@ def main():
         lines = [args.title, ""]
         if checking:
             found, misses = check_lines(corners, reference, shifted, margins, args.sram_margin, window,
-                                         args.sram_slew)
+                                         args.sram_slew, args.sram_window)
             lines += found + [""] + [f"check-clocks: {miss}" for miss in misses]
             lines.append(f"check-clocks: FAIL, {len(misses)} of the clock targets missed" if misses else
                          "check-clocks: pass, offsets inside their windows and hold above the margins")

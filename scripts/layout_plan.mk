@@ -75,6 +75,7 @@ check-clocks:
 	@python3 scripts/clock_offset.py --ss $(CHECK_CLOCKS_FILE)_ss.tsv --ff $(CHECK_CLOCKS_FILE)_ff.tsv \
 	  --clocks $(PLAN_CLOCKS) --margins '$(OFFSET_MARGINS)' --sram-margin $(SRAM_HOLD_MARGIN) \
 	  --window '$(strip $(CLOCK_OFFSET_WINDOW))' $(if $(SRAM_CLOCK_SLEW_MAX),--sram-slew $(SRAM_CLOCK_SLEW_MAX)) \
+	  $(if $(SRAM_CLOCK_WINDOW),--sram-window $(SRAM_CLOCK_WINDOW)) \
 	  --title "$(BUILD), 7_eco on 7_eco.spef" \
 	  --out $(CHECK_CLOCKS_FILE).txt
 

@@ -39,3 +39,8 @@ repeat-hold-buffers:
 
 shrink-sram-gate:
 	STAGE_DB=$(BUILD)/7_eco.odb $(PNR) tests/faults/shrink_sram_gate.tcl
+
+.PHONY: delay-sram-clock
+
+delay-sram-clock:
+	STAGE_DB=$(BUILD)/7_eco.odb $(PNR) tests/faults/delay_sram_clock.tcl
