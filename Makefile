@@ -167,6 +167,7 @@ signoff: final views
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	$(MAKE) --no-print-directory revb-signoff || status=1; \
+	$(MAKE) --no-print-directory revc-signoff || status=1; \
 	exit $$status
 
 # The release 1.1 change on the 1.0 layout, its own sign-off and the own
@@ -183,8 +184,8 @@ eco-signoff:
 # ----------------------------------------------------------------------------
 
 # Every result from the checkout, for the 850 MHz layout, its release 1.1
-# change, the 1.0 GHz grade, its release 1.3 correction and its revision B
-# of release 1.5: the testbenches
+# change, the 1.0 GHz grade, its release 1.3 correction, its revision B of
+# release 1.5 and its revision C of release 1.6: the testbenches
 # in both simulators, the mutants, the bank clock checks, the layouts and
 # their views, the power breakdown of revision B, the whole
 # sign-offs with the release bars, the own checks, the routed netlists
@@ -246,6 +247,17 @@ release:
 	$(MAKE) --no-print-directory revb-loop-distance || status=1; \
 	$(MAKE) --no-print-directory revb-port-timing || status=1; \
 	$(MAKE) --no-print-directory grade-port-timing || status=1; \
+	$(MAKE) --no-print-directory revc-equiv-route || status=1; \
+	$(MAKE) --no-print-directory revc-compare-views || status=1; \
+	$(MAKE) --no-print-directory revc-check-views-sdc || status=1; \
+	$(MAKE) --no-print-directory revc-compare-lef || status=1; \
+	$(MAKE) --no-print-directory revc-timing-excerpt || status=1; \
+	$(MAKE) --no-print-directory revc-vt-units || status=1; \
+	$(MAKE) --no-print-directory revc-power-table || status=1; \
+	$(MAKE) --no-print-directory revc-hold-classes || status=1; \
+	$(MAKE) --no-print-directory revc-clock-offset OFFSET_STAGE=7_eco || status=1; \
+	$(MAKE) --no-print-directory revc-loop-distance || status=1; \
+	$(MAKE) --no-print-directory revc-port-timing || status=1; \
 	$(MAKE) --no-print-directory check-layout-hashes || status=1; \
 	if [ $$status -eq 0 ]; then echo "release: every step passed"; else echo "release: FAIL"; fi; \
 	exit $$status
