@@ -176,7 +176,12 @@ release 1.3 function (specification, section 15), and its registers are
 those of release 1.3. Release 1.5 is revision B with its power recovered
 (specification, section 16). Its registers, and every value that they
 read, are those of release 1.4, and ``ID[7:0]`` stays 4, because the 1.4
-layout of revision B was never handed off.
+layout of revision B was never handed off. Release 1.6 is revision C, the
+release 1.5 function in a smaller outline (specification, section 17). Its
+registers and values are those of release 1.5, and ``ID[7:0]`` stays 4,
+because the function is that of revision B and the two revisions cannot
+take the same place on an SoC floorplan, so firmware has no need to tell
+them apart.
 
 ============================================  ========  ==============
 Release                                       Revision  ``STATUS[2]``
@@ -184,6 +189,7 @@ Release                                       Revision  ``STATUS[2]``
 1.0 and 1.1 (850 MHz), 1.2 (1.0 GHz grade)    2         reads zero
 1.3 (1.0 GHz grade, corrected)                3         ``sync_found``
 1.4 and 1.5 (1.0 GHz grade, revision B)       4         ``sync_found``
+1.6 (1.0 GHz grade, revision C)               4         ``sync_found``
 ============================================  ========  ==============
 
 5. Requests That Meet
