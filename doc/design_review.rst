@@ -834,3 +834,132 @@ capture with the gates open; the enable's 915 ps of setup at 1.0 ns; the
 saving in a workload that leaves the detector idle, which is the same,
 since the rotation runs without valid pairs; and the breakdown's sums,
 with the fixed SRAM allowance not counted as a saving.
+
+10. Review of Revision C
+========================
+
+The plan of revision C (Specification, section 17) was reviewed after the
+baseline of r36 and before the first full layout, against the
+requirements, revision C's locked limits and the plan alone. The review
+worked the area and pin counts against the new outline, the SRAM cluster
+and its halos against the core height, the strap pitch and drop against
+the new width, the broadcast and the detector's span against routing
+supply, the utilization after the tree and the repairs, the scan chains
+and the kept clock windows. It found the faults below. The plan was
+corrected before the first full layout, from the figures of the plan's
+trial layout (r37).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - One feed net for the four SRAM gates adds four gate pins and about
+       35 um of wire to a net that the tree balanced without them. Driven
+       by a ``BUFx4``, its delay would rise by about 22 ps at SS and 10 ps
+       at FF, late for every register on that leaf and for the SRAM clocks
+       against their input registers, and the 80 ps SRAM slew bound would
+       hold only with the gates beside their pins.
+     - high
+     - The trial measured the common net: a ``BUFx12`` leaf feed with eight
+       loads, 39.7 ps of slew at its driver and 41.7 to 42.3 ps at the
+       gates, SRAM slews of 63.6 to 65.3 ps at SS and at least 15.6 ps of
+       hold at every SRAM input at FF. Section 17.5 gives these figures.
+       The gates stay beside their pins, where placement put them.
+     - The trial (r37); the first full layout's ``make check-clocks`` and
+       the sign-off's hold and slew checks.
+   * - Q2
+     - Bank 0's gate clock pin was 24.5 to 27.8 ps late in release 1.5,
+       but its SRAM pin only 13 to 16 ps, so the diagnosis left 9 to 15 ps
+       unexplained, and the plan gave no expected spread.
+     - medium
+     - Traced: behind the extra ``BUFx4`` the gate saw 29.9 ps of input
+       slew against 58.4 to 61.8 ps and was 9 to 12 ps faster. With one
+       feed net all four gates see one slew. The trial's SRAM pins arrived
+       within 1.8 ps (section 17.5).
+     - The trial (r37); the first full layout's ``make check-clocks``
+       (``SRAM_CLOCK_WINDOW``, 6 ps).
+   * - Q3
+     - "The first M4 track above the core edge" is 1.116 um, not 1.104 um,
+       and would put all 400 SRAM pins 0.012 um off their tracks. The
+       lower halo reaches 0.896 um below the die, not into the margin.
+     - medium
+     - Section 17.3 states the rule as the first multiple of the M4 track
+       pitch, with the pins' offset, the orientations, and the blockage
+       clipped at the core edge, which the floorplan check accepts.
+     - The floorplan check in CI (``make revc-ci-flow``); the sign-off's
+       DRC.
+   * - Q4
+     - Moving the pins down 2.688 um, not a multiple of the 5.4 um strap
+       pitch, moves every M6 pin against the M6 straps, and the 52 east M6
+       pins span more than one pitch, so some pins lie level with a strap.
+     - medium
+     - Kept. The pins lie in the die margin, outside the straps, which end
+       at the core edge. The trial's detailed routing gave no violation,
+       and the sign-off's DRC and LVS decide. Integration notes, section 14
+       gives the pins' new positions.
+     - The trial (r37); the first full layout's sign-off (``drc``,
+       ``lvs``).
+   * - Q5
+     - Over the SRAMs only M6 runs horizontally, not M5 to M7, so a cut
+       through an SRAM column has about 40% of a clear cut's supply. The
+       demand figures came from the centred cluster, not from the plan's
+       floorplan.
+     - medium
+     - Section 17.3 gives the supply correctly and the trial's global
+       route on the plan's floorplan: no overflow after two extra passes,
+       0.6% of the die above 100%, no detailed routing violation.
+     - The trial (r37); the first full layout's global route and DRC.
+   * - Q6
+     - The 80% placed-utilization bound was 84 um2 above one run's figure,
+       with no derivation, and hides a density of about 82% over the area
+       left for cells.
+     - medium
+     - Section 17.6 derives the bound from the placement's growth and the
+       room for the tree, the hold buffers and a later change, and gives
+       the density over the area left for cells (about 81% in the trial).
+     - The floorplan check in CI; the first full layout's DRC.
+   * - Q7
+     - The stage balance text said the 1.5 layout was "not slower
+       elsewhere", but the branch metrics rose 20.8 ps and overtook the tap
+       chain, and no spread was given for the baseline.
+     - medium
+     - Section 17.6 corrects the trace and gives the baseline's 92.6 ps and
+       the trial's 113.9 ps, whose slowest path starts at a copy of the
+       reference levels.
+     - The first full layout's ``make revc-stage-balance`` (150 ps).
+   * - Q8
+     - Power has a limit but the plan gave no figure for revision B or the
+       baseline.
+     - medium
+     - Section 17.7 gives revision B's 23.17 mW and says that the baseline
+       was not measured, so the first full layout's sign-off gives it.
+     - The first full layout's sign-off (``goals``, power at most 24.0
+       mW).
+   * - Q9
+     - The drop estimate scaled only the M9 straps. The layers below carry
+       1.18 times the current density, and the end bays grow from about 9
+       to 13 um, fed from one side, for about 2.2%, not 1.4%.
+     - low
+     - Section 17.4 gives the estimate with all three factors, about 2.2%,
+       within the 3% limit.
+     - The first full layout's sign-off (``ir``).
+   * - Q10
+     - Missing figures and wording: estimates not marked, the baseline
+       table without DRC, stage balance, chains or power, the 22 ps setting
+       not derived, no scan figures, the worst path's loss without a
+       cause, 4,904.9 um2 for 4,904.7 um2, and a setting named with a word
+       that the project keeps for other uses.
+     - low
+     - Section 17 marks the SRAM figures as estimates, adds the figures to
+       the baseline table, derives the 22 ps (about 29 ps at FF and 58 ps
+       at SS expected, 26.9 and 56.0 ps in the trial), gives the chains
+       and how they are stitched, says the loop path's loss was not
+       traced, and corrects the area. The setting is named
+       ``SRAM_CLOCK_COMMON``.
+     - The first full layout's record and ``make revc-scan-shift``.

@@ -1791,7 +1791,7 @@ core needs 4,432.8 um2. The core margin of revision B is kept (1.08 um,
 four rows), so a die five times as wide as tall solves
 (5h - 2.16)(h - 2.16) = 4,432.8 for a height h of 31.08 um. The core
 height is then rounded to whole rows of 0.27 um. Rounded up, to 108 rows,
-the die would be 156.6 x 31.32 um (4,904.9 um2), above the limit, so it is
+the die would be 156.6 x 31.32 um (4,904.7 um2), above the limit, so it is
 rounded down to 107 rows:
 
 ===============================  ==================  ==================
@@ -1843,11 +1843,18 @@ its halos. Centred in the 28.89 um core as in revision B, it would leave
 three across the core height. The baseline (section 17.7) shows the
 detector's ACS logic placed in three islands, west of the cluster, in the
 channel and east of it. The cluster is therefore placed on the core's lower
-edge (``MACRO_CLUSTER = low``), at the first M4 track above it (1.104 um),
-so that its halo ends at 27.504 um and nine whole rows (2.43 um) run above
-it across the core. No row lies below it, and its lower halo falls in the
-die margin. The channel keeps its place from the unit areas, as in the
-grade, between x = 109.54 and 123.58 um.
+edge (``MACRO_CLUSTER = low``), with the lower SRAMs' origins at the first
+multiple of the M4 track pitch (0.048 um) at or above the core edge, 1.104
+um. The SRAM pins lie 0.060 um above a multiple of 0.096 um from the
+origin, so they fall on the M4 tracks, which lie 0.012 um above multiples
+of 0.048 um. The halo then ends at 27.504 um, and nine whole rows (2.43 um)
+run above it across the core. No row lies below the cluster. Its lower
+halo reaches below the core and the die, so the placement blockage is
+clipped at the core edge, and the floorplan check holds the blockage to the
+halo within the core. The orientations are those of the grade: the west
+column mirrored (``MY``) and the east column ``R0``, so that every pin
+faces the channel. The channel keeps its place from the unit areas, as in
+the grade, between x = 109.54 and 123.58 um.
 
 The timing loop keeps its region beside the ``phase_code`` pins (box 1.08
 to 14.59 um by 15.39 to 29.97 um, at 60% density), and its registers'
@@ -1856,14 +1863,21 @@ centroid must lie within 16 um of the pins, as in release 1.4.
 The detector's 64 add-compare-select adders read the branch metrics and
 reference levels by broadcast, and the detector reaches from the branch
 metrics to the path memory across the channel. In the shorter core the
-horizontal supply across any vertical cut is about 740 M2, 600 M4 and 450
-M6 tracks, 8.5% fewer than in revision B. Over the cluster only M5 to M7
-are free, since the SRAMs block M1 to M4, and the nine rows above it add
-62 M2, 50 M4 and 38 M6 tracks. The baseline's global route measured the
-demand: 22.3% of all tracks (19.7% in revision B), M4 at 36.1% and M6 at
-34.0% (32.4% and 28.9%), no overflow after three extra passes, and its
-tightest area at 112% inside the east column's 2 um gap. The demand is
-therefore met by a wide margin, and the detector needs no fence.
+horizontal supply across a vertical cut clear of the SRAMs is about 740
+M2, 600 M4 and 450 M6 tracks, 8.5% fewer than in revision B. The SRAMs
+block M1 to M4, and over them only M6 runs horizontally, so a cut through
+an SRAM column keeps M2 and M4 only in the nine rows above the halo and
+has about 40% of the supply of a clear cut. The demand was measured by
+global routing. The baseline, with the cluster centred, used 22.3% of all
+tracks (19.7% in revision B), M4 at 36.1% and M6 at 34.0% (32.4% and
+28.9%). Its tightest area, at 112%, lay in the east column's 2 um gap, and
+three extra passes cleared the overflow. The plan's floorplan was placed
+and routed as a trial (r37): 37.5% of M4 and 34.3% of M6 in use, no
+overflow after two extra passes, 0.6% of the die above 100% with the
+tightest area (114%) at the east column's lower pin corner, no detailed
+routing violation, and +67.8 ps of setup after the routed repair. The
+detector is therefore left without a fence, and the first full layout's
+detailed routing and sign-off DRC decide.
 
 Every object is found by query, as in the earlier levels: the SRAMs by
 their master, the units by their registers' names, the pins by port name.
@@ -1875,9 +1889,13 @@ The strap pitches of revision B are kept: 5.4 um for the M5, M6 and M8
 straps and 21.6 um for the M9 pins. Across 155.25 um, the M9 straps make 7
 pairs (8 in revision B), so there are 14 supply pins on M9. At the same
 power in the smaller die, each M9 strap carries about 8/7 of its current in
-revision B over a strap 8% shorter, so the static drop is estimated at
-1.30% x 1.14 x 0.92, about 1.4% on the worse rail, against the limit of
-3%.
+revision B over a strap 8% shorter, and the layers below carry the same
+power over 15.4% less area, 1.18 times the current density. The end bays
+beyond the outer M9 pairs grow from about 9 to 13 um, and cells there are
+fed from one side. Taking all three factors on revision B's 1.30%, the
+static drop is estimated at about 2.2% on the worse rail, against the
+limit of 3%. The sign-off's drop check on the first full layout decides,
+and gives where the worst drop lies.
 
 17.5 Clocks
 -----------
@@ -1886,8 +1904,11 @@ The ``axi_clk`` offset windows of releases 1.4 and 1.5 are kept, 47 to 67
 ps at SS and 18 to 38 ps at FF, as are the ``ICGx5`` SRAM gates with the
 SRAM clock slew bound of 80 ps at SS, and 8 ps of hold at every SRAM input
 at FF. In the baseline, the tree stage's 28 ps at FF grew by 7 ps in
-routing, and the offset came to +70.1 ps at SS, outside its window. The
-tree stage is therefore set to 22 ps at FF (``CLOCK_OFFSET``).
+routing, and the offset came to +70.1 ps at SS, outside its window, with
+the SS offset 1.99 times the FF one. The tree stage is therefore set to 22
+ps at FF (``CLOCK_OFFSET``), which should give about 29 ps at FF and 58 ps
+at SS after routing, near the middle of both windows. The trial of the
+plan (r37) measured +26.9 ps at FF and +56.0 ps at SS.
 
 Bank 0's 13 to 16 ps lag in release 1.5 was traced in its routed database
 (r34). Each SRAM gate joins the tree on the input net of the feed buffer
@@ -1895,12 +1916,22 @@ of the register leaf nearest to it. The register nearest to bank 0's gate
 hung one buffer deeper than those nearest to the other three gates, so
 bank 0's gate hung on ``clknet_4_4_0_clk``, a net below a ``BUFx4`` under
 the leaf buffer that fed the other gates. Its clock pin arrived at 233.6
-ps at SS, against 205.8 to 209.1 ps at the other three, and the SRAM pin
-followed 13 to 16 ps later. The baseline repeated it at bank 3, 8 ps late.
-The four gates now take one feed net (``SRAM_CLOCK_SHARED``), that of the
-register leaf nearest the middle of their clock pins, and the four SRAM
+ps at SS, against 205.8 to 209.1 ps at the other three. Behind the
+``BUFx4`` its input slew was 29.9 ps, against 58.4 to 61.8 ps at the
+others, so the gate itself was 9 to 12 ps faster (74.3 ps against 83.5 to
+86.5 ps), and the SRAM pin ended 13 to 16 ps late. The baseline repeated
+it at bank 3, 8 ps late. The four gates now take one feed net
+(``SRAM_CLOCK_COMMON``), that of the register leaf nearest the middle of
+their clock pins, so that all four see one input slew, and the four SRAM
 clock pins must arrive within 6 ps of each other at SS. ``make
-check-clocks`` bounds the spread (``SRAM_CLOCK_WINDOW``).
+check-clocks`` bounds the spread (``SRAM_CLOCK_WINDOW``). In the trial
+(r37) the common net was a ``BUFx12`` leaf feed with eight loads (three
+buffers, one detector gate and the four SRAM gates), the gates' clock pins
+saw 41.7 to 42.3 ps of slew and arrived within 0.7 ps, and the SRAM pins
+arrived within 1.8 ps, with slews of 63.6 to 65.3 ps at SS and at least
+15.6 ps of hold at every SRAM input at FF. The SRAM's timing is that of
+its typical-only Liberty model, so the SRAM clock slew, the window and
+the SRAM input hold are estimates.
 
 17.6 Kept targets
 -----------------
@@ -1911,19 +1942,27 @@ flops fixed and RVT, at most 180 hold buffers from the routed repair and
 port-register clock spread within 50 ps, SLVT at most 25% of the cells,
 and the own checks with their faults planted in revision C's
 configuration. The spare pool is not scaled, because the function and its
-likely changes are those of revision B. The placed utilization, which the
-floorplan check bounds at 70% elsewhere, is bounded at 80%, since
-placement adds scan, register copies, spares and repair to the start of
-65%.
+likely changes are those of revision B.
+
+The placed utilization (placed cells, taps and SRAMs over the core, on
+the placed layout) is bounded at 70% in the earlier levels. Placement adds
+scan, register copies, spares and its repair to the start of 65.1%, and
+gave 75.9% in the baseline and in the trial, after which the tree and the
+routed repair add about two points more. It is bounded at 80%, which
+leaves about 180 um2 for the tree, the hold buffers (180 at about 0.07
+um2 each) and a later change. Over the area that rows and halos leave for
+cells, 3,890 um2, the trial's cells fill about 81%.
 
 The stage balance spread rose from 42.7 ps in release 1.4 to 101.1 ps in
-release 1.5. Its own report traces the rise to the two equalizer stages:
-the slowest path of the tap chain fell from 830.2 to 791.0 ps and that of
-round and saturate from 787.5 to 743.3 ps, while the branch metrics' rose
-from 823.6 to 844.4 ps. The equalizer's paths came out faster in the 1.5
-layout, with 26.4% of the cells LVT against 22.7% in 1.4, and not slower
-elsewhere. The bound is on the spread, so the figure is reported again for
-revision C.
+release 1.5. Its own report traces the rise. The slowest path of round and
+saturate, the fastest stage, fell from 787.5 to 743.3 ps (44.2 ps), and
+the branch metrics' rose from 823.6 to 844.4 ps and overtook the tap
+chain, whose slowest path fell from 830.2 to 791.0 ps. The 1.5 layout had
+26.4% of its cells LVT against 22.7% in 1.4. The spread was 92.6 ps in the
+baseline and 113.9 ps in the trial, where the slowest branch metrics path
+(869.9 ps) starts at a copy of the reference levels, the broadcast that
+the shorter core stretches. The bound of 150 ps is kept and the figure is
+reported for each layout.
 
 17.7 Baseline
 -------------
@@ -1946,13 +1985,20 @@ Hold after the routed repair, FF         +5.3 ps           +7.1 ps
 Hold buffers from the routed repair      26                36
 ``axi_clk`` offset, SS and FF            in windows        +70.1, +35.2 ps
 SRAM clock arrival spread, SS            16.6 ps           8.3 ps
+Detailed routing violations              0                 0
+Stage balance spread                     101.1 ps          92.6 ps
+Scan chains (flops)                      7 x 415, 521      7 x 415, 521
+Power on the workload, SS                23.17 mW          not run
 Global route wire length                 162,526 um        154,503 um
 =======================================  ================  =================
 
 The worst setup path after routing ran from the loop's ``ki`` register
-into its frequency integrator (+43.7 ps), and the equalizer, branch metrics
-and detector groups kept +58 to +63 ps. Sections 17.3 and 17.5 take the
-changes from this run: the cluster on the lower edge, the shared SRAM
+into its frequency integrator (+43.7 ps, against +63.3 ps at revision B's
+worst path), and the equalizer, branch metrics and detector groups kept
++58 to +63 ps. The cause of the loop path's loss was not traced. The
+baseline's power was not measured, so the first full layout's sign-off
+gives revision C's power against the 24.0 mW limit. Sections 17.3 and 17.5 take the
+changes from this run: the cluster on the lower edge, the common SRAM
 feed and the offset of 22 ps.
 
 17.8 Verification
@@ -1960,7 +2006,9 @@ feed and the offset of 22 ps.
 
 The routed netlist must be proved equal to the 1.5 RTL, and must pass the
 1.5 testbench in gate-level simulation. Coverage and mutants are those of
-sign-off. The floorplan and scan check runs in CI on revision C's placed
+sign-off. The chains are stitched by location after placement, as in every
+level, and are flushed on the routed netlist by ``make revc-scan-shift``.
+The floorplan and scan check runs in CI on revision C's placed
 layout (``make revc-ci-flow``): outline, pin sides, keep-outs, macro
 orientation and the cluster's place, chains and routing layers. Revision
 C's abstract may differ from the grade's in its outline, pin positions and

@@ -126,11 +126,11 @@ proc nearest_leaf_at {x y root name} {
 # or two (on the feed buffer's own input), for an earlier SRAM clock.
 #
 # The leaf nearest to one SRAM may hang a level deeper than the others'
-# (bank 0 in release 1.5, 13 to 16 ps late). SRAM_CLOCK_SHARED = 1 gives every
+# (bank 0 in release 1.5, 13 to 16 ps late). SRAM_CLOCK_COMMON = 1 gives every
 # SRAM the leaf nearest the middle of their clock pins, so that all hang on
 # one net.
-set shared_leaf {}
-if {$::env(SRAM_CLOCK_SHARED)} {
+set common_leaf {}
+if {$::env(SRAM_CLOCK_COMMON)} {
   set sum_x 0
   set sum_y 0
   foreach {iterm root} $sram_clocks {
@@ -139,13 +139,13 @@ if {$::env(SRAM_CLOCK_SHARED)} {
     set sum_y [expr {$sum_y + $y}]
   }
   set count [expr {[llength $sram_clocks] / 2}]
-  set shared_leaf [nearest_leaf_at [expr {$sum_x / $count}] [expr {$sum_y / $count}] $root "the SRAM cluster"]
-  puts "SRAM clocks share the feed of [$shared_leaf getName]"
+  set common_leaf [nearest_leaf_at [expr {$sum_x / $count}] [expr {$sum_y / $count}] $root "the SRAM cluster"]
+  puts "SRAM clocks share the feed of [$common_leaf getName]"
 }
 set feeds [dict create]
 foreach {iterm root} $sram_clocks {
-  if {$shared_leaf ne ""} {
-    set leaf $shared_leaf
+  if {$common_leaf ne ""} {
+    set leaf $common_leaf
   } else {
     set leaf [nearest_leaf $iterm $root]
   }

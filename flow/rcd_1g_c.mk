@@ -34,7 +34,7 @@ MACRO_CLUSTER    = low
 CLOCK_OFFSET      = axi_clk clk ff 22
 
 # The four SRAM gates on one feed net
-SRAM_CLOCK_SHARED = 1
+SRAM_CLOCK_COMMON = 1
 
 # ----------------------------------------------------------------------------
 # Checks and records

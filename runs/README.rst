@@ -51,6 +51,7 @@ r33     319b125    power trials          +0.069     0         +0.005     0      
 r34     7d8a31a    rev. B 1.5 sign-off   +0.069     0         +0.005     0            0     3,165
 r35     7d8a31a    release 1.5           +0.069     0         +0.005     0            0     3,165
 r36     97c5007    rev. C baseline       +0.052     0         +0.007     0            n/a   3,150
+r37     344d6e0    rev. C plan trial     +0.068     0         +0.005     0            n/a   3,138
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -133,3 +134,6 @@ The records are:
 * ``r36_revision_c_baseline.rst``: revision B's netlist and settings in
   revision C's outline, with utilization by stage, global-route demand,
   clock offsets and the worst paths.
+* ``r37_revision_c_plan_and_review.rst``: the trial of revision C's plan
+  through the routed repair, the SRAM clock trace, and the review of the
+  plan.
