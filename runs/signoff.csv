@@ -47,6 +47,22 @@ rcd_1g_b,setup_slack_ns,0.069118
 rcd_1g_b,synth_cells,18266
 rcd_1g_b,timed_endpoints,17909
 rcd_1g_b,wire_length_um,118346
+rcd_1g_c,bench_bit_latency_cycles,140
+rcd_1g_c,bench_bit_latency_spread_cycles,0
+rcd_1g_c,bench_bits_per_clock,2
+rcd_1g_c,bench_phase_latency_cycles,7
+rcd_1g_c,cell_area_um2,3137.57
+rcd_1g_c,core_area_um2,4422.77
+rcd_1g_c,die_area_um2,4820.51
+rcd_1g_c,excepted_endpoints,0
+rcd_1g_c,exceptions,1
+rcd_1g_c,hold_slack_ns,0.006503
+rcd_1g_c,period_ns,1
+rcd_1g_c,power_mw,23.0707
+rcd_1g_c,setup_slack_ns,0.068176
+rcd_1g_c,synth_cells,18266
+rcd_1g_c,timed_endpoints,17909
+rcd_1g_c,wire_length_um,115473
 rcd_1g_eco,bench_bit_latency_cycles,140
 rcd_1g_eco,bench_bit_latency_spread_cycles,0
 rcd_1g_eco,bench_bits_per_clock,2
