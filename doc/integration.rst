@@ -895,3 +895,149 @@ Rail     Drop (mV)  Drop   Limit  Left to the levels above
 ``VDD``  7.81       1.24%  3%     1.76%
 ``VSS``  8.16       1.30%  3%     1.70%
 =======  =========  =====  =====  ========================
+
+14. Revision C of Release 1.6
+=============================
+
+Release 1.6 is revision C of the 1.0 GHz grade (Specification, section
+17), the function, registers and ports of revision B of release 1.5 in a
+smaller outline of the same shape. It cannot take revision B's place
+unchanged: the die is 13.5 um narrower and 2.7 um lower, and the pins have
+moved. It is built and checked as in section 12. The figures below come
+from the sign-off of r38 and the block's views.
+
+14.1 Outline and pins
+---------------------
+
+The outline is given below beside revision B's.
+
+================================  ==================  ==================
+Figure                            Revision B (1.5)    Revision C (1.6)
+================================  ==================  ==================
+Die                               168.75 x 33.75 um   155.25 x 31.05 um
+Die area                          5,695.3 um2         4,820.5 um2
+Core margin                       1.08 um             1.08 um
+West pins (M4, M6)                28, 3               28, 3
+East pins (M4, M6)                67, 52              67, 52
+Pins on the long edges            none                none
+Supply pins on M9                 8 of each rail      7 of each rail
+================================  ==================  ==================
+
+Every signal pin keeps its name, edge, layer, width and order, and lies
+2.688 um lower against the die's lower edge than in revision B. The east
+pins lie on the east edge at x = 155.25 um. ``make revc-compare-lef``
+holds the abstract to the grade's in everything but the outline, the pin
+positions and the obstructions. An SoC that places revision C with its
+origin 2.688 um above and at the same x as revision B's finds every west
+pin where it was, and every east pin 13.5 um further west. The SRAMs lie
+on the core's lower edge, between x = 103.46 and 129.66 um, and the M9
+supply pins are 1.6 um wide, one pair every 21.6 um.
+
+14.2 Registers and firmware
+---------------------------
+
+Nothing that firmware reads has changed. ``ID`` still reads
+``0x52430E04``, revision 4, and the registers are those of section 12.1.
+
+14.3 Clocks
+-----------
+
+The insertion delays are listed below, from the sign-off's parasitics.
+
+===========  ======  ==========  ===================
+Clock        Corner  Mean (ps)   Revision B of 1.5
+===========  ======  ==========  ===================
+``clk``      SS      265.4       267.3
+``axi_clk``  SS      321.4       325.9
+``clk``      FF      144.5       144.9
+``axi_clk``  FF      171.3       175.2
+===========  ======  ==========  ===================
+
+The ``axi_clk`` offset is +56.0 ps at SS and +26.9 ps at FF, within the
+windows of section 12.2. The four SRAM clock pins hang on one feed net and
+arrive within 1.7 ps of each other at SS, 3.2 to 4.9 ps after the ``clk``
+registers' mean, with slews of 63.6 to 65.3 ps at SS and 28.5 to 30.0 ps
+at FF. The window within which the SoC must deliver ``axi_clk`` relative
+to ``clk`` at the ports is -34.3 to +46.4 ps at every corner, against
+-37.8 to +45.0 ps in release 1.5. It still contains release 1.1's window
+(-29.5 to +41.6 ps), but an SoC timed to the lower end of the 1.5 window
+must be timed again.
+
+14.4 Port timing
+----------------
+
+The port timing of the 1.6 models is given below beside that of the 1.5
+models (section 13.3), in the form of section 7.2 (``make
+revc-port-timing``). The models agree with the sign-off timing within 0.6
+ps (``make revc-compare-views``), and the hand-off constraints give every
+port's worst slack within 0.01 ps of the project's constraints (``make
+revc-check-views-sdc``).
+
+========================  ===============  ===============  ===============  ===============  ===============
+Interface                 Figure           1.6, SS          1.6, FF          1.5, SS          1.5, FF
+========================  ===============  ===============  ===============  ===============  ===============
+``adc_*``                 setup, hold      -28.5, 177.1     -28.6, 105.4     -14.0, 178.8     -23.5, 104.1
+``rst_n``                 setup, hold      20.0, 173.2      -4.5, 100.9      -43.0, 180.2     -28.3, 98.4
+``phase_code``            clock to output  389.1 to 442.3   208.8 to 234.8   402.4 to 564.0   210.9 to 312.2
+``nrz_*``                 clock to output  454.5 to 495.4   242.7 to 267.7   453.6 to 511.0   241.7 to 269.1
+``s_axi_*`` inputs        setup, hold      -81.5, 257.2     -44.4, 134.4     -76.5, 261.4     -39.9, 138.6
+``axi_rst_n``             setup, hold      -192.3, 228.9    -104.8, 125.9    -180.9, 221.4    -102.7, 124.7
+``s_axi_*`` outputs       clock to output  462.6 to 581.7   239.8 to 305.7   450.6 to 584.7   234.3 to 290.5
+``scan_in``               setup, hold      -105.7, 221.9    -71.9, 127.7     -119.1, 212.8    -74.5, 125.8
+``scan_out``              clock to output  382.2 to 474.3   199.0 to 239.9   369.6 to 503.0   196.8 to 255.7
+========================  ===============  ===============  ===============  ===============  ===============
+
+``rst_n`` needs 63.0 ps more setup at SS and 23.8 ps more at FF than in
+1.5, and now needs 20.0 ps of setup at SS, so the SoC must time its reset
+release again. ``scan_in`` needs 9.1 ps more hold at SS and ``axi_rst_n``
+7.5 ps more, and the latest AXI output changes 15.2 ps later at FF. Every
+other figure moved by less, or in the SoC's favour: the latest phase code
+output is 121.7 ps earlier at SS.
+
+14.5 Scan and spare cells
+-------------------------
+
+The chains are those of section 13.4 in length, 415 flops in chains 0 to
+6 and 521 in chain 7, but they are stitched by location on revision C's
+placement, so the SoC's test patterns must be generated from the 1.6
+netlist. The spare cells are the 366 cells of section 12.4, with 39 scan
+flops, each where it was placed (``make revc-check-spares``).
+
+14.6 Power and drop
+-------------------
+
+Revision C draws the power below on the workload at SS (sign-off of r38),
+with release 1.5 beside it. The SRAMs are counted as in section 10.6, so
+their share and the total are estimates. The limit is 24.0 mW.
+
+=====================  ===============  ===============
+Part                   Release 1.5      Release 1.6
+                       (mW)             (mW)
+=====================  ===============  ===============
+SRAMs (4)              14.28            14.28
+Logic                  8.89             8.79
+Total                  23.17            23.07
+Of the logic, leakage  0.083            0.076
+=====================  ===============  ===============
+
+The static drop is given below. The same current flows in a smaller die
+through seven M9 pairs instead of eight, so both rails drop more than in
+1.5, and the worst drop of each lies at an SRAM.
+
+=======  =========  =====  =====  ========================
+Rail     Drop (mV)  Drop   Limit  Left to the levels above
+=======  =========  =====  =====  ========================
+``VDD``  10.38      1.65%  3%     1.35%
+``VSS``  9.86       1.57%  3%     1.43%
+=======  =========  =====  =====  ========================
+
+14.7 What the SoC floorplan must change
+---------------------------------------
+
+The SoC must give revision C a place of its own: 155.25 x 31.05 um, the
+west edge against the front end as before, with the origin 2.688 um above
+revision B's so that the west pins keep their heights, the east pins 13.5
+um further west, and seven M9 bumps or straps of each rail at the new
+pitch. The reset release on ``rst_n``, the ``axi_clk`` window and the AXI
+output timing must be checked again with the 1.6 models, and the test
+patterns generated from the 1.6 netlist.

@@ -2014,3 +2014,25 @@ orientation and the cluster's place, chains and routing layers. Revision
 C's abstract may differ from the grade's in its outline, pin positions and
 obstructions alone, and ``make revc-compare-lef`` holds names, directions,
 layers, sides and order of the pins equal.
+
+17.9 Result
+-----------
+
+The first full layout of the plan gave ``SIGNOFF PASS`` with 29 checks
+(r38) at a die of 4,820.5 um2, 15.4% below revision B's. Setup kept +68.2
+ps and hold +6.5 ps (revision B: +69.1 and +5.3 ps), power on the workload
+came to 23.07 mW at SS against the limit of 24.0 mW, and the static drop
+to 1.65% on ``VDD`` and 1.57% on ``VSS``, both at SRAMs, below the
+estimate of section 17.4. The offset was +56.0 ps at SS and +26.9 ps at
+FF, the four SRAM clock pins arrived within 1.7 ps at SS with slews of
+63.6 to 65.3 ps, and every SRAM input kept 15.6 ps of hold at FF. The
+routed repair added 65 hold buffers, 317 in all. The loop's registers lie
+9.2 um from the ``phase_code`` pins, the 366 spares are where they were
+placed and RVT, the largest register fanout is 15, no cell is SLVT, and
+the stage balance spread is 113.9 ps. The chains are 415 flops long, and
+521 in chain 7.
+
+The equivalence checker did not decide the final 1.5 RTL against the 1.4
+RTL with the SRAM's behavioural model (r38), and did not decide that
+netlist against the 1.5 RTL either, so the bound bank clock check and the
+mutants of section 16.5 still stand in for that proof.

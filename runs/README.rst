@@ -52,6 +52,7 @@ r34     7d8a31a    rev. B 1.5 sign-off   +0.069     0         +0.005     0      
 r35     7d8a31a    release 1.5           +0.069     0         +0.005     0            0     3,165
 r36     97c5007    rev. C baseline       +0.052     0         +0.007     0            n/a   3,150
 r37     344d6e0    rev. C plan trial     +0.068     0         +0.005     0            n/a   3,138
+r38     07b7425    rev. C sign-off       +0.068     0         +0.007     0            0     3,138
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -137,3 +138,6 @@ The records are:
 * ``r37_revision_c_plan_and_review.rst``: the trial of revision C's plan
   through the routed repair, the SRAM clock trace, and the review of the
   plan.
+* ``r38_revision_c_closure.rst``: revision C's layout by attempt, its whole
+  sign-off and own checks, and the equivalence run of the 1.5 RTL against
+  1.4.
