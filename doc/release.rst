@@ -1,12 +1,170 @@
 .. ==========================================================================
-.. release.rst: release notes of rcd 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
+.. release.rst: release notes of rcd 1.6 down to 1.0
 .. ==========================================================================
 
 ==========================================
 rcd Read-Channel Detector: Release Notes
 ==========================================
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 is revision C of the 1.0 GHz grade, ``rcd_1g_c``
+(Specification, section 17): the release 1.5 function of revision B laid
+out anew in a smaller outline of the same shape and pin sides. Function,
+registers and ports are those of release 1.5, and ``ID[7:0]`` still reads
+4 (Interface, section 4). The die falls from 5,695.3 to 4,820.5 um2, within
+revision C's limit of 4,850 um2, at 65% start utilization against 55%.
+Releases 1.0 to 1.3 and revision B of release 1.5 are unchanged and are
+built and signed off beside it.
+
+The sources of 1.6 are those of revision B with no further patch (``make
+revb-src``). The layout is built by ``make revc-final`` into
+``build/rcd_1g_c`` with the settings of ``flow/rcd_1g_c.mk``, and signed
+off by ``signoff/rcd_1g_c.toml``, which includes revision C's limits
+(``signoff/rcd_1g_c.limits.toml``). The plan was drawn from revision B's
+netlist laid out in the new outline with revision B's settings (r36) and a
+trial of the plan (r37), and was reviewed before the first full layout (10
+findings, Design Review, section 10). The sign-off of that layout with
+``--record`` (r38, commit ``07b7425``) gave SIGNOFF PASS with 29 checks.
+
+1.1 What changed
+----------------
+
+Release 1.6 is compared with revision B of release 1.5 below.
+
+==================================  =====================  =====================
+Item                                Release 1.5 (r34)      Release 1.6 (r38)
+==================================  =====================  =====================
+Die                                 168.75 x 33.75 um      155.25 x 31.05 um
+Die area                            5,695.3 um2            4,820.5 um2
+Start utilization                   54.75%                 65.15%
+SRAM cluster                        centred                on the core's lower edge
+Power at SS on the workload         23.17 mW               23.07 mW
+Static drop, worst rail             1.30%                  1.65%
+Worst setup at SS                   +69.1 ps               +68.2 ps
+Worst hold at FF                    +5.3 ps                +6.5 ps
+SRAM clock arrivals, SS             within 16.6 ps         within 1.7 ps
+SRAM clock slew, SS                 64.8 to 70.4 ps        63.6 to 65.3 ps
+Hold buffers, routed repair         26                     65
+Hold buffers in all                 426                    317
+Timing loop to phase code pins      9.4 um                 9.2 um
+``axi_clk`` - ``clk``, SS and FF    +58.6, +30.3 ps        +56.0, +26.9 ps
+``axi_clk`` window at ports         -37.8 to +45.0 ps      -34.3 to +46.4 ps
+Stage balance spread                101.1 ps               113.9 ps
+==================================  =====================  =====================
+
+Three settings make the difference. The SRAM cluster sits on the core's
+lower edge, because centred in the lower core it cut every row. The four
+SRAM clock gates hang on one feed net, because in release 1.5 one gate hung
+a buffer deeper than the others. The ``axi_clk`` offset is set to 22 ps at
+FF in place of 28 ps, because routing adds about 7 ps to it in this
+outline. The pins keep the grade's names, edges, layers and order, 2.688 um
+lower against the die's lower edge, so the SoC must give revision C a
+place of its own (Integration notes, section 14).
+
+1.2 Power table
+---------------
+
+The power of release 1.6 on the workload is given below at the three
+installed corners, from ``make revc-power-table``, with release 1.5 from
+section 2.2. The method and the SRAM estimate are those of section 5.2.
+
+========  ======  =====  =====  =====  ==============  =====  =========  =========
+Release   Corner  (V)    (C)    Total  SRAMs (mW)      Logic  RVT leak.  LVT leak.
+                                (mW)                   (mW)   (uW)       (uW)
+========  ======  =====  =====  =====  ==============  =====  =========  =========
+1.5       SS      0.63   100    23.17  14.29           8.89   24.23      58.92
+1.6       SS      0.63   100    23.07  14.29           8.79   24.77      50.69
+1.6       TT      0.70   25     25.24  14.29           10.96  1.83       5.14
+1.6       FF      0.77   0      28.58  14.29           14.29  1.49       2.77
+========  ======  =====  =====  =====  ==============  =====  =========  =========
+
+The logic draws 0.10 mW less than in 1.5, mostly in the clock tree
+buffers (1.17 against 1.22 mW, ``make power-breakdown``), because the
+smaller core has shorter clock wires. The SRAM classes are equal.
+
+1.3 Hand-off views
+------------------
+
+``make revc-views`` writes the views of release 1.6 into
+``build/rcd_1g_c/views``, with the files of section 6.2. They agree with
+the sign-off within 0.6 ps (``make revc-compare-views``), and the hand-off
+constraints give every port's worst slack within 0.01 ps of the project's
+constraints (``make revc-check-views-sdc``). The abstract differs from the
+grade's in its outline, its pin positions and its obstructions alone, and
+keeps the grade's pin names, directions, layers, sides and order (``make
+revc-compare-lef``). The Integration notes, section 14, give what changed
+for the SoC.
+
+1.4 Verification
+----------------
+
+The 1.5 testbench, cases, model and bound bank clock check apply to the
+sources unchanged (``make revb-test``). Sign-off's coverage reached 99.6% of
+lines and 99.4% of branches, with 30 of 30 and 19 of 20 of its mutants
+caught, and the routed netlist was proved equal to the synthesized one and
+passed the 1.5 testbench in gate-level simulation. The floorplan and scan
+check runs in CI on revision C's placed layout (``make revc-ci-flow``),
+with the cluster held to the core's lower edge. ``make revc-check-clocks``
+bounds the spread of the SRAM clock arrivals at 6 ps at SS, and a planted
+fault that puts two buffers before one SRAM gate makes it fail (48.0 ps).
+
+The equivalence checker was run once on the final 1.5 RTL against the 1.4
+RTL with the SRAM's behavioural model, as release 1.5 left open (r38). Both
+its runs ended inconclusive, the synthesized 1.5 RTL with the model
+against the 1.5 RTL after 541 s and against the 1.4 RTL after 896 s. That
+proof is not claimed, and the bound bank clock check of release 1.5 stands
+in for it.
+
+1.5 Release run
+---------------
+
+``make release`` was run from a clean checkout of the release candidate,
+commit ``3766a14``, with an empty build folder (run r39). It built the six
+layouts, ran the six whole sign-offs with ``--release`` and every other
+step in 198 minutes, and every step passed. The six sign-offs gave SIGNOFF
+PASS with nothing open (30, 30, 29, 30, 30 and 30 checks), revision C's at
+4,820.5 um2 and 23.07 mW, and the six DEFs came out byte for byte as
+released, revision C's as in r38 (``make check-layout-hashes``). This is
+the first whole release run on sources with the mended RTL difference step
+of release 1.5, which passed (``make revb-rtl-diff``). The other steps
+passed too: the benches of every level in both simulators with the bank
+clock check, the 1.4 bench failing on the 1.3 RTL in its ID reads alone,
+the mutants of the 1.1, 1.3, 1.4 and 1.5 changes and of the bank check,
+revision B's power breakdown, the proofs of every routed netlist, the
+views within 0.6 ps, the hand-off SDC within 0.01 ps, the abstracts
+(revision C's against the grade's in names, directions, layers, sides and
+order), and the plan's checks of clocks, loop region, spares and hold
+buffers for revisions B and C. CI passed on ``c79487a`` and ``29c8750``.
+The tag ``v1.6`` is on the commit that adds the release's documents.
+
+1.6 Known limitations
+---------------------
+
+The limitations below are known at release 1.6.
+
+* Revision C does not fit revision B's place on an SoC floorplan. Its pins
+  lie 2.688 um lower against its lower edge and its east edge 13.5 um
+  further west (Integration notes, section 14.1).
+* ``rst_n`` needs 20.0 ps of setup at SS, 63.0 ps more than in 1.5, so the
+  SoC must time its reset release again (Integration notes, section 14.4).
+* The chains are stitched on revision C's placement, so test patterns must
+  be generated from the 1.6 netlist.
+* The stage balance spread rose to 113.9 ps, within its 150 ps, and its
+  slowest path starts at a copy of the reference levels.
+* The SRAM figures rest on the typical-only Liberty model and the fixed
+  allowance, so power, drop and the SRAM clock and hold figures are
+  estimates.
+* The limitations of release 1.5 (section 2.6) hold for release 1.6.
+
+1.7 Open items
+--------------
+
+``signoff/pending`` holds no row. The proof of the 1.5 RTL against 1.4
+stays undecided (section 1.4).
+
+2. Release 1.5
 ==============
 
 Release 1.5 is revision B of the 1.0 GHz grade, ``rcd_1g_b``, with its
@@ -28,7 +186,7 @@ revb-final`` into ``build/rcd_1g_b`` with the settings of
 ``flow/rcd_1g_b.mk``, and signed off by ``signoff/rcd_1g_b.toml``, which
 includes revision B's limits (``signoff/rcd_1g_b.limits.toml``). These
 hold its power to 24.0 mW at SS on the workload, in place of the grade's
-goal of 25.67 mW and its row in ``signoff/pending`` (section 2.6). The
+goal of 25.67 mW and its row in ``signoff/pending`` (section 3.6). The
 change is in the RTL alone (``eco/rcd_1_5.patch``).
 
 The power plan was drawn from a breakdown of the 1.4 layout (``make
@@ -38,7 +196,7 @@ Passing the write word to the writing bank alone saved a third of the
 spread between layouts and was not taken. The sign-off of the layout with
 ``--record`` (r34, commit ``7d8a31a``) gave SIGNOFF PASS with 29 checks.
 
-1.1 What changed
+2.1 What changed
 ----------------
 
 Release 1.5 is compared with the 1.4 layout of revision B below.
@@ -68,13 +226,13 @@ up to 32.7 ps later at SS, and the upper end of the ``axi_clk`` window is
 4.8 ps lower, so the SoC must time its AXI ports again with the 1.5
 models (Integration notes, section 13).
 
-1.2 Power table
+2.2 Power table
 ---------------
 
 The power of revision B on the testbench's workload is given below at the
 three installed corners, from ``make revb-power-table``, with the figures
-of the grade and of release 1.4 from section 2.2. The method and the SRAM
-estimate are those of section 4.2, so the SRAM column and the totals are
+of the grade and of release 1.4 from section 3.2. The method and the SRAM
+estimate are those of section 5.2, so the SRAM column and the totals are
 estimates.
 
 ==========  ======  ======  =====  ======  =============  ======  =========  =========
@@ -98,18 +256,18 @@ power-breakdown`` gives the classes of sign-off's power run at SS: the
 SRAM clock pins 8.06 mW (10.76 in 1.4), the fixed SRAM allowance 5.68 mW,
 the clock tree 1.22 mW and the clock gates 0.17 mW.
 
-1.3 Hand-off views
+2.3 Hand-off views
 ------------------
 
 ``make revb-views`` writes the views of release 1.5 into
-``build/rcd_1g_b/views``, with the files of section 5.2. They agree with
+``build/rcd_1g_b/views``, with the files of section 6.2. They agree with
 the sign-off within 0.6 ps (``make revb-compare-views``), the hand-off
 constraints give every port's worst slack within 0.01 ps of the project's
 constraints (``make revb-check-views-sdc``), and the abstract equals the
 grade's (``make revb-compare-lef``). The Integration notes, section 13,
 give what changed for the SoC.
 
-1.4 Verification
+2.4 Verification
 ----------------
 
 The 1.4 testbench, cases and model pass on the 1.5 RTL unchanged, in both
@@ -130,7 +288,7 @@ final patch (r34). That proof is not claimed. Sign-off proves the routed
 netlist equal to the synthesized one, and the routed netlist passes the
 1.4 testbench in gate-level simulation.
 
-1.5 Release run
+2.5 Release run
 ---------------
 
 ``make release`` was run from a clean checkout of the release candidate,
@@ -153,7 +311,7 @@ and revision B's checks of clocks, loop region, spares and hold buffers.
 CI passed on ``7d8a31a`` and on ``ad4de05``. The tag ``v1.5`` is on the
 commit that adds the release's documents.
 
-1.6 Known limitations
+2.6 Known limitations
 ---------------------
 
 The limitations below are known at release 1.5.
@@ -164,18 +322,18 @@ The limitations below are known at release 1.5.
 * No proof compares the SRAM contents of the 1.5 and 1.4 RTL. The bound
   check and the testbench compare every port and every bank clock edge.
 * The AXI outputs change later and the ``axi_clk`` window's upper end is
-  lower than in release 1.4 (section 1.1).
+  lower than in release 1.4 (section 2.1).
 * The chains hold 415 flops in chains 0 to 6 and 521 in chain 7, so test
   patterns must be generated again from the 1.5 netlist.
-* The limitations of release 1.4 (section 2.5) hold for release 1.5.
+* The limitations of release 1.4 (section 3.5) hold for release 1.5.
 
-1.7 Open items
+2.7 Open items
 --------------
 
 ``signoff/pending`` holds no row. The release run's one failed step was
-mended and run again alone (section 1.5).
+mended and run again alone (section 2.5).
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 is revision B of the 1.0 GHz grade, ``rcd_1g_b`` (Specification,
@@ -200,9 +358,9 @@ level higher, keeps the 366 spare cells fixed and untouched, and holds the
 SRAM inputs to 8 ps. It was reviewed before its layout (12 findings,
 Design Review, section 8). The sign-off of the layout with ``--record``
 (r30, commit ``f865b95``) passed 28 checks and left the power goal open
-(section 2.6).
+(section 3.6).
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 Revision B is compared with the grade of release 1.2 below.
@@ -233,13 +391,13 @@ and the AXI outputs change up to 52 ps later at SS, because ``axi_clk`` now
 arrives after ``clk`` by plan (Integration notes, section 12.3). The SoC
 must time its AXI ports again with revision B's models.
 
-2.2 Power table
+3.2 Power table
 ---------------
 
 The power of revision B on the testbench's workload is given below at the
 three installed corners, from ``make revb-power-table``, with the grade's
-figures of section 4.2 beside it. The method and the SRAM estimate are
-those of section 4.2.
+figures of section 5.2 beside it. The method and the SRAM estimate are
+those of section 5.2.
 
 ==========  ======  ======  =====  ======  =============  ======  =========  =========
 Layout      Corner  Supply  Temp.  Total   SRAMs          Logic   RVT leak.  LVT leak.
@@ -254,14 +412,14 @@ Revision B  FF      0.77    0      31.40   17.00          14.41   1.49       2.9
 ==========  ======  ======  =====  ======  =============  ======  =========  =========
 
 Revision B has no SLVT cell. It draws 0.18 mW more than the grade at SS and
-misses the goal of the grade's 25.67 mW, which stays open (section 2.6).
+misses the goal of the grade's 25.67 mW, which stays open (section 3.6).
 The limit of 28.0 mW is met.
 
-2.3 Hand-off views
+3.3 Hand-off views
 ------------------
 
 ``make revb-views`` writes the views of release 1.4 into
-``build/rcd_1g_b/views``, with the files of section 5.2. They agree with
+``build/rcd_1g_b/views``, with the files of section 6.2. They agree with
 revision B's sign-off within 0.6 ps (``make revb-compare-views``), the
 hand-off constraints give every port's worst slack within 0.01 ps of the
 project's constraints (``make revb-check-views-sdc``), and the abstract
@@ -269,7 +427,7 @@ equals the grade's (``make revb-compare-lef``). The Integration notes,
 section 12, give the clocks, the ``axi_clk`` window, the port timing, scan,
 spares, power and drop.
 
-2.4 Release run
+3.4 Release run
 ---------------
 
 ``make release`` was run from a clean checkout of the release candidate,
@@ -279,7 +437,7 @@ every other step in 171 minutes. The sign-offs of 1.0, 1.1, the grade and
 1.3 gave SIGNOFF PASS with nothing open (30, 30, 29 and 30 checks), and
 their DEFs came out byte for byte as released. Revision B's sign-off
 passed 29 checks and failed the power goal, because the release bars allow
-no open row (section 2.6). Its DEF is the file of r30. Every other step
+no open row (section 3.6). Its DEF is the file of r30. Every other step
 passed: the benches of all five in both simulators, the 1.4 bench failing
 on the 1.3 RTL in its ID reads alone, 11 of 11 mutants of the 1.4 change,
 the 1.4 RTL against 1.3, the proofs of every routed netlist, the views
@@ -288,13 +446,13 @@ revision B's checks of clocks, loop region, spares and hold buffers. CI
 passed on commit ``4bee750``. The tag ``v1.4`` is on the commit that adds
 the release's documents to the candidate.
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
 The limitations below are known at release 1.4.
 
 * The AXI port timing differs from the grade's and from release 1.1's
-  (section 2.1), so revision B is a drop-in for the grade on the floorplan
+  (section 3.1), so revision B is a drop-in for the grade on the floorplan
   but not in the SoC's AXI timing without a new run of it.
 * The ``axi_clk`` window is 3.2 to 3.4 ps narrower than the grade's at
   each end, and still contains release 1.1's.
@@ -302,10 +460,10 @@ The limitations below are known at release 1.4.
   7, so test patterns must be generated again from revision B's netlist.
 * Power, IR drop and every timing path through an SRAM rest on the SRAM's
   typical-only model and the specification's allowance.
-* The limitations of release 1.3 (section 3.4) hold for release 1.4, apart
+* The limitations of release 1.3 (section 4.4) hold for release 1.4, apart
   from those of the metal-only correction itself.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 ``signoff/pending`` holds one row: the goal ``power_mw`` of revision B,
@@ -314,9 +472,9 @@ plan's changes measured 25.81 to 25.97 mW (r30). The SRAMs take 17.0 mW of
 the total in every layout, and the plan's changes add 0.1 to 0.3 mW to the
 logic through placement. Because the row is open, revision B's sign-off
 with ``--release`` cannot pass. Release 1.5 removes the row and holds
-revision B to limits of its own (section 1).
+revision B to limits of its own (section 2).
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 corrects the 1.0 GHz grade of release 1.2 in its metal and via
@@ -337,7 +495,7 @@ by ``make metal-final`` on the grade's routed database from the map
 is ``signoff/rcd_1g_eco.toml``. The plan was reviewed before the database
 was touched (16 findings, Design Review, section 7).
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 The correction is compared with release 1.2 below. Every figure of the
@@ -366,11 +524,11 @@ hold at FF at the flag register, and +59.6 ps of hold at FF from ``clk``
 into the read data, against a margin of 42 ps (r26). Its power table at
 the three corners equals that of release 1.2 within 0.01 mW.
 
-3.2 Hand-off views
+4.2 Hand-off views
 ------------------
 
 ``make metal-views`` writes the views of release 1.3 into
-``build/rcd_1g_eco/views``, with the files of section 5.2. They agree with
+``build/rcd_1g_eco/views``, with the files of section 6.2. They agree with
 the correction's sign-off within 0.6 ps (``make metal-compare-views``),
 the hand-off constraints give every port's worst slack within 0.01 ps of
 the project's constraints (``make metal-check-views-sdc``), and the
@@ -378,7 +536,7 @@ abstract equals that of release 1.2 (``make metal-compare-lef``). The
 Integration notes, section 11, give the firmware rule for the flag, the
 masks and the spare cells used and left.
 
-3.3 Release run
+4.3 Release run
 ---------------
 
 ``make release`` was run from a clean checkout of the release candidate,
@@ -420,7 +578,7 @@ although the scripts around them gained the correction's targets, which
 only read them. The tag ``v1.3`` is on the commit that adds the release's
 documents to the candidate.
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
 The limitations below are known at release 1.3. None of them is a failing
@@ -446,14 +604,14 @@ check.
 * A correction of the size of release 1.1 would still fit the spare groups
   only by reaching into neighbouring groups for inverters, one ``clk`` flop
   and two ``AO22x1`` (Specification, section 14.6).
-* The limitations of release 1.2 (section 4.5) hold for release 1.3.
+* The limitations of release 1.2 (section 5.5) hold for release 1.3.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 None. ``signoff/pending`` has no row.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 adds a 1.0 GHz speed grade of the release 1.1 detector, the
@@ -470,7 +628,7 @@ same stage scripts as the 850 MHz grade, with the settings of
 target of the same name for the grade. Its sign-off configuration is
 ``signoff/rcd_1g.toml``.
 
-4.1 What the grade is
+5.1 What the grade is
 ---------------------
 
 The grade is compared with release 1.1 below.
@@ -499,7 +657,7 @@ target. The paths between the clocks are held to the release 1.1 window,
 the SRAM data inputs to 8 ps of hold, and the spare groups hold scan flops
 (Integration notes, section 10).
 
-4.2 Power table
+5.2 Power table
 ---------------
 
 The power of both grades on the testbench's workload is given below at the
@@ -531,11 +689,11 @@ figures (21.70 and 25.67 mW) within 0.01 mW. Sign-off's leakage figure
 (0.59 mW for the grade) also counts the SRAMs' leakage. The power limit of
 28.0 mW is judged at SS, where the grade draws 25.67 mW.
 
-4.3 Hand-off views
+5.3 Hand-off views
 ------------------
 
 ``make grade-views`` writes the grade's views into ``build/rcd_1g/views``,
-with the files of section 5.2. They agree with the grade's sign-off within
+with the files of section 6.2. They agree with the grade's sign-off within
 0.6 ps (``make grade-compare-views``), the hand-off constraints give every
 port's worst slack within 0.01 ps of the project's constraints (``make
 grade-check-views-sdc``), and the abstract equals that of release 1.1 in
@@ -543,7 +701,7 @@ outline, pins and supply pins (``make grade-compare-lef``). The Integration
 notes, section 10, give the grade's clocks, ``axi_clk`` window, port
 timing, chains, spare cells, power and drop.
 
-4.4 Release run
+5.4 Release run
 ---------------
 
 ``make release`` was run from a clean checkout of the release candidate,
@@ -582,7 +740,7 @@ scripts gained the grade's settings, which are off at 850 MHz. The tag
 ``v1.2`` is on the commit that adds the release's documents to the
 candidate.
 
-4.5 Known limitations
+5.5 Known limitations
 ---------------------
 
 The limitations below are known at release 1.2. None of them is a failing
@@ -616,12 +774,12 @@ check.
 * The grade's sign-off configuration plants no faults of the own checks.
   The checks are the scripts that the 1.0 configuration's faults exercise.
 
-4.6 Open items
+5.6 Open items
 --------------
 
 None. ``signoff/pending`` has no row.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 adds the register field ``SYNC.skip`` (bits 19 to 16), which
@@ -638,7 +796,7 @@ with ``eco/rcd_1_1.patch`` applied, which ``make eco-src`` does in a copy.
 The layout of 1.1 is the 1.0 layout with the changed logic, in
 ``build/rcd_eco``.
 
-5.1 What changed
+6.1 What changed
 ----------------
 
 The changes against release 1.0 are listed below.
@@ -667,7 +825,7 @@ Repair stage of 1.0         timed on OpenROAD's extraction; the 1.0 layout
 Latencies, throughput, the ports, the pin order, the outline and the
 abstract's pins and supply pins are those of release 1.0.
 
-5.2 Hand-off views
+6.2 Hand-off views
 ------------------
 
 ``make eco-views`` writes the views of release 1.1 into
@@ -691,7 +849,7 @@ File                     Contents
 ``rcd_shift_ff.sdc``
 =======================  ======================================================
 
-5.3 Release run
+6.3 Release run
 ---------------
 
 ``make release`` was run from a clean checkout of the release candidate,
@@ -727,7 +885,7 @@ because the release's build had passed 3 GB and the faults' copies lacked
 the layout files (r21, section 1). The tag ``v1.1`` is on the commit that
 adds the release's documents to the candidate.
 
-5.4 Known limitations
+6.4 Known limitations
 ---------------------
 
 The limitations below are known at release 1.1. None of them is a failing
@@ -759,13 +917,13 @@ check.
   before repair. When it repairs something, its timing after repair comes
   from the router's own extraction, and sign-off decides.
 
-5.5 Open items
+6.5 Open items
 --------------
 
 None. ``signoff/pending`` has no row, and neither release run's sign-off
 allowed one.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is the block as first hardened for the SoC: the RTL of the
@@ -788,7 +946,7 @@ candidate only in documents. In release 1.0 the sync-mark search started
 with the tagged step, so a mark that matched across the end of the previous
 read was found early, which release 1.1 corrects.
 
-7. Estimates
+8. Estimates
 ============
 
 The platform's ``fakeram_32x46`` has a typical-only Liberty model and no
@@ -808,23 +966,24 @@ LEF pins and obstructions. Not run for any release were SoC-level timing
 with the views, a router's pin access at the SoC and ATPG. Scan is checked
 by the shift simulation through every chain.
 
-8. Figures of Every Layout
+9. Figures of Every Layout
 ==========================
 
-The figures of the five layouts are given below. Those of release 1.0 come
+The figures of the six layouts are given below. Those of release 1.0 come
 from r15 at commit ``32212f7``, those of release 1.1 from r20 at
 ``37f3bdd``, the grade's from r23 at ``2acbe6b``, the correction's from r26
-at ``16ff095`` and revision B's from r34 at ``7d8a31a``. The release runs
-reproduced each earlier layout byte for byte.
+at ``16ff095``, revision B's from r34 at ``7d8a31a`` and revision C's from
+r38 at ``07b7425``. The release runs reproduced each earlier layout byte
+for byte.
 
-8.1 Sign-off of each layout
----------------------------
+9.1 Sign-off of each layout
+----------------------------
 
 The sign-off of each layout and its configuration are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 20 22
+   :widths: 14 12 12 12 16 17 17
 
    * - Item
      - 1.0 (``signoff/rcd.toml``)
@@ -832,6 +991,7 @@ The sign-off of each layout and its configuration are listed below.
      - 1.0 GHz grade (``signoff/rcd_1g.toml``)
      - 1.3 correction (``signoff/rcd_1g_eco.toml``)
      - Revision B, 1.5 (``signoff/rcd_1g_b.toml``)
+     - Revision C, 1.6 (``signoff/rcd_1g_c.toml``)
    * - Sign-off
      - PASS with ``--release``, r17, r21, r24, r27
      - PASS with ``--release``, r21, r24, r27
@@ -840,6 +1000,7 @@ The sign-off of each layout and its configuration are listed below.
        r27
      - PASS with ``--record``, r34 at ``7d8a31a``; PASS with ``--release``,
        r35
+     - PASS with ``--record``, r38 at ``07b7425``; PASS with ``--release``, r39
    * - Own checks
      - all pass
      - all pass on the changed layout
@@ -848,6 +1009,7 @@ The sign-off of each layout and its configuration are listed below.
      - all pass, with the plan's checks of clocks (SRAM clock slew too),
        loop region, spares and hold buffers, and the bank clock check in the
        bench
+     - all pass, with revision B's plan checks and the SRAM clock window
    * - Equivalence, the team's check
      - routed netlist proved
      - changed netlist against the patched RTL
@@ -856,7 +1018,9 @@ The sign-off of each layout and its configuration are listed below.
        the 1.2 netlist before the edit
      - routed netlist against the release 1.5 RTL; the 1.5 RTL against 1.4
        undecided (bound bank clock check instead)
+     - routed netlist against the release 1.5 RTL; the 1.5 RTL against 1.4 undecided again (r38)
    * - Views against the sign-off
+     - within 0.6 ps
      - within 0.6 ps
      - within 0.6 ps
      - within 0.6 ps
@@ -868,6 +1032,7 @@ The sign-off of each layout and its configuration are listed below.
      - equal to 1.1
      - equal to the grade's
      - equal to the grade's
+     - the grade's pins, names, layers, sides and order, in its own outline
    * - Frozen against the layout it corrects
      -
      - placement, clock tree, ports and pins
@@ -875,25 +1040,28 @@ The sign-off of each layout and its configuration are listed below.
      - base layers, M1 outside the changed nets, M8, M9, V7, V8, clock tree,
        ports and pins
      -
+     -
    * - Open items
      - none in ``signoff/pending``
      - none
      - none
      - none
      - none
+     - none
 
-8.2 Targets and results
------------------------
+9.2 Targets and results
+------------------------
 
 Every target of the requirements is listed below with the measured figures
-of the five layouts. Power and drop are at SS. The grade's limits are those
+of the six layouts. Power and drop are at SS. The grade's limits are those
 of the 850 MHz grade, with its clock, its SRAM power for the drop
-(1.42 mW) and a power limit of 28.0 mW, and revision B's limits are the
-grade's with a power limit of 24.0 mW.
+(1.42 mW) and a power limit of 28.0 mW. Revision B's limits are the
+grade's with a power limit of 24.0 mW, and revision C's are revision B's
+with the die at most 4,850 um2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 12 12 12 14 16
+   :widths: 16 14 10 10 10 12 14 14
 
    * - Target
      - Limit
@@ -902,6 +1070,7 @@ grade's with a power limit of 24.0 mW.
      - 1.0 GHz grade
      - 1.3 correction
      - Revision B (1.5)
+     - Revision C (1.6)
    * - Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty
      - slack >= 0 at 1,176 ps (1,000 ps for the grade)
      - +0.066 ns
@@ -909,6 +1078,7 @@ grade's with a power limit of 24.0 mW.
      - +0.059 ns
      - +0.059 ns
      - +0.069 ns
+     - +0.068 ns
    * - Hold at SS and FF, 8 ps uncertainty
      - slack >= 0
      - +0.018 ns SS, +0.012 ns FF
@@ -916,6 +1086,7 @@ grade's with a power limit of 24.0 mW.
      - +0.046 ns SS, +0.012 ns FF
      - +0.046 ns SS, +0.012 ns FF
      - +0.013 ns SS, +0.005 ns FF
+     - +0.013 ns SS, +0.007 ns FF
    * - Scan shift mode at 100 MHz
      - slack >= 0
      - setup +6.33 ns, hold +0.012 ns
@@ -923,6 +1094,7 @@ grade's with a power limit of 24.0 mW.
      - setup +6.52 ns, hold +0.012 ns
      - setup +6.52 ns, hold +0.012 ns
      - setup +6.48 ns, hold +0.005 ns
+     - setup +6.47 ns, hold +0.007 ns
    * - Throughput
      - 2 bits per clock
      - 2.000
@@ -930,8 +1102,10 @@ grade's with a power limit of 24.0 mW.
      - 2.000 (2.0 Gb/s)
      - 2.000 (2.0 Gb/s)
      - 2.000 (2.0 Gb/s)
+     - 2.000 (2.0 Gb/s)
    * - Sample to phase code
      - at most 12 clocks
+     - 7
      - 7
      - 7
      - 7
@@ -944,12 +1118,14 @@ grade's with a power limit of 24.0 mW.
      - 140, spread 0
      - 140, spread 0
      - 140, spread 0
+     - 140, spread 0
    * - Sync mark with the previous read's bits
      - found at the read's own mark
      - found early (known limitation)
      - found at its own mark
      - as 1.1
      - as 1.1, and ``STATUS.sync_found`` tells whether it was found
+     - as 1.3
      - as 1.3
    * - Cells
      - about 48,000 (estimate)
@@ -958,6 +1134,7 @@ grade's with a power limit of 24.0 mW.
      - 18,309 synthesized, 21,520 placed
      - 18,218 synthesized from the 1.3 RTL, the grade's 21,520 placed
      - 18,266 synthesized, 20,631 placed
+     - 18,266 synthesized, 20,439 placed
    * - Outline
      - 5:1, 54% start utilization, die at most 5,695.4 um2
      - 168.75 x 33.75 um, 53.45% at start
@@ -965,6 +1142,7 @@ grade's with a power limit of 24.0 mW.
      - the same outline, 54.82% at start
      - the grade's outline and cells, none added, moved or resized
      - the grade's outline, 54.75% at start
+     - 155.25 x 31.05 um (4,820.5 um2), 65.15% at start
    * - Signal pins
      - none on the long edges
      - 31 west, 119 east
@@ -972,12 +1150,14 @@ grade's with a power limit of 24.0 mW.
      - the same pins as 1.1
      - the same pins as 1.1
      - the same pins as 1.1
+     - the pins of 1.1 in order and layers, 2.688 um lower
    * - Layers
      - signals M1 to M7, M8 and M9 power
      - as required
      - as required
      - as required
      - as required, changes on M2 to M7 and V1 to V6 only
+     - as required
      - as required
    * - Static IR drop
      - at most 3% per rail
@@ -986,6 +1166,7 @@ grade's with a power limit of 24.0 mW.
      - 1.47% VDD, 1.59% VSS
      - 1.47% VDD, 1.59% VSS
      - 1.24% VDD, 1.30% VSS
+     - 1.65% VDD, 1.57% VSS
    * - Power on the workload at SS
      - 28.0 mW for the grade, 24.0 mW for revision B
      - 21.69 mW
@@ -993,6 +1174,7 @@ grade's with a power limit of 24.0 mW.
      - 25.67 mW
      - 25.67 mW
      - 23.17 mW (25.86 mW in 1.4)
+     - 23.07 mW
    * - SLVT share
      - at most 25% of cells
      - 0%
@@ -1000,6 +1182,7 @@ grade's with a power limit of 24.0 mW.
      - 0% (LVT 19.1%)
      - 0% (LVT 19.1%)
      - 0% (LVT 26.4%)
+     - 0% (LVT 22.6%)
    * - Stage balance
      - within 150 ps of the slowest
      - 35.3 ps spread
@@ -1007,6 +1190,7 @@ grade's with a power limit of 24.0 mW.
      - 27.6 ps spread
      - 27.6 ps spread
      - 101.1 ps spread
+     - 113.9 ps spread
    * - Register fanout after placement
      - at most 16 sinks
      - 16
@@ -1014,6 +1198,7 @@ grade's with a power limit of 24.0 mW.
      - 16
      - 16
      - 16
+     - 15
    * - Full scan, 8 chains
      - every flop shifts
      - 406 to 500 flops a chain
@@ -1021,8 +1206,10 @@ grade's with a power limit of 24.0 mW.
      - 411 to 519 flops a chain
      - 411 to 519 flops a chain, the flag's flop shifting in chain 4
      - 415 to 521 flops a chain
+     - 415 to 521 flops a chain
    * - No control output unknown after reset
      - none
+     - none from cycle 4
      - none from cycle 4
      - none from cycle 4
      - none from cycle 4
@@ -1035,6 +1222,7 @@ grade's with a power limit of 24.0 mW.
      - the same
      - the same
      - the same
+     - the same
    * - Port-register clock spread
      - 5% of the period from the mean (58.8 ps, 50 ps for the grade)
      - 13.4 ps
@@ -1042,6 +1230,7 @@ grade's with a power limit of 24.0 mW.
      - 18.8 ps
      - 18.9 ps
      - 24.9 ps
+     - 20.3 ps
    * - Final netlist equal to the RTL
      - proved
      - sign-off ``equiv`` and ``rtl``, the team's check
@@ -1050,8 +1239,10 @@ grade's with a power limit of 24.0 mW.
      - the same, against the 1.3 RTL, with the spare flop named as its
        register
      - the same, against the 1.5 RTL
+     - the same, against the 1.5 RTL
    * - Coverage
      - 90% of lines and branches
+     - 99.6%, 99.4%
      - 99.6%, 99.4%
      - 99.6%, 99.4%
      - 99.6%, 99.4%
@@ -1065,12 +1256,14 @@ grade's with a power limit of 24.0 mW.
      - 30 of 30, 19 of 20; the correction's own 23 of 23
      - 30 of 30, 19 of 20; the 1.4 change's own 11 of 11, the 1.5 change's
        12 of 12, the bank clock check's 4 of 4
+     - 30 of 30, 19 of 20
    * - Spare cells
      - about 1% of the placed cell area
      - 384 cells, 32.7 um2 (1.03%)
      - 39 of the 320 spare gates used by the change
      - 366 cells with 39 scan flops, 43.1 um2 (1.3%)
      - 7 of the 366 spare cells used, 1 of them a flop
+     - 366 cells with 39 scan flops, 43.1 um2, all free, fixed and RVT
      - 366 cells with 39 scan flops, 43.1 um2, all free, fixed and RVT
 
 The worst setup paths are in the detector loop in all four layouts. The
@@ -1085,14 +1278,21 @@ metrics (+69.1 ps, against +71.8 ps in the detector loop in 1.4) and the
 worst hold is at an AXI write-data input (+5.3 ps at FF, against +3.1 ps at
 SS in 1.4), because ``axi_clk`` arrives after ``clk``. The paths between
 the clocks keep 45.0 and 37.8 ps of hold at FF against their margins of 42
-and 30 ps (r34). The SRAM figures rest on a typical-only Liberty model and
-the specification's allowance for each SRAM, so power, IR drop and every
-timing path through an SRAM are estimates (section 7).
+and 30 ps (r34). In revision C the worst setup path runs from a copy of
+the reference levels into the branch metrics (+68.2 ps) and the worst hold
+is again at an AXI write-data input (+6.5 ps at FF), and the paths between
+the clocks keep 46.0 and 34.4 ps (r38). The SRAM figures rest on a
+typical-only Liberty model and the specification's allowance for each
+SRAM, so power, IR drop and every timing path through an SRAM are
+estimates (section 8).
 
-8.3 Layout pictures
--------------------
+9.3 Layout pictures
+--------------------
 
-The picture of revision B, ``doc/rcd_1g_b_layout.png``, is the placement
+The picture of revision C, ``doc/rcd_1g_c_layout.png``, is drawn the same
+way from the routed layout of release 1.6 (run r38, commit ``07b7425``) by
+``make revc-picture``, with the SRAM cluster on the core's lower edge and
+nine rows of logic above it. The picture of revision B, ``doc/rcd_1g_b_layout.png``, is the placement
 of the routed layout of release 1.5 (run r34, commit ``7d8a31a``), drawn by
 ``make revb-picture`` with each unit in its own colour, the four SRAMs
 outlined, their four clock gates ringed in red and the supply straps left
@@ -1105,8 +1305,8 @@ in ``doc/rcd_layout.png`` by ``make eco-picture``, and the grade of release
 grade-picture``, with the loop at the east end. Release 1.3 keeps every
 cell of the 1.2 grade where that picture shows it, and only changes wires.
 
-9. Build Targets
-================
+10. Build Targets
+=================
 
 The test command is ``make test``. It runs every testbench run on the RTL
 in Verilator and in the four-state simulator. The other targets are listed

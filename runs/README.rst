@@ -53,6 +53,7 @@ r35     7d8a31a    release 1.5           +0.069     0         +0.005     0      
 r36     97c5007    rev. C baseline       +0.052     0         +0.007     0            n/a   3,150
 r37     344d6e0    rev. C plan trial     +0.068     0         +0.005     0            n/a   3,138
 r38     07b7425    rev. C sign-off       +0.068     0         +0.007     0            0     3,138
+r39     3766a14    release 1.6           +0.068     0         +0.007     0            0     3,138
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -141,3 +142,5 @@ The records are:
 * ``r38_revision_c_closure.rst``: revision C's layout by attempt, its whole
   sign-off and own checks, and the equivalence run of the 1.5 RTL against
   1.4.
+* ``r39_release_1_6.rst``: the release run of 1.6, with the six layouts
+  built, 1.0 to 1.5 byte for byte, and signed off with the release bars.
