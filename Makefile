@@ -5,34 +5,38 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-BUILD       = build/rcd
-FUNC_SDC    = constraints/rcd_func.sdc
-SHIFT_SDC   = constraints/rcd_shift.sdc
-DESIGN_JSON = design.json
+BUILD          = build/rcd
+FUNC_SDC       = constraints/rcd_func.sdc
+SHIFT_SDC      = constraints/rcd_shift.sdc
+DESIGN_JSON    = design.json
+SIGNOFF_CONFIG = signoff/rcd.toml
 
 # The 1.0 GHz grade (make GRADE=1g, or the grade-* targets) builds the release
 # 1.1 sources in a folder of its own, with its own clocks and layout settings.
 GRADE ?=
 ifeq ($(GRADE),1g)
-BUILD       = build/rcd_1g
-FUNC_SDC    = constraints/rcd_1g_func.sdc
-DESIGN_JSON = build/rcd_1g/design.json
+BUILD          = build/rcd_1g
+FUNC_SDC       = constraints/rcd_1g_func.sdc
+DESIGN_JSON    = build/rcd_1g/design.json
+SIGNOFF_CONFIG = signoff/rcd_1g.toml
 endif
 
 # Revision B of the grade (make GRADE=1g_b, or the revb-* targets) builds the
 # release 1.4 sources with the grade's clocks, in build/rcd_1g_b.
 ifeq ($(GRADE),1g_b)
-BUILD       = build/rcd_1g_b
-FUNC_SDC    = constraints/rcd_1g_func.sdc
-DESIGN_JSON = build/rcd_1g_b/design.json
+BUILD          = build/rcd_1g_b
+FUNC_SDC       = constraints/rcd_1g_func.sdc
+DESIGN_JSON    = build/rcd_1g_b/design.json
+SIGNOFF_CONFIG = signoff/rcd_1g_b.toml
 endif
 
 # Revision C (make GRADE=1g_c, or the revc-* targets) builds the release 1.5
 # sources of revision B in a smaller outline, in build/rcd_1g_c.
 ifeq ($(GRADE),1g_c)
-BUILD       = build/rcd_1g_c
-FUNC_SDC    = constraints/rcd_1g_func.sdc
-DESIGN_JSON = build/rcd_1g_c/design.json
+BUILD          = build/rcd_1g_c
+FUNC_SDC       = constraints/rcd_1g_func.sdc
+DESIGN_JSON    = build/rcd_1g_c/design.json
+SIGNOFF_CONFIG = signoff/rcd_1g_c.toml
 endif
 
 design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
@@ -151,8 +155,9 @@ test-sim:
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# Constraints and taps of the level against its own sign-off configuration
 early: $(SYNTH_NETLIST)
-	signoff run signoff/rcd.toml --early $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST)
 
 # The whole sign-off, then the project's own checks on the same layout. Both
 # run even when the first fails, and the target fails if either did.

@@ -252,4 +252,4 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan
 
 early-place: place
-	signoff run signoff/rcd.toml --early $(BUILD)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def
