@@ -184,3 +184,17 @@ revb-rtl-diff-run:
 	done < $(REVB_DIFF_DIR)/differences.txt; \
 	echo "revb-rtl-diff: the 1.4 RTL differs from the 1.3 RTL only in the ID revision, seen at" \
 	  "$$(paste -s -d ' ' $(REVB_DIFF_DIR)/differences.txt) ($$(( $$(date +%s) - start )) s)"
+
+# ----------------------------------------------------------------------------
+# Main-tap change
+# ----------------------------------------------------------------------------
+
+# Decoded bits of reads after every ordered pair of main taps from 0 to 8,
+# in the model of the 1.5 sources
+TAP_CHANGE_JOBS ?= 8
+
+.PHONY: tap-change
+
+tap-change: revb-src
+	python3 scripts/tap_change.py --model $(REVB_SRC)/model --reads 2000 --jobs $(TAP_CHANGE_JOBS) \
+	  --out $(REVB_SRC_DIR)/tap_change.txt
