@@ -1331,12 +1331,16 @@ below. ``build/`` may be a link to a folder elsewhere, and CI runs
      - the views read back against the sign-off, and the hand-off SDC
        against the project's constraints
    * - ``make signoff``
-     - the five layouts (1.0, the 1.1 change, the 1.0 GHz grade, its 1.3
-       correction and its revision B) from a clean checkout, their views,
-       the five whole sign-offs and the own checks on each
+     - the six layouts (1.0, the 1.1 change, the 1.0 GHz grade, its 1.3
+       correction and its revisions B and C) from a clean checkout, their
+       views, the six whole sign-offs and the own checks on each
        (``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``)
+   * - ``make early``, ``make early-place``
+     - sign-off's early run on the synthesized netlist or on the placed
+       DEF, against the level's own configuration (``make
+       revc-early-place`` for revision C)
    * - ``make release``
-     - every result of the five from a clean checkout: the benches, the
+     - every result of the six from a clean checkout: the benches, the
        changes' mutants, the sign-offs with the release bars, the own
        checks, the proofs, the views and SDC comparisons, the abstract
        comparisons, the timing excerpts, the power tables, the port timing

@@ -2008,12 +2008,19 @@ The routed netlist must be proved equal to the 1.5 RTL, and must pass the
 1.5 testbench in gate-level simulation. Coverage and mutants are those of
 sign-off. The chains are stitched by location after placement, as in every
 level, and are flushed on the routed netlist by ``make revc-scan-shift``.
-The floorplan and scan check runs in CI on revision C's placed
-layout (``make revc-ci-flow``): outline, pin sides, keep-outs, macro
-orientation and the cluster's place, chains and routing layers. Revision
-C's abstract may differ from the grade's in its outline, pin positions and
-obstructions alone, and ``make revc-compare-lef`` holds names, directions,
-layers, sides and order of the pins equal.
+Revision C's abstract may differ from the grade's in its outline, pin
+positions and obstructions alone, and ``make revc-compare-lef`` holds
+names, directions, layers, sides and order of the pins equal.
+
+CI checks revision C on every landing against its own sign-off
+configuration (``signoff/rcd_1g_c.toml``). It runs the lock, design, bench,
+coverage and mutants, and places the layout. The placed layout is held to
+the floorplan and scan targets (``make revc-ci-flow``): outline, pin sides,
+keep-outs, macro orientation and the cluster's place, chains and routing
+layers. The netlist at the end of global placement is proved equal to the
+1.5 RTL (``make revc-equiv-gpl``), and the early sign-off holds the placed
+DEF and ``constraints/rcd_1g_func.sdc`` to revision C's limits (``make
+revc-early-place``).
 
 17.9 Result
 -----------

@@ -54,6 +54,7 @@ r36     97c5007    rev. C baseline       +0.052     0         +0.007     0      
 r37     344d6e0    rev. C plan trial     +0.068     0         +0.005     0            n/a   3,138
 r38     07b7425    rev. C sign-off       +0.068     0         +0.007     0            0     3,138
 r39     3766a14    release 1.6           +0.068     0         +0.007     0            0     3,138
+r40     cacd4a5    CI, revision C        n/a        n/a       n/a        n/a          n/a   n/a
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -144,3 +145,5 @@ The records are:
   1.4.
 * ``r39_release_1_6.rst``: the release run of 1.6, with the six layouts
   built, 1.0 to 1.5 byte for byte, and signed off with the release bars.
+* ``r40_ci_revision_c.rst``: CI on revision C's own sign-off configuration,
+  its time, and its failure on a constraint without the derate.

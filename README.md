@@ -34,7 +34,9 @@ with 29 checks, at 23.07 mW on the workload at SS against the limit of
 every step passing and the six DEFs byte for byte as released. Nothing is
 open in `signoff/pending`. The equivalence checker did not decide the
 release 1.5 RTL against 1.4 (r38), so the bound bank clock check stands in
-for that proof.
+for that proof. CI holds revision C to its own sign-off configuration
+through placement (r40). No source, constraint or layout script of a
+released layout has changed since release 1.6.
 
 The figures below come from r15 at `32212f7` (release 1.0) and r38 at
 `07b7425` (revision C). The Release notes give the history of each release
@@ -97,9 +99,13 @@ it. Its tag is on the commit that adds the release's documents.
 ## Building and testing
 
 The test command is `make test`. It runs every testbench run on the RTL in
-Verilator and in the four-state simulator. CI runs `.ci/run`. The main
-build targets are listed below, and all of them in the Release notes,
-section 10. `build/` may be a link to a folder elsewhere.
+Verilator and in the four-state simulator. CI runs `.ci/run`, which passed
+in 605 s on `cacd4a5` (r40). It runs the lock, design and bench checks of
+every level, and places 1.0 and revision C with coverage, mutants, the
+proof at global placement and the early sign-off, each against the level's
+own configuration. The main build targets are listed below, and all of
+them in the Release notes, section 10. `build/` may be a link to a folder
+elsewhere.
 
 | Target | Does |
 |---|---|
