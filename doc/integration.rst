@@ -94,7 +94,7 @@ block. Either may be asserted alone. Both must be asserted after power-up,
 with both clocks running, before the block is used: the configuration
 copies, and the layout's copies of registers with many loads, take a known
 value only through the AXI reset or a register write. ``rst_n`` must be held low for at least
-two ``clk`` cycles and ``axi_rst_n`` for at least two ``axi_clk`` cycles.
+two ``clk`` cycles and ``axi_rst_n`` for at least one ``axi_clk`` cycle.
 During a core reset the AXI slave keeps working and the configuration keeps
 its values. During an AXI reset the datapath keeps running with the default
 configuration.
@@ -153,7 +153,8 @@ listed below.
 =====  ==================================================================
 Step   Action
 =====  ==================================================================
-1      Wait until the previous read's mark has left on ``nrz_data``
+1      Wait until the previous read, with its trailing pairs, has ended at
+       the ADC port and its mark has left on ``nrz_data``
 2      Write the coefficients of the next read, if they change
 3      Write ``SYNC`` with ``skip`` = larger of the two main taps' indices
 4      Write ``CTRL.restart``

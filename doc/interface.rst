@@ -70,8 +70,10 @@ every port in ``shift`` mode                3.0 ns     3.0 ns
 A pair is accepted in every cycle in which ``adc_valid`` is high and the core
 is not in reset. There is no back-pressure. ``nrz_valid`` is high exactly 140
 cycles after each accepted pair, with the pair's two decoded bits, and low
-otherwise, with ``nrz_data`` at zero. ``phase_code`` changes 7 cycles after an
-accepted pair whose loop update moves ``P[23:17]``, and holds otherwise.
+otherwise, with ``nrz_data`` at zero. A core reset discards every pair in
+flight, including one presented in the cycle in which ``rst_n`` falls.
+``phase_code`` changes 7 cycles after an accepted pair whose loop update
+moves ``P[23:17]``, and holds otherwise.
 
 A read is a run of pairs accepted in consecutive cycles, and ``adc_valid``
 has no gaps within a read. The detector starts each read from equal path
@@ -235,7 +237,8 @@ Mark and data in one pair                 A match on the earlier bit makes the l
 Read starting after a gap of one cycle    The detector starts the new read from equal path
                                           metrics, and the previous read's bits are decoded from
                                           its own best state.
-AXI reset of a single ``axi_clk`` cycle   The registers take their defaults at the edge that
-                                          samples the reset, and the copies load them in the
+AXI reset of a single ``axi_clk`` cycle   The registers take their defaults at the next
+                                          ``axi_clk`` edge, the first at which the registered
+                                          reset is low, and the copies load them in the
                                           following ``axi_clk`` cycle.
 ========================================  ======================================================

@@ -1451,6 +1451,9 @@ below. ``build/`` may be a link to a folder elsewhere, and CI runs
        ``revb-equiv-route``, ``revb-compare-views``, ``revb-compare-lef``,
        ``revb-port-timing``, ``revb-power-table``, ``revb-picture``
        (``doc/rcd_1g_b_layout.png``)
+   * - ``make tap-change``
+     - the decoded bits of reads after every pair of main taps from 0 to 8,
+       in the model of the 1.5 sources
    * - ``make clock-offset``, ``make hold-classes``, ``make loop-distance``
      - clock arrivals and the paths between the clocks against a shift of
        either tree, hold buffers by class, and the timing loop's distance

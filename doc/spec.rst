@@ -396,9 +396,15 @@ coefficient that was in place when its sample arrived, so after a change of
 the main tap the old tap's products still reach the new read's first bits.
 Firmware therefore sets ``skip`` to the larger of the main tap's index in
 the previous read and in the new read (after a core reset, the new read's
-index). It writes the field after the previous read's mark has passed the
-descrambler and before the restart, because the search of the previous read
-uses the value that the copy holds when its bits arrive.
+index). After the main tap moves down by ``d``, the read's own first ``d``
+bits are lost, because their samples mix the old tap's products with the
+new tap's. After any change of the main tap the detector may also decide
+the first bits from ``skip`` on wrongly, so the mark must follow at least
+one preamble bit from bit ``skip`` on. In the reference model only bit
+``skip`` itself was wrong, across every pair of main taps from 0 to 8 (run
+r41). Firmware writes the field after the previous read's mark has passed
+the descrambler and before the restart, because the search of the previous
+read uses the value that the copy holds when its bits arrive.
 
 7.3 Sequence
 ------------

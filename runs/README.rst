@@ -55,6 +55,7 @@ r37     344d6e0    rev. C plan trial     +0.068     0         +0.005     0      
 r38     07b7425    rev. C sign-off       +0.068     0         +0.007     0            0     3,138
 r39     3766a14    release 1.6           +0.068     0         +0.007     0            0     3,138
 r40     cacd4a5    CI, revision C        n/a        n/a       n/a        n/a          n/a   n/a
+r41     879f439    model, tap change     n/a        n/a       n/a        n/a          n/a   n/a
 ======  =========  ====================  =========  ========  =========  ===========  ====  ===========
 
 The records are:
@@ -147,3 +148,6 @@ The records are:
   built, 1.0 to 1.5 byte for byte, and signed off with the release bars.
 * ``r40_ci_revision_c.rst``: CI on revision C's own sign-off configuration,
   its time, and its failure on a constraint without the derate.
+* ``r41_main_tap_change.rst``: the reference model's decoded bits after
+  every pair of main taps, and the preamble that a mark needs after bit
+  ``skip``.
